@@ -3,7 +3,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned own cells of this level (about 18,000), doubled for synthesis spread
+# ceiling on this level's own synthesized cells, lanes aside
 cells = 36000
 
 [limits]
@@ -69,3 +69,8 @@ load_ff = 10000
 [[goal]]
 figure = "bench_cycles_per_symbol"
 max = 1600
+
+# outline fixed at RTL freeze: 2,754.24 um square from 53% core utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7586000

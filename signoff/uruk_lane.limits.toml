@@ -3,7 +3,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned cells of one lane (about 7,000), doubled for synthesis spread
+# ceiling on one lane's synthesized cells
 cells = 14000
 
 [limits]
