@@ -15,11 +15,12 @@ export OWN_LANE_SIGNOFF OWN_CHIP_SIGNOFF
 OWN_SCAN_DB ?= $(firstword $(wildcard $(OWN_CHIP_FINAL)) build/chip/placed.odb)
 
 .PHONY: own-estimate-chip own own-scan own-area own-area-lane own-area-chip own-clocks own-clocks-lane own-clocks-chip \
-  own-timing own-timing-lane own-timing-chip
-own: own-scan own-area own-clocks own-timing
+  own-timing own-timing-lane own-timing-chip own-layers own-layers-lane own-layers-chip
+own: own-scan own-area own-clocks own-timing own-layers
 own-area: own-area-lane own-area-chip
 own-clocks: own-clocks-lane own-clocks-chip
 own-timing: own-timing-lane own-timing-chip
+own-layers: own-layers-lane own-layers-chip
 
 # The verdicts of a failed script, or a failure of its own where it could not run
 # $(1) log, $(2) check
@@ -56,6 +57,15 @@ own-clocks-lane own-clocks-chip: own-clocks-%:
 own-timing-lane own-timing-chip: own-timing-%:
 	scripts/own/flat_timing.sh uruk_$*
 
+# Signal and clock wires on Metal5 and below, on the routed databases
+own-layers-lane: OWN_LAYERS_DB = $(OWN_LANE_DB)
+own-layers-chip: OWN_LAYERS_DB = $(OWN_CHIP_FINAL)
+own-layers-lane own-layers-chip: own-layers-%:
+	@mkdir -p $(OWN)/layers
+	OWN_DB=$(OWN_LAYERS_DB) $(OWN_TIMEOUT) openroad -no_init -exit -threads 1 scripts/own/layers.tcl \
+	  > $(OWN)/layers/uruk_$*.log 2>&1 || { $(call own_failed,$(OWN)/layers/uruk_$*.log,layers uruk_$*); }
+	@grep -E "^(PASS|FAIL|NOTE)" $(OWN)/layers/uruk_$*.log
+
 # Early flat figures of the chip from its global-routed database, with
 # placement-grade parasitics for the chip and sign-off's for the lanes. They
 # are estimates and judge nothing; the final checks above do.
@@ -69,7 +79,7 @@ own-estimate-chip:
 	-OWN_CHIP_SIGNOFF=$(OWN)/estimate OWN_CHIP_DB=$(OWN)/estimate/layout/final.odb OWN_OUT=$(OWN)/estimate \
 	  scripts/own/flat_timing.sh uruk_chip
 
-# Hold buffers and scan shift on bad inputs, each of which must fail
+# The own checks on bad inputs, each of which must fail
 .PHONY: own-bad
 own-bad:
 	scripts/own/bad_inputs.sh

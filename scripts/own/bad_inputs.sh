@@ -2,25 +2,91 @@
 # The own checks on bad inputs: each must say FAIL, else this fails
 set -uo pipefail
 cd "$(dirname "$0")/../.."
-mkdir -p build/own/bad
+bad=build/own/bad
+mkdir -p $bad
 failed=0
 
 # Hold buffers: 12,000 delay cells added to the routed lane
-openroad -no_init -exit scripts/own/bad_hold_buffers.tcl > build/own/bad/hold.log 2>&1
-OWN_DB=build/own/bad/lane_delays.odb timeout 600 openroad -no_init -exit -threads 4 scripts/own/area.tcl \
-  > build/own/bad/area.log 2>&1
-if grep -q "^FAIL hold_buffers" build/own/bad/area.log; then
-  echo "bad input caught: $(grep '^FAIL hold_buffers' build/own/bad/area.log)"
+rm -f $bad/lane_delays.odb
+openroad -no_init -exit -threads 2 scripts/own/bad_hold_buffers.tcl > $bad/hold.log 2>&1
+OWN_DB=$bad/lane_delays.odb timeout 600 openroad -no_init -exit -threads 2 scripts/own/area.tcl \
+  > $bad/area.log 2>&1
+if grep -q "^FAIL hold_buffers" $bad/area.log; then
+  echo "bad input caught: $(grep '^FAIL hold_buffers' $bad/area.log)"
 else
   echo "bad input missed: hold buffers"; failed=1
 fi
 
-# Scan shift: the chip before its chains are stitched
-OWN_CHIP_DB=build/chip/scan.odb OWN_LANE_DB=build/lane/final.odb scripts/own/scan_shift.sh \
-  > build/own/bad/scan.log 2>&1
-if grep -q "^scan_shift: FAIL" build/own/bad/scan.log; then
-  echo "bad input caught: $(grep '^scan_shift: FAIL' build/own/bad/scan.log)"
+# Scan shift: the chip before its chains are stitched. The check writes to
+# build/own/scan beside its scripts/, so it runs in a folder of links to
+# keep the files of the routed chip's run.
+tree=$bad/scan_unstitched
+rm -rf $tree
+mkdir -p $tree
+ln -s "$PWD/scripts" $tree/scripts
+ln -s "$PWD/tb" $tree/tb
+OWN_CHIP_DB=$PWD/build/chip/scan.odb OWN_LANE_DB=$PWD/build/lane/final.odb $tree/scripts/own/scan_shift.sh \
+  > $bad/scan.log 2>&1
+if grep -q "^scan_shift: FAIL: chain rules" $bad/scan.log; then
+  echo "bad input caught: $(grep '^scan_shift: FAIL' $bad/scan.log)"
 else
   echo "bad input missed: scan shift"; failed=1
+fi
+
+# Routing layers: one signal net of the routed chip climbs to TopMetal1
+rm -f $bad/chip_top_metal.odb
+timeout 600 openroad -no_init -exit -threads 1 scripts/own/bad_layers.tcl > $bad/top_metal.log 2>&1
+OWN_DB=$bad/chip_top_metal.odb timeout 600 openroad -no_init -exit -threads 1 scripts/own/layers.tcl \
+  > $bad/layers.log 2>&1
+if grep -q "^FAIL layers: .*TopMetal1" $bad/layers.log; then
+  echo "bad input caught: $(grep '^FAIL layers' $bad/layers.log)"
+else
+  echo "bad input missed: routing layers"; failed=1
+fi
+
+# Routing layers: a database that is not there
+OWN_DB=$bad/missing.odb timeout 600 openroad -no_init -exit -threads 1 scripts/own/layers.tcl \
+  > $bad/layers_missing.log 2>&1
+if grep -q "^FAIL layers: .*does not exist" $bad/layers_missing.log; then
+  echo "bad input caught: $(grep '^FAIL layers' $bad/layers_missing.log)"
+else
+  echo "bad input missed: routing layers without a database"; failed=1
+fi
+
+# Four-state reset: the committed RTL with the sequencer's busy flag out of
+# its reset, beside the same RTL unchanged, which must pass. The check
+# writes its files to build/verify next to its own tb/, so each copy runs
+# in a folder of its own with links to tb/ and designs/, and build/verify
+# stays as it is.
+for copy in unchanged busy; do
+  tree=$bad/fourstate_$copy
+  rm -rf $tree
+  mkdir -p $tree
+  git archive HEAD rtl | tar -x -C $tree
+  ln -s "$PWD/tb" $tree/tb
+  ln -s "$PWD/designs" $tree/designs
+done
+sed -i "0,/busy <= 1'b0;/{//d}" $bad/fourstate_busy/rtl/sequencer.sv
+$bad/fourstate_unchanged/tb/fourstate_run.sh rtl > $bad/fourstate_unchanged.log 2>&1
+$bad/fourstate_busy/tb/fourstate_run.sh rtl > $bad/fourstate_busy.log 2>&1
+if ! grep -q "BENCH PASS" $bad/fourstate_unchanged.log; then
+  echo "bad input missed: four-state reset, the unchanged RTL does not pass: $(cat $bad/fourstate_unchanged.log)"; failed=1
+elif cmp -s $bad/fourstate_unchanged/rtl/sequencer.sv $bad/fourstate_busy/rtl/sequencer.sv; then
+  echo "bad input missed: four-state reset, no reset of busy found in rtl/sequencer.sv"; failed=1
+elif grep -qE "BENCH FAIL: [0-9]+ errors" $bad/fourstate_busy.log; then
+  echo "bad input caught: busy without reset, $(cat $bad/fourstate_busy.log)"
+else
+  echo "bad input missed: four-state reset, $(cat $bad/fourstate_busy.log)"; failed=1
+fi
+
+# Floorplan: one forward-metric SRAM of the placed chip turned R180
+rm -f $bad/chip_turned.odb
+timeout 600 openroad -no_init -exit -threads 1 scripts/own/bad_floorplan.tcl > $bad/turned.log 2>&1
+CHECK_DB=$bad/chip_turned.odb timeout 600 openroad -no_init -exit -threads 2 scripts/check_floorplan.tcl \
+  > $bad/floorplan.log 2>&1
+if grep -q "^FAIL macros" $bad/floorplan.log; then
+  echo "bad input caught: $(grep -A2 '^FAIL macros' $bad/floorplan.log | tr -s ' \n' ' ' | sed 's/ $//')"
+else
+  echo "bad input missed: floorplan"; failed=1
 fi
 exit $failed
