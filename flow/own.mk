@@ -15,8 +15,8 @@ export OWN_LANE_SIGNOFF OWN_CHIP_SIGNOFF
 OWN_SCAN_DB ?= $(firstword $(wildcard $(OWN_CHIP_FINAL)) build/chip/placed.odb)
 
 .PHONY: own-estimate-chip own own-scan own-area own-area-lane own-area-chip own-clocks own-clocks-lane own-clocks-chip \
-  own-timing own-timing-lane own-timing-chip own-layers own-layers-lane own-layers-chip
-own: own-scan own-area own-clocks own-timing own-layers
+  own-timing own-timing-lane own-timing-chip own-layers own-layers-lane own-layers-chip own-lane-pins
+own: own-scan own-area own-clocks own-timing own-layers own-lane-pins
 own-area: own-area-lane own-area-chip
 own-clocks: own-clocks-lane own-clocks-chip
 own-timing: own-timing-lane own-timing-chip
@@ -66,6 +66,12 @@ own-layers-lane own-layers-chip: own-layers-%:
 	  > $(OWN)/layers/uruk_$*.log 2>&1 || { $(call own_failed,$(OWN)/layers/uruk_$*.log,layers uruk_$*); }
 	@grep -E "^(PASS|FAIL|NOTE)" $(OWN)/layers/uruk_$*.log
 
+# The placed lane's pins, on which CI places the chip, against the routed
+# lane's. make signoff builds the routed lane's views but not the placed
+# lane's abstract, so this target builds it.
+own-lane-pins: $(LANE)/uruk_lane.lef
+	python3 scripts/own/lane_pins.py $(LANE)/uruk_lane.lef $(LANE)/final/uruk_lane.lef
+
 # Early flat figures of the chip from its global-routed database, with
 # placement-grade parasitics for the chip and sign-off's for the lanes. They
 # are estimates and judge nothing; the final checks above do.
@@ -83,3 +89,15 @@ own-estimate-chip:
 .PHONY: own-bad
 own-bad:
 	scripts/own/bad_inputs.sh
+
+# Flat timing with the GDS's metal fill in the parasitics of both levels,
+# against the same extraction without it. It runs apart from own, and
+# own-fill-timing-bad must fail on the GDS before fill.
+.PHONY: own-fill-timing own-fill-timing-bad
+own-fill-timing:
+	OWN_CHIP_DB=$(OWN_CHIP_FINAL) OWN_LANE_DB=$(OWN_LANE_DB) OWN_FILL_OUT=$(OWN)/fill scripts/own/fill_timing.sh
+
+own-fill-timing-bad:
+	@mkdir -p $(OWN)
+	OWN_FILL_GDS=build/chip/final/uruk_chip_sealed.gds OWN_FILL_OUT=$(OWN)/fill_bad scripts/own/fill_timing.sh \
+	  > $(OWN)/fill_bad.log 2>&1; test $$? -ne 0 && grep "^FAIL fill_timing: .* has no metal fill" $(OWN)/fill_bad.log

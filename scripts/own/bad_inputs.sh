@@ -89,4 +89,23 @@ if grep -q "^FAIL macros" $bad/floorplan.log; then
 else
   echo "bad input missed: floorplan"; failed=1
 fi
+
+# Lane pins: the placed lane's abstract with bc_im[0] one Metal3 track
+# (0.42 um) north, with no pins, and one that is not there
+awk -v track=0.42 '
+  $1 == "PIN" && $2 == "bc_im[0]" { pin = 1 }
+  pin && $1 == "RECT" { printf "        RECT %s %.3f %s %.3f ;\n", $2, $3 + track, $4, $5 + track; pin = 0; next }
+  { print }' build/lane/uruk_lane.lef > $bad/lane_pin_moved.lef
+sed '/^  PIN /,/^  END [^ ]/d' build/lane/uruk_lane.lef > $bad/lane_no_pins.lef
+rm -f $bad/lane_missing.lef
+for copy in pin_moved no_pins missing; do
+  python3 scripts/own/lane_pins.py $bad/lane_$copy.lef build/lane/final/uruk_lane.lef > $bad/lane_$copy.log 2>&1
+done
+if grep -q "^FAIL lane_pins: pin bc_im\[0\] Metal3 RECT" $bad/lane_pin_moved.log \
+  && grep -q "^FAIL lane_pins: .* has no pins" $bad/lane_no_pins.log \
+  && grep -q "^FAIL lane_pins: .* does not exist" $bad/lane_missing.log; then
+  echo "bad input caught: $(cat $bad/lane_pin_moved.log $bad/lane_no_pins.log $bad/lane_missing.log | tr '\n' ' ' | sed 's/ $//')"
+else
+  echo "bad input missed: lane pins, $(cat $bad/lane_pin_moved.log $bad/lane_no_pins.log $bad/lane_missing.log)"; failed=1
+fi
 exit $failed
