@@ -36,14 +36,14 @@ module dec_output (
   logic signed [7:0]  pair_llr_0;
   logic signed [7:0]  pair_llr_1;
 
-  logic [8:0]         coset_sum [8];
+  logic [7:0][8:0]    coset_sum;
   logic [6:0]         coset_index;
   logic signed [7:0]  coset_llr_0;
   logic signed [7:0]  coset_llr_1;
 
   logic signed [10:0] best_with_1 [4];
   logic [8:0]         best_of_b [4];
-  logic signed [10:0] delta_with_1 [4];
+  logic signed [9:0]  delta_with_1 [4];
   logic [8:0]         delta_of_b [4];
   logic signed [7:0]  delta_llr_0;
   logic [6:0]         delta_index;
@@ -56,10 +56,10 @@ module dec_output (
   logic signed [10:0] second_0;
   logic signed [10:0] choose_bit_1;
   logic signed [10:0] choose_bit_0;
-  logic signed [10:0] choose_first_1;
-  logic signed [10:0] choose_first_0;
-  logic signed [10:0] choose_second_1;
-  logic signed [10:0] choose_second_0;
+  logic signed [9:0]  choose_first_1;
+  logic signed [9:0]  choose_first_0;
+  logic signed [9:0]  choose_second_1;
+  logic signed [9:0]  choose_second_0;
   logic [6:0]         choose_index;
   logic [7:0]         extrinsic_0;
   logic [7:0]         extrinsic_1;
@@ -141,6 +141,8 @@ module dec_output (
     assign best_of_b[h] = (coset_sum[4 + h] < coset_sum[h]) ? coset_sum[4 + h] : coset_sum[h];
   end
 
+  // The smaller of a + L and b - L is at most the mean of a and b, which is
+  // below 512, so the delta and choose stages hold ten bits of the 11-bit sums.
   clock_gate u_delta_gate (
     .clk     (clk),
     .en      (coset_valid),
@@ -150,7 +152,7 @@ module dec_output (
 
   always_ff @(posedge delta_clk) begin
     for (int h = 0; h < 4; h++) begin
-      delta_with_1[h] <= best_with_1[h];
+      delta_with_1[h] <= 10'(best_with_1[h]);
       delta_of_b[h] <= best_of_b[h];
     end
     delta_llr_0 <= coset_llr_0;
@@ -179,23 +181,23 @@ module dec_output (
   always_ff @(posedge choose_clk) begin
     choose_bit_1 <= bit_1;
     choose_bit_0 <= bit_0;
-    choose_first_1 <= first_1;
-    choose_first_0 <= first_0;
-    choose_second_1 <= second_1;
-    choose_second_0 <= second_0;
+    choose_first_1 <= 10'(first_1);
+    choose_first_0 <= 10'(first_0);
+    choose_second_1 <= 10'(second_1);
+    choose_second_0 <= 10'(second_0);
     choose_index <= delta_index;
   end
 
   // Extrinsic LLRs, sat8(rnd(delta, 1))
   dec_halve u_halve_0 (
-    .minuend    (choose_first_1),
-    .subtrahend (choose_first_0),
+    .minuend    (11'(choose_first_1)),
+    .subtrahend (11'(choose_first_0)),
     .halved     (extrinsic_0)
   );
 
   dec_halve u_halve_1 (
-    .minuend    (choose_second_1),
-    .subtrahend (choose_second_0),
+    .minuend    (11'(choose_second_1)),
+    .subtrahend (11'(choose_second_0)),
     .halved     (extrinsic_1)
   );
 

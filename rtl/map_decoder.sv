@@ -36,7 +36,7 @@ module map_decoder (
   read_state_t        read_state;
   logic               busy;
   logic [6:0]         steps;
-  logic [6:0]         info_bits;
+  logic [6:2]         info_bits;
   logic               last_pass;
   logic [1:0]         pause;
   logic               read_backward;
@@ -75,6 +75,8 @@ module map_decoder (
   logic               out_bit;
 
   // Read sequence of LLR memory 0
+  // The frame has four information bits fewer than steps, so the two counts
+  // share their low two bits, which only steps holds.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_state <= IDLE;
@@ -103,7 +105,7 @@ module map_decoder (
           if (dec_start && !busy) begin
             read_state <= FORWARD;
             steps <= dec_steps;
-            info_bits <= dec_info_bits;
+            info_bits <= dec_info_bits[6:2];
             last_pass <= dec_last;
             dec_rd_en <= 1'b1;
             dec_rd_addr <= '0;
@@ -307,7 +309,7 @@ module map_decoder (
     .scan_en    (scan_en),
     .start      (dec_start && !busy),
     .enable     (last_pass),
-    .info_bits  (info_bits),
+    .info_bits  ({info_bits, steps[1:0]}),
     .top_byte   (4'((steps - 7'd1) >> 3)),
     .bit_valid  (out_valid),
     .bit_index  (out_index),
