@@ -32,7 +32,7 @@ module interleaver (
   logic [8:0]  double_bits;
   logic [7:0]  half_remainder;
   logic [7:0]  remainder;
-  logic [7:0]  increment;
+  logic [7:1]  increment;
   logic [7:0]  wrap;
   logic [7:0]  write_position;
   logic [7:0]  read_position;
@@ -58,6 +58,8 @@ module interleaver (
   assign half_remainder = (double_bits <= 9'd127) ? 8'd127 - double_bits[7:0] : 8'd127;
   assign remainder = (half_remainder >= coded_bits) ? half_remainder - coded_bits : half_remainder;
 
+  // M is even and a odd, so M - a is odd too, and bit 0 of the step is taken
+  // from the wrap, which is 0 in reset as the step is.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       increment <= '0;
@@ -66,7 +68,7 @@ module interleaver (
       increment <= '0;
       wrap <= '0;
     end else if (pass_start) begin
-      increment <= remainder;
+      increment <= remainder[7:1];
       wrap <= coded_bits - remainder;
     end
   end
@@ -78,7 +80,7 @@ module interleaver (
     .clear     (clear),
     .restart   (pass_start),
     .advance   (eq_wr_en),
-    .increment (increment),
+    .increment ({increment, wrap[0]}),
     .wrap      (wrap),
     .position  (write_position)
   );
@@ -89,7 +91,7 @@ module interleaver (
     .clear     (clear),
     .restart   (pass_start),
     .advance   (fb_rd_en),
-    .increment (increment),
+    .increment ({increment, wrap[0]}),
     .wrap      (wrap),
     .position  (read_position)
   );

@@ -313,10 +313,10 @@ module phase_loop (
 
   logic               product_valid;
   operation_t         product_operation;
-  logic signed [23:0] low_re;
-  logic signed [23:0] low_im;
-  logic signed [23:0] high_re;
-  logic signed [23:0] high_im;
+  logic signed [20:0] low_re;
+  logic signed [21:0] low_im;
+  logic signed [21:0] high_re;
+  logic signed [21:0] high_im;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -325,12 +325,15 @@ module phase_loop (
       product_valid <= (y_valid || detect_issue || error_issue) && !clear;
   end
 
+  // A group's digits weigh -32 to 31 (low) or -32 to 32 (high), so each product
+  // with a 15-bit a lies within +-2^19, and the low one never reaches -2^19. The
+  // real low part, a difference, therefore fits 21 bits and the others 22.
   always_ff @(posedge clk) begin
     product_operation <= operation;
-    low_re <= booth_group(operand_a_re, operand_b_re, operand_a_im, operand_b_im, 1'b1, 0);
-    high_re <= booth_group(operand_a_re, operand_b_re, operand_a_im, operand_b_im, 1'b1, 3);
-    low_im <= booth_group(operand_a_re, operand_b_im, operand_a_im, operand_b_re, 1'b0, 0);
-    high_im <= booth_group(operand_a_re, operand_b_im, operand_a_im, operand_b_re, 1'b0, 3);
+    low_re <= 21'(booth_group(operand_a_re, operand_b_re, operand_a_im, operand_b_im, 1'b1, 0));
+    high_re <= 22'(booth_group(operand_a_re, operand_b_re, operand_a_im, operand_b_im, 1'b1, 3));
+    low_im <= 22'(booth_group(operand_a_re, operand_b_im, operand_a_im, operand_b_re, 1'b0, 0));
+    high_im <= 22'(booth_group(operand_a_re, operand_b_im, operand_a_im, operand_b_re, 1'b0, 3));
   end
 
   // Sums, rounding and saturation
@@ -370,12 +373,8 @@ module phase_loop (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      fb_valid <= 1'b0;
-    else
-      fb_valid <= z_valid && !clear;
-  end
+  // The feedback word is valid in the cycle in which the detector is issued
+  assign fb_valid = detect_issue;
 
   always_ff @(posedge clk)
     if (z_valid) begin

@@ -116,10 +116,12 @@ module reciprocal (
   // Sum with lambda
   logic        sum_valid;
   logic        sum_inverse;
-  logic [35:0] denominator;
+  logic [35:0] sum_with_lambda;
+  logic [35:7] denominator;
   logic [23:0] lambda_q;
 
   assign lambda_q = {9'd256 - 9'(lambda), 15'd0};
+  assign sum_with_lambda = 36'(signed'(xhu[0])) + 36'(signed'(xhu[1])) + 36'(lambda_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -131,11 +133,13 @@ module reciprocal (
     end
   end
 
+  // The normalization shifts right by at least 7, so the bits below never
+  // reach the mantissa and are not held
   always_ff @(posedge clk) begin
     if (arrived == 2'b11)
-      denominator <= 36'(signed'(xhu[0])) + 36'(signed'(xhu[1])) + 36'(lambda_q);
+      denominator <= sum_with_lambda[35:7];
     else if (inv_start)
-      denominator <= 36'(lambda_q);
+      denominator <= 29'(lambda_q[23:7]);
   end
 
   // Stage 1: normalization
@@ -143,10 +147,10 @@ module reciprocal (
   logic [4:0]  exponent;
 
   always_comb begin
-    if (signed'(denominator) < 36'sd4194304)
+    if (signed'({denominator, 7'd0}) < 36'sd4194304)
       clamped = 35'd4194304;
     else
-      clamped = denominator[34:0];
+      clamped = {denominator[34:7], 7'd0};
     exponent = 5'd7;
     for (int k = 23; k <= 34; k++)
       if (clamped[k])
@@ -206,8 +210,8 @@ module reciprocal (
   logic        product_valid;
   logic        product_inverse;
   logic [4:0]  product_exponent;
-  logic [37:0] product_sum;
-  logic [37:0] product_carry;
+  logic [37:1] product_sum;
+  logic [37:1] product_carry;
 
   function automatic logic [75:0] compress(input logic [37:0] a,
                                            input logic [37:0] b,
@@ -249,12 +253,14 @@ module reciprocal (
 
   always_ff @(posedge clk) begin
     product_exponent <= seed_exponent;
-    product_sum <= level_sum[7];
-    product_carry <= level_carry[7];
+    product_sum <= level_sum[7][37:1];
+    product_carry <= level_carry[7][37:1];
   end
 
   // Stage 4: Newton step
-  logic [37:0] step_sum;
+  // Bit 0 of the rows is dropped: the carry row's is always 0, so the sum row's
+  // reaches only bit 0 of the step, which the estimate does not take.
+  logic [37:1] step_sum;
   logic        step_valid;
   logic        step_inverse;
   logic [4:0]  step_exponent;

@@ -99,6 +99,12 @@ module sequencer (
   assign dec_steps = frame_len[6:0] - 7'd8;
   assign dec_info_bits = frame_len[6:0] - 7'd12;
 
+  // The buffer is taken in the Take state and released with the done event,
+  // and the reciprocal of lambda is started with the frame
+  assign frame_take = state == Take;
+  assign frame_release = ev_done;
+  assign inv_start = frame_begin;
+
   // Frame and pass control
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -108,11 +114,8 @@ module sequencer (
       last_pass <= '0;
       sym_index <= '0;
       frame_len <= 8'd128;
-      frame_take <= 1'b0;
-      frame_release <= 1'b0;
       frame_begin <= 1'b0;
       pass_start <= 1'b0;
-      inv_start <= 1'b0;
       x_build <= 1'b0;
       x_index <= '0;
       bc_x_start <= 1'b0;
@@ -130,22 +133,16 @@ module sequencer (
       busy <= 1'b0;
       pass <= '0;
       sym_index <= '0;
-      frame_take <= 1'b0;
-      frame_release <= 1'b0;
       frame_begin <= 1'b0;
       pass_start <= 1'b0;
-      inv_start <= 1'b0;
       x_build <= 1'b0;
       bc_x_start <= 1'b0;
       soft_fetch <= 1'b0;
       dec_start <= 1'b0;
       ev_done <= 1'b0;
     end else begin
-      frame_take <= 1'b0;
-      frame_release <= 1'b0;
       frame_begin <= 1'b0;
       pass_start <= 1'b0;
-      inv_start <= 1'b0;
       x_build <= 1'b0;
       bc_x_start <= 1'b0;
       soft_fetch <= 1'b0;
@@ -156,7 +153,6 @@ module sequencer (
           if (frame_ready && !read_active) begin
             state <= Take;
             busy <= 1'b1;
-            frame_take <= 1'b1;
             pass <= '0;
             sym_index <= '0;
             last_pass <= 3'(cfg_passes - 4'd1);
@@ -173,7 +169,6 @@ module sequencer (
           frame_len <= frame_length;
           frame_begin <= 1'b1;
           pass_start <= 1'b1;
-          inv_start <= 1'b1;
           x_build <= 1'b1;
           x_index <= '0;
         end
@@ -206,7 +201,6 @@ module sequencer (
             if (pass == last_pass) begin
               state <= Done;
               ev_done <= 1'b1;
-              frame_release <= 1'b1;
             end else begin
               state <= Start;
               pass <= pass + 3'd1;
@@ -225,6 +219,9 @@ module sequencer (
   end
 
   // Lane control
+  // The u broadcast starts with the gain
+  assign bc_u_start = gain_valid;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seq_clear <= 1'b0;
@@ -232,14 +229,12 @@ module sequencer (
       seq_init <= 1'b0;
       seq_update <= 1'b0;
       gain_valid <= 1'b0;
-      bc_u_start <= 1'b0;
       hold <= '0;
     end else begin
       seq_clear <= clear;
       seq_start <= bc_x_start && !clear;
       seq_init <= bc_x_start && pass_first && sym_index == 7'd0 && !clear;
       gain_valid <= r_valid && !clear;
-      bc_u_start <= r_valid && !clear;
       seq_update <= gain_valid && !clear;
       if (clear)
         hold <= '0;

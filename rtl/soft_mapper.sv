@@ -80,7 +80,7 @@ module soft_mapper (
   logic signed [13:0] held_im;
   logic signed [13:0] multiplicand;
   logic               product_valid;
-  logic signed [22:0] product;
+  logic signed [21:0] product;
 
   assign data_symbol = sym_index >= 7'd8;
   assign multiplicand = scale_second ? held_im : signed'(z_re);
@@ -101,13 +101,14 @@ module soft_mapper (
     end
   end
 
+  // A 14-bit part times a scale below 256 fits 22 bits
   always_ff @(posedge clk) begin
     if (z_valid)
       held_im <= z_im;
     if ((z_valid && data_symbol) || scale_second)
-      product <= 23'(multiplicand) * signed'({15'd0, llr_scale});
+      product <= 22'(23'(multiplicand) * signed'({15'd0, llr_scale}));
     if (product_valid)
-      eq_wr_llr <= scale_llr(product);
+      eq_wr_llr <= scale_llr(23'(product));
   end
 
   // Soft symbols from the decoder's LLRs
