@@ -22,13 +22,15 @@ module ingress_fifo (
   wire  [7:0][15:0] storage;
 
   logic [3:0] wr_binary;
-  logic [3:0] wr_gray;
+  logic [2:0] wr_gray;
+  logic [3:0] wr_gray_pointer;
   logic [3:0] wr_binary_next;
   logic [3:0] rd_gray_at_wr;
   logic       push;
 
   logic [3:0] rd_binary;
-  logic [3:0] rd_gray;
+  logic [2:0] rd_gray;
+  logic [3:0] rd_gray_pointer;
   logic [3:0] rd_binary_next;
   logic [3:0] wr_gray_at_rd;
   logic       empty;
@@ -36,20 +38,23 @@ module ingress_fifo (
   logic       rd_data_clk;
 
   // Write pointer
-  assign wr_full = wr_gray == {~rd_gray_at_wr[3:2], rd_gray_at_wr[1:0]};
+  // The top bit of a Gray pointer is that of the binary pointer, so only the
+  // three below have flops of their own.
+  assign wr_gray_pointer = {wr_binary[3], wr_gray};
+  assign wr_full = wr_gray_pointer == {~rd_gray_at_wr[3:2], rd_gray_at_wr[1:0]};
   assign push = wr_en & ~wr_full & ~wr_clear;
   assign wr_binary_next = wr_binary + 4'd1;
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       wr_binary <= 4'd0;
-      wr_gray   <= 4'd0;
+      wr_gray   <= 3'd0;
     end else if (wr_clear) begin
       wr_binary <= 4'd0;
-      wr_gray   <= 4'd0;
+      wr_gray   <= 3'd0;
     end else if (push) begin
       wr_binary <= wr_binary_next;
-      wr_gray   <= wr_binary_next ^ (wr_binary_next >> 1);
+      wr_gray   <= wr_binary_next[2:0] ^ wr_binary_next[3:1];
     end
   end
 
@@ -79,37 +84,38 @@ module ingress_fifo (
     sync_bit u_rd_to_wr (
       .clk   (wr_clk),
       .rst_n (wr_rst_n),
-      .d     (rd_gray[i]),
+      .d     (rd_gray_pointer[i]),
       .q     (rd_gray_at_wr[i])
     );
 
     sync_bit u_wr_to_rd (
       .clk   (rd_clk),
       .rst_n (rd_rst_n),
-      .d     (wr_gray[i]),
+      .d     (wr_gray_pointer[i]),
       .q     (wr_gray_at_rd[i])
     );
   end
 
   // Read pointer
-  assign empty = rd_gray == wr_gray_at_rd;
+  assign rd_gray_pointer = {rd_binary[3], rd_gray};
+  assign empty = rd_gray_pointer == wr_gray_at_rd;
   assign pop = rd_en & ~empty & ~rd_clear;
   assign rd_binary_next = rd_binary + 4'd1;
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       rd_binary <= 4'd0;
-      rd_gray   <= 4'd0;
+      rd_gray   <= 3'd0;
       rd_valid  <= 1'b0;
     end else if (rd_clear) begin
       rd_binary <= 4'd0;
-      rd_gray   <= 4'd0;
+      rd_gray   <= 3'd0;
       rd_valid  <= 1'b0;
     end else begin
       rd_valid <= pop;
       if (pop) begin
         rd_binary <= rd_binary_next;
-        rd_gray   <= rd_binary_next ^ (rd_binary_next >> 1);
+        rd_gray   <= rd_binary_next[2:0] ^ rd_binary_next[3:1];
       end
     end
   end

@@ -88,16 +88,16 @@ module infra_fifo_tb;
   // Gray pointers change one bit per edge
   always @(posedge wr_clk) begin
     #0.1;
-    if (wr_rst_n && !wr_clear && several_bits(dut.wr_gray ^ last_wr_gray))
-      fail($sformatf("write Gray pointer %b -> %b", last_wr_gray, dut.wr_gray));
-    last_wr_gray = dut.wr_gray;
+    if (wr_rst_n && !wr_clear && several_bits(dut.wr_gray_pointer ^ last_wr_gray))
+      fail($sformatf("write Gray pointer %b -> %b", last_wr_gray, dut.wr_gray_pointer));
+    last_wr_gray = dut.wr_gray_pointer;
   end
 
   always @(posedge rd_clk) begin
     #0.1;
-    if (rd_rst_n && !rd_clear && several_bits(dut.rd_gray ^ last_rd_gray))
-      fail($sformatf("read Gray pointer %b -> %b", last_rd_gray, dut.rd_gray));
-    last_rd_gray = dut.rd_gray;
+    if (rd_rst_n && !rd_clear && several_bits(dut.rd_gray_pointer ^ last_rd_gray))
+      fail($sformatf("read Gray pointer %b -> %b", last_rd_gray, dut.rd_gray_pointer));
+    last_rd_gray = dut.rd_gray_pointer;
   end
 
   // Random stimulus on the falling edges
