@@ -89,3 +89,15 @@ own-estimate-chip:
 .PHONY: own-bad
 own-bad:
 	scripts/own/bad_inputs.sh
+
+# Flat timing with the GDS's metal fill in the parasitics of both levels,
+# against the same extraction without it. It runs apart from own, and
+# own-fill-timing-bad must fail on the GDS before fill.
+.PHONY: own-fill-timing own-fill-timing-bad
+own-fill-timing:
+	OWN_CHIP_DB=$(OWN_CHIP_FINAL) OWN_LANE_DB=$(OWN_LANE_DB) OWN_FILL_OUT=$(OWN)/fill scripts/own/fill_timing.sh
+
+own-fill-timing-bad:
+	@mkdir -p $(OWN)
+	OWN_FILL_GDS=build/chip/final/uruk_chip_sealed.gds OWN_FILL_OUT=$(OWN)/fill_bad scripts/own/fill_timing.sh \
+	  > $(OWN)/fill_bad.log 2>&1; test $$? -ne 0 && grep "^FAIL fill_timing: .* has no metal fill" $(OWN)/fill_bad.log

@@ -52,7 +52,18 @@ if {$level eq "uruk_chip"} {
 }
 link_design $level
 
-# Parasitics: the level's own, then each lane's below its instance
+# Parasitics: the level's own, then each lane's below its instance, from the
+# sign-off runs. OWN_PARASITICS may name a folder of other extractions of the
+# chip instead, with uruk_chip.spef and uruk_lane_NAME.spef for each lane,
+# NAME being the instance name with other characters than letters and
+# digits made underscores.
+set parasitics [own_setting OWN_PARASITICS ""]
+proc lane_parasitics {instance} {
+  if {$::parasitics eq ""} {
+    return $::lane_run/parasitics/$::corner_name.spef
+  }
+  return $::parasitics/uruk_lane_[regsub -all {[^A-Za-z0-9]+} $instance _].spef
+}
 proc read_parasitics {path {instance ""}} {
   if {![file exists $path]} {
     error "flat design: $path does not exist"
@@ -65,7 +76,7 @@ proc read_parasitics {path {instance ""}} {
 }
 set lane_instances {}
 if {$level eq "uruk_chip"} {
-  read_parasitics $chip_run/parasitics/$corner_name.spef
+  read_parasitics [expr {$parasitics eq "" ? "$chip_run/parasitics/$corner_name.spef" : "$parasitics/uruk_chip.spef"}]
   foreach inst [get_cells -hierarchical *] {
     if {[get_property $inst ref_name] eq "uruk_lane"} {
       lappend lane_instances [get_full_name $inst]
@@ -75,7 +86,7 @@ if {$level eq "uruk_chip"} {
     error "flat design: no uruk_lane instance in the chip netlist"
   }
   foreach instance $lane_instances {
-    read_parasitics $lane_run/parasitics/$corner_name.spef $instance
+    read_parasitics [lane_parasitics $instance] $instance
   }
 } else {
   read_parasitics $lane_run/parasitics/$corner_name.spef
