@@ -205,6 +205,7 @@ include flow/chip/chip.mk
 # The project's own checks
 
 include flow/own.mk
+include flow/handoff.mk
 
 # Both levels from a clean checkout to GDS, the whole sign-off of each, then
 # the own checks, which run to the end and fail if any of them fails

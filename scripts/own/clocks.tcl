@@ -11,6 +11,9 @@ source scripts/own/flat_design.tcl
 set insertion_limit 3.5
 set skew_limit 0.6
 set out [own_setting OWN_OUT build/own/clocks]
+# The hand-off report lists the figures in every mode and corner, where a
+# miss is reported and the script still ends without an error.
+set report_only [own_setting OWN_REPORT_ONLY 0]
 file mkdir $out
 set clock [get_clocks clk]
 set half_period [expr {[get_property $clock period] / 2.0}]
@@ -175,6 +178,6 @@ foreach sram $srams {
 close $report
 puts "clocks: sinks in $out/${level}_sinks.tsv, hand-off report in $out/${level}_handoff.txt"
 
-if {$failures} {
+if {$failures && !$report_only} {
   error "clocks: $failures checks failed in $level"
 }

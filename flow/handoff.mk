@@ -1,0 +1,109 @@
+# Hand-off views of both levels from their final databases, with a manifest and checks by use
+
+HANDOFF := build/handoff
+HANDOFF_WORK := build/handoff_work
+HANDOFF_LEVELS := uruk_lane uruk_chip
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func scan
+
+HANDOFF_DB_uruk_lane := $(LANE)/final.odb
+HANDOFF_DB_uruk_chip := $(CHIP)/final.odb
+HANDOFF_EXTRACTION_uruk_lane := $(LANE)/final/uruk_lane.spef
+HANDOFF_EXTRACTION_uruk_chip := $(CHIP)/final/uruk_chip.spef
+HANDOFF_SDC_uruk_lane := flow/lane/uruk_lane.sdc
+HANDOFF_SDC_uruk_chip := flow/chip/uruk_chip.sdc
+HANDOFF_SCALE_slow := 1.12
+HANDOFF_SCALE_typ := 1
+HANDOFF_SCALE_fast := 0.88
+
+HANDOFF_VIEWS := $(HANDOFF)/gds/uruk_chip.gds $(HANDOFF)/gds/uruk_lane.gds \
+  $(HANDOFF)/lef/uruk_chip.lef $(HANDOFF)/lef/uruk_lane.lef \
+  $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS), \
+    $(HANDOFF)/lib/$(level)_$(corner).lib $(HANDOFF)/spef/$(level)_$(corner).spef) \
+    $(HANDOFF)/verilog/$(level).v $(HANDOFF)/verilog/$(level).pg.v \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/$(level)_$(mode).sdc)) \
+  $(HANDOFF)/clocks/uruk_chip_clocks.txt
+
+.PHONY: handoff handoff-bad
+handoff: $(HANDOFF)/MANIFEST.tsv $(HANDOFF_WORK)/check/passed
+
+# An OpenROAD session of the hand-off: $(1) script, $(2) log name, $(3) environment
+define handoff_openroad
+	@mkdir -p $(dir $@) $(HANDOFF_WORK)/logs
+	env $(3) timeout 3600 openroad -no_init -exit -threads $(THREADS) $(1) > $(HANDOFF_WORK)/logs/$(2).log 2>&1 \
+	  || { tail -n 40 $(HANDOFF_WORK)/logs/$(2).log; exit 1; }
+endef
+
+# GDS and the lane's views, as built
+$(HANDOFF)/gds/uruk_chip.gds: $(CHIP)/final.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF)/gds/uruk_lane.gds: $(LANE)/final.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF)/lef/uruk_lane.lef: $(LANE)/final/uruk_lane.lef
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF)/lib/uruk_lane_%.lib: $(LANE)/final/uruk_lane_%.lib
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# Chip outline and pad pins
+$(HANDOFF)/lef/uruk_chip.lef: $(CHIP)/final.odb flow/handoff/abstract.tcl
+	$(call handoff_openroad,flow/handoff/abstract.tcl,abstract_uruk_chip,HANDOFF_DB=$< HANDOFF_OUT=$@)
+
+# Netlists, SPEF of each corner and SDC of each mode
+define handoff_level
+$(HANDOFF)/verilog/$(1).v $(HANDOFF)/verilog/$(1).pg.v &: $(HANDOFF_DB_$(1)) flow/handoff/netlist.tcl
+	$$(call handoff_openroad,flow/handoff/netlist.tcl,netlist_$(1),HANDOFF_DB=$(HANDOFF_DB_$(1)) \
+	  HANDOFF_NETLIST=$(HANDOFF)/verilog/$(1).v HANDOFF_SUPPLY_NETLIST=$(HANDOFF)/verilog/$(1).pg.v)
+
+$(HANDOFF)/spef/$(1)_%.spef: $(HANDOFF_DB_$(1)) flow/handoff/spef.sh
+	flow/handoff/spef.sh $(HANDOFF_EXTRACTION_$(1)) $$@ $$(HANDOFF_SCALE_$$*)
+
+$(HANDOFF)/sdc/$(1)_%.sdc: $(HANDOFF_DB_$(1)) $(HANDOFF)/spef/$(1)_slow.spef $(HANDOFF)/lib/uruk_lane_slow.lib \
+  $(HANDOFF_SDC_$(1)) flow/handoff/constraints.tcl flow/common/views.tcl flow/chip/setup.tcl
+	$$(call handoff_openroad,flow/handoff/constraints.tcl,constraints_$(1)_$$*,LANE_VIEWS=$(LANE)/final \
+	  HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$* HANDOFF_DB=$(HANDOFF_DB_$(1)) HANDOFF_SPEF=$(HANDOFF)/spef/$(1)_slow.spef \
+	  HANDOFF_LANE_LIB=$(HANDOFF)/lib/uruk_lane_slow.lib HANDOFF_SDC=$(HANDOFF_SDC_$(1)) HANDOFF_OUT=$$@)
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+
+# Chip timing model, one session a corner
+$(HANDOFF)/lib/uruk_chip_%.lib: $(CHIP)/final.odb $(HANDOFF)/spef/uruk_chip_%.spef $(HANDOFF)/lib/uruk_lane_%.lib \
+  flow/chip/uruk_chip.sdc flow/handoff/timing_model.tcl flow/common/views.tcl flow/chip/setup.tcl
+	$(call handoff_openroad,flow/handoff/timing_model.tcl,timing_model_uruk_chip_$*,LANE_VIEWS=$(LANE)/final \
+	  HANDOFF_CORNER=$* HANDOFF_DB=$(CHIP)/final.odb HANDOFF_SPEF=$(HANDOFF)/spef/uruk_chip_$*.spef \
+	  HANDOFF_LANE_LIB=$(HANDOFF)/lib/uruk_lane_$*.lib HANDOFF_SDC=flow/chip/uruk_chip.sdc HANDOFF_OUT=$@)
+
+# Clock report, flat in both modes at slow and fast
+$(HANDOFF)/clocks/uruk_chip_clocks.txt: $(LANE)/final.odb $(CHIP)/final.odb \
+  $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/verilog/$(level).v $(HANDOFF)/spef/$(level)_slow.spef \
+    $(HANDOFF)/spef/$(level)_fast.spef) \
+  flow/handoff/clocks.sh scripts/own/clocks.tcl scripts/own/flat_design.tcl flow/chip/uruk_chip.sdc \
+  flow/lane/uruk_lane.sdc
+	flow/handoff/clocks.sh $(HANDOFF) $@ $(HANDOFF_WORK)
+
+$(HANDOFF)/MANIFEST.tsv: $(HANDOFF_VIEWS) flow/handoff/manifest.py
+	$(PYTHON_EXE) flow/handoff/manifest.py $(HANDOFF)
+
+# Checks by use: the lane's LEF and GDS against those that the chip's
+# sign-off read, the SPEF against the sign-off runs' own, and the chip timed
+# on the hand-off views against flat timing, which reads the sign-off runs'
+# netlists and parasitics
+HANDOFF_SIGNOFF_INPUTS := $(foreach run,$(OWN_LANE_SIGNOFF) $(OWN_CHIP_SIGNOFF),$(run)/layout/final.v \
+  $(run)/parasitics/slow_1p08V_125C.spef $(run)/parasitics/typ_1p20V_25C.spef $(run)/parasitics/fast_1p32V_m40C.spef)
+
+$(HANDOFF_WORK)/check/passed: $(HANDOFF_VIEWS) $(HANDOFF_SIGNOFF_INPUTS) signoff/uruk_chip.toml \
+  flow/handoff/check.py flow/handoff/slack.tcl flow/handoff/flat_timing.tcl flow/handoff/hierarchical_timing.tcl \
+  scripts/own/flat_timing.sh scripts/own/flat_timing.tcl scripts/own/flat_design.tcl
+	@rm -f $@
+	$(PYTHON_EXE) flow/handoff/check.py $(HANDOFF) $(HANDOFF_WORK)/check
+	touch $@
+
+# The checks on bad inputs, each of which must fail
+handoff-bad: $(HANDOFF)/MANIFEST.tsv
+	flow/handoff/bad_inputs.sh $(HANDOFF) $(HANDOFF_WORK)/bad
