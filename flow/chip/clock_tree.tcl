@@ -3,6 +3,7 @@
 source flow/common/views.tcl
 source flow/common/stage_report.tcl
 source flow/chip/setup.tcl
+source flow/common/repair.tcl
 source flow/chip/trunk.tcl
 
 set build [expr {[info exists ::env(CHIP_BUILD)] ? $::env(CHIP_BUILD) : "build/chip"}]
@@ -32,6 +33,7 @@ $clk_core setSigType CLOCK
 set lanes {}
 set sinks {}
 set gates {}
+set test_muxes {}
 foreach iterm [$clk_core getITerms] {
   if {![$iterm isInputSignal]} {
     continue
@@ -52,7 +54,9 @@ foreach iterm [$clk_core getITerms] {
   if {$group eq ""} {
     error "clock tree: [$inst getName] belongs to no sink group"
   }
-  if {[trunk_is_gate $inst]} {
+  if {[string match sg13g2_mux2_* $master]} {
+    lappend test_muxes $iterm
+  } elseif {[trunk_is_gate $inst]} {
     dict lappend gates $group $iterm
   } else {
     dict lappend sinks $group $iterm
@@ -137,8 +141,6 @@ dict for {group members} $sinks {
     set tap_net [trunk_buffer clk_tap_${group}_gates sg13g2_buf_16 [trunk_centroid $members] $branch_net]
     trunk_move $members $tap_net
     lappend tree_roots $tap_net
-    # The test clock muxes carry clk only in scan shift, so they take no
-    # part in the balance of the functional tree.
     set gated {}
     foreach iterm $members {
       if {[string match sg13g2_*lgcp_* [[[$iterm getInst] getMaster] getName]]} {
@@ -146,6 +148,33 @@ dict for {group members} $sinks {
       }
     }
     lappend balance [list clk_tap_${group}_gates [trunk_input $tap_net] {} 0.0 $gated]
+  }
+}
+
+# Test clock muxes
+# In scan shift the sample and SPI flops take clk through their muxes, and
+# their own trees follow the muxes. Behind the ingress gates' tap they came
+# 0.5 ns after the core's flops. The muxes get a tap of their own, branched
+# from the nearest trunk stage, and each mux is trimmed so that its flops
+# meet the target through it.
+if {[llength $test_muxes]} {
+  set centre [trunk_centroid $test_muxes]
+  set nearest [lindex [lsort -real -index 0 [lmap node $nodes {
+    list [trunk_distance [lindex $node 1] $centre] {*}$node
+  }]] 0]
+  lassign $nearest distance node_net node_point
+  set branch_points [trunk_points [list $node_point [list [lindex $centre 0] [lindex $node_point 1]] $centre] 300.0]
+  set branch_net [trunk_chain clk_branch_test sg13g2_buf_8 [concat [list $node_point] [lrange $branch_points 0 end-1]] $node_net]
+  set tap_net [trunk_buffer clk_tap_test sg13g2_buf_8 $centre $branch_net]
+  trunk_move $test_muxes $tap_net
+  set units {}
+  foreach iterm $test_muxes {
+    set mux [$iterm getInst]
+    lappend units [list [$mux getName] $iterm [trunk_sinks_behind $iterm] [$mux findITerm A0]]
+  }
+  lappend balance [list clk_tap_test [trunk_input $tap_net] {} 0.0 $units]
+  foreach iterm $test_muxes {
+    lappend tree_roots [[trunk_output [$iterm getInst]] getNet]
   }
 }
 detailed_placement
@@ -280,6 +309,11 @@ foreach net $trunk_nets {
 # arrival about 0.4 ns late. A second global route in one session stops on
 # the first one's routes (GRT-0226), so each round routes incrementally.
 trunk_route_clocks
+size_clock_buffers {^clkbuf_} {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} 0.2 0.015
+# Only a placement estimate clears the nets that the swaps left invalid,
+# which the trims' incremental routes would stop on (EST-0104).
+estimate_parasitics -placement
+estimate_parasitics -global_routing
 set target [trunk_target $balance]
 foreach round {first second third leaves} {
   global_route -start_incremental

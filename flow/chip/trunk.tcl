@@ -244,6 +244,18 @@ proc trunk_unit_arrival {pins lead} {
   expr {[trunk_mean $pins] + $lead}
 }
 
+# A unit is {name trim pins}, or {name trim pins via} for a test clock
+# mux, whose pins take clk only in scan shift: their functional clock's
+# arrivals less its arrival at the mux's other input give the depth behind
+# the mux, which counts from the trim pin.
+proc trunk_unit_time {unit} {
+  lassign $unit name trim pins via
+  if {$via eq ""} {
+    return [trunk_mean $pins]
+  }
+  expr {[trunk_arrival $trim] + [trunk_mean $pins] - [trunk_arrival $via]}
+}
+
 # The lane's Liberty gives the late insertion of its own tree at its clock
 # pin, rising.
 proc trunk_lane_lead {path} {
@@ -261,7 +273,7 @@ proc trunk_lane_lead {path} {
 # units {name trim pins} below, an SRAM or a clock gate's flops.
 proc trunk_latest {tap} {
   lassign $tap name trim pins lead units
-  set arrivals [lmap unit $units { trunk_unit_arrival [lindex $unit 2] 0.0 }]
+  set arrivals [lmap unit $units { trunk_unit_time $unit }]
   if {[llength $pins]} {
     lappend arrivals [trunk_unit_arrival $pins $lead]
   }
@@ -319,7 +331,7 @@ proc trunk_balance {balance target short allowance} {
     set latest [trunk_latest $tap]
     set count [trunk_trim [list $trim] [expr {$target - $short - $latest}] $allowance]
     foreach unit $units {
-      set arrival [trunk_unit_arrival [lindex $unit 2] 0.0]
+      set arrival [trunk_unit_time $unit]
       incr count [trunk_trim [list [lindex $unit 1]] [expr {$latest - $arrival}] $allowance]
     }
     puts [format "Balance %-24s latest unit %.3f ns, %d trim cells" $name $latest $count]
@@ -329,12 +341,25 @@ proc trunk_balance {balance target short allowance} {
 # Trims at the leaf drivers whose flops come early
 proc trunk_balance_leaves {balance target} {
   set leaves {}
+  set srams {}
   foreach tap $balance {
     lassign $tap name trim pins lead units
     if {$lead != 0.0} {
       continue
     }
-    foreach pin [concat $pins {*}[lmap unit $units { lindex $unit 2 }]] {
+    foreach unit $units {
+      if {[llength $unit] > 3} {
+        continue
+      }
+      foreach pin [lindex $unit 2] {
+        if {[[[$pin getInst] getMaster] isBlock]} {
+          lappend srams $pin
+        } else {
+          dict lappend leaves [[[$pin getNet] getFirstOutput] getInst] $pin
+        }
+      }
+    }
+    foreach pin $pins {
       if {![[[$pin getInst] getMaster] isBlock]} {
         dict lappend leaves [[[$pin getNet] getFirstOutput] getInst] $pin
       }
@@ -364,6 +389,15 @@ proc trunk_balance_leaves {balance target} {
     }
   }
   puts "Balance leaves: $trimmed of [dict size $leaves] leaf drivers early, $count trim cells"
+
+  # The leaf trims bring the flops up to the target, and an SRAM trimmed
+  # to its tap's latest unit in the rounds before then comes early against
+  # the flops that it exchanges data with (0.2 ns before this round).
+  set count 0
+  foreach pin $srams {
+    incr count [trunk_trim [list $pin] [expr {$target - [trunk_arrival $pin]}] 0.02]
+  }
+  puts "Balance SRAMs: [llength $srams] clock pins, $count trim cells"
 }
 
 # Reports
@@ -380,7 +414,7 @@ proc trunk_report {balance} {
     puts $line
     foreach unit $units {
       lassign $unit unit_name unit_trim unit_pins
-      puts [format "    %-50s %4d sinks, mean %.3f ns" $unit_name [llength $unit_pins] [trunk_mean $unit_pins]]
+      puts [format "    %-50s %4d sinks, mean %.3f ns" $unit_name [llength $unit_pins] [trunk_unit_time $unit]]
     }
   }
   trunk_summary $balance
@@ -395,7 +429,7 @@ proc trunk_summary {balance} {
         [[lindex $pins 0] getName] [trunk_arrival [lindex $pins 0]] [trunk_unit_arrival $pins $lead]]
       continue
     }
-    foreach pin [concat $pins {*}[lmap unit $units { lindex $unit 2 }]] {
+    foreach pin [concat $pins {*}[lmap unit $units { expr {[llength $unit] > 3 ? {} : [lindex $unit 2]} }]] {
       lappend chip [trunk_arrival $pin]
     }
   }

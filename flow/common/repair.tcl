@@ -28,3 +28,69 @@ proc remove_rebuffer_chains {} {
     remove_buffers {*}$chained
   }
 }
+
+# Clock tree buffers sized for slew
+# The tree builder gives every tree root a 16x buffer and sizes its levels
+# for drive. Each buffer whose name matches pattern takes the smallest of
+# masters, smallest first, at which every pin it drives sees at most
+# max_slew ns and the buffer's delay to its latest load grows by at most
+# max_delay ns, both at the slow corner on the parasitics estimated last.
+# The delay bound keeps the builder's balance. The buffers go from the root
+# down, so that each one's delay is read with the slew that its new driver
+# gives. Smaller buffers only lighten the nets above them, and each stays
+# within its old outline, so the placement stays legal. The swap is made in
+# the database: the resizer's replace_cell leaves the parasitics of a later
+# incremental global route inconsistent (EST-0104).
+proc size_clock_buffers {pattern masters max_slew max_delay} {
+  set before 0.0
+  set after 0.0
+  set changed 0
+  set order {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $pattern [$inst getName]] && ![$inst isDoNotTouch]
+        && [[$inst getMaster] getName] in $masters} {
+      set input [get_pins -of_objects [sta::find_instance [$inst getName]] -filter "direction == input"]
+      lappend order [list [get_property $input arrival_max_rise] $inst]
+    }
+  }
+  foreach entry [lsort -real -index 0 $order] {
+    set inst [lindex $entry 1]
+    set original [[$inst getMaster] getName]
+    set cell [sta::find_instance [$inst getName]]
+    set input [get_pins -of_objects $cell -filter "direction == input"]
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+    set area_of_original [expr {[ord::dbu_to_microns [[$inst getMaster] getWidth]] * [ord::dbu_to_microns [[$inst getMaster] getHeight]]}]
+    set before [expr {$before + $area_of_original}]
+    set delay_of_original [clock_buffer_delay $input $loads]
+    foreach master $masters {
+      if {$master ne [[$inst getMaster] getName]} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+      }
+      if {$master eq $original} {
+        break
+      }
+      set worst 0.0
+      foreach pin $loads {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+      if {$worst <= $max_slew && [clock_buffer_delay $input $loads] - $delay_of_original <= $max_delay} {
+        break
+      }
+    }
+    if {[[$inst getMaster] getName] ne $original} {
+      incr changed
+    }
+    set after [expr {$after + [ord::dbu_to_microns [[$inst getMaster] getWidth]] * [ord::dbu_to_microns [[$inst getMaster] getHeight]]}]
+  }
+  puts [format "Clock buffers sized for %.3f ns of slew and %.3f ns more delay: %d changed, %.0f um2 to %.0f um2" \
+    $max_slew $max_delay $changed $before $after]
+}
+
+proc clock_buffer_delay {input loads} {
+  set latest 0.0
+  foreach pin $loads {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  expr {$latest - [get_property $input arrival_max_rise]}
+}

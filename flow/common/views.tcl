@@ -53,8 +53,16 @@ proc set_kit_dont_use {} {
 }
 
 # Wire parasitics of the platform, for placement-based estimates
+# The platform's script gives each via a tenth of the technology LEF's
+# resistance per cut (2 ohms on Via1 to Via4, against 20), and the database
+# keeps it, so every estimate and extraction after it read 0.38 ns more
+# setup slack on the chip than sign-off's extraction did. The cuts get the
+# technology LEF's values back.
 proc set_kit_wire_rc {} {
   source $::platform_dir/setRC.tcl
+  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+  }
 }
 
 # Routing tracks on the cells' grid: 0.48 um across and 0.42 um along the

@@ -3,6 +3,7 @@
 source flow/common/views.tcl
 source flow/common/checks.tcl
 source flow/common/stage_report.tcl
+source flow/common/repair.tcl
 
 read_kit_libs {slow fast} {RM_IHPSG13_1P_512x64_c2_bm_bist}
 read_db build/lane/placed.odb
@@ -77,6 +78,51 @@ foreach driver [get_cells -filter "ref_name =~ sg13g2_buf_*" {clkbuf_* delaybuf_
   }
   puts "Clock buffer [get_full_name $driver]: [llength $loads] loads split in $groups groups"
 }
+
+estimate_parasitics -placement
+size_clock_buffers {^clkbuf_} {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} 0.2 0.02
+
+# Bank clock
+# The builder's latency balance puts a chain of delay buffers in front of
+# the bank's clock pin, which then came 0.17 ns after the flops, against
+# the 0.1 ns of useful skew that the specification allows at an SRAM. The
+# chain's last buffers come off until the bank stands within 0.05 ns of the
+# flops' mean arrival.
+set bank_clock [[$block findInst u_bank.u_macro] findITerm A_CLK]
+proc mean_flop_arrival {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  expr {$sum / $count}
+}
+set bank_pin [sta::find_pin [$bank_clock getName]]
+set removed 0
+while {[get_property $bank_pin arrival_max_rise] - [mean_flop_arrival] > 0.05} {
+  set driver [[[$bank_clock getNet] getFirstOutput] getInst]
+  if {![string match delaybuf_* [$driver getName]]} {
+    break
+  }
+  set input [[$driver findITerm A] getNet]
+  set output [[$driver findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $driver} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $output
+  estimate_parasitics -placement
+  incr removed
+}
+puts [format "Bank clock: %d delay buffers taken off, %.3f ns against the flops' %.3f ns" $removed \
+  [get_property $bank_pin arrival_max_rise] [mean_flop_arrival]]
 
 # Legalization of the tree buffers
 detailed_placement
