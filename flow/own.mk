@@ -18,7 +18,7 @@ OWN_SCAN_DB ?= $(firstword $(wildcard $(OWN_CHIP_FINAL)) build/chip/placed.odb)
   own-timing own-timing-lane own-timing-chip own-layers own-layers-lane own-layers-chip own-lane-pins
 own: own-scan own-area own-clocks own-timing own-layers own-lane-pins
 own-area: own-area-lane own-area-chip
-own-clocks: own-clocks-lane own-clocks-chip
+own-clocks: own-clocks-lane own-clocks-chip own-clocks-chip-scan
 own-timing: own-timing-lane own-timing-chip
 own-layers: own-layers-lane own-layers-chip
 
@@ -52,6 +52,16 @@ own-clocks-lane own-clocks-chip: own-clocks-%:
 	  || { $(call own_failed,$(OWN)/clocks/uruk_$*.log,clocks uruk_$*); }
 	@grep -E "^(PASS|FAIL)" $(OWN)/clocks/uruk_$*.log
 	@cat $(OWN)/clocks/uruk_$*_handoff.txt
+
+# The same in scan shift, where the sample and SPI flops take clk through
+# the test clock muxes
+.PHONY: own-clocks-chip-scan
+own-clocks-chip-scan:
+	@mkdir -p $(OWN)/clocks_scan
+	OWN_LEVEL=uruk_chip OWN_MODE=scan OWN_OUT=$(OWN)/clocks_scan $(OWN_STA) scripts/own/clocks.tcl \
+	  > $(OWN)/clocks_scan/uruk_chip.log 2>&1 || { $(call own_failed,$(OWN)/clocks_scan/uruk_chip.log,clocks uruk_chip scan); }
+	@grep -E "^(PASS|FAIL)" $(OWN)/clocks_scan/uruk_chip.log
+	@cat $(OWN)/clocks_scan/uruk_chip_handoff.txt
 
 # Flat timing in both modes at the slow and fast corners
 own-timing-lane own-timing-chip: own-timing-%:
