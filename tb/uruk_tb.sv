@@ -768,10 +768,15 @@ module uruk_tb;
   endtask
 
   // The noisy frame follows another without a reset, so its last byte, which holds only tail
-  // bits, must not keep bits of the frame before.
+  // bits, must not keep bits of the frame before. The full-scale frame is the bench's own case:
+  // its first symbol puts lambda + x^H u between 128 and 256, an exponent of the reciprocal
+  // that no channel case reaches.
   task automatic run_cfo();
     decode_alone("cfo", 1'b0, 1'b0);
     decode_alone("noisy", 1'b0, 1'b0);
+    case_root = "tb/cases/";
+    decode_alone("full_scale", 1'b0, 1'b0);
+    case_root = "tests/cases/";
   endtask
 
   task automatic run_spi();
