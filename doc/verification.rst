@@ -110,8 +110,10 @@ Exponent 15 read as 7
 ---------------------
 
 The ``full_scale`` frame sets bit 30 as the top bit of lambda + x^H u in its
-first symbol. With the exponent read as 7 the mutant's first r is far from
-the model's 254, and every tap, LLR and decoded byte of the frame differs.
+first symbol, where the model's r is 254. The mutant shifts that sum by 7
+instead of 15, and in the ``cfo`` run on a copy of the RTL with this change
+both decoded bytes, all 32 taps and all 64 LLRs of the frame differ from the
+model.
 
 Compressor bit
 --------------
