@@ -28,7 +28,7 @@ set_dont_use [get_lib_cells sg13g2_IOPad*]
 file mkdir build/chip/eco
 exec env CHIP_EXTRACT_DB=$source CHIP_EXTRACT_SPEF=build/chip/eco/$mode.spef \
     openroad -no_init -exit -threads 4 flow/chip/extract.tcl > build/chip/eco/extract_$mode.log 2>@1
-read_spef build/chip/eco/$mode.spef
+read_corner_spef build/chip/eco/$mode.spef {slow fast}
 
 set hold_before [expr {min([corner_slack slow min], [corner_slack fast min]) * 1e9}]
 puts [format "ECO %s: hold WNS %.3f ns before" $mode $hold_before]
@@ -146,5 +146,5 @@ check_placement -verbose
 write_db $target
 exec env CHIP_EXTRACT_DB=$target CHIP_EXTRACT_SPEF=build/chip/eco/${mode}_after.spef \
     openroad -no_init -exit -threads 4 flow/chip/extract.tcl > build/chip/eco/extract_${mode}_after.log 2>@1
-read_spef build/chip/eco/${mode}_after.spef
+read_corner_spef build/chip/eco/${mode}_after.spef {slow fast}
 chip_report_stage eco_$mode

@@ -19,12 +19,10 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
   build/chip/final/uruk_chip.v
 
 # Extracted timing
-# The kit's rules have one nominal corner, so both corners read the same
-# extraction here. Sign-off scales it for its own corners.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
 write_spef build/chip/final/uruk_chip.spef
-read_spef build/chip/final/uruk_chip.spef
+read_corner_spef build/chip/final/uruk_chip.spef {slow fast}
 chip_report_stage final
 report_clock_skew -setup
 report_clock_latency -scenes slow

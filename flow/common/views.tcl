@@ -65,6 +65,24 @@ proc set_kit_wire_rc {} {
   }
 }
 
+# Extracted parasitics by corner
+# The kit's extraction rules hold one nominal set. Sign-off times the slow
+# corner with 12% more capacitance and the fast one with 12% less, which a
+# copy of the SPEF with its capacitance unit scaled gives here too, so that
+# the views and repairs after extraction see sign-off's corners.
+set spef_scale {slow 1.12 typ 1.0 fast 0.88}
+
+proc read_corner_spef {path corners} {
+  if {[catch {exec grep -c {^\*C_UNIT 1 PF$} $path}]} {
+    error "read_corner_spef: $path has no capacitance unit of 1 PF"
+  }
+  foreach corner $corners {
+    set scaled [file rootname $path]_$corner.spef
+    exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT [dict get $::spef_scale $corner] PF/" $path > $scaled
+    read_spef -corner $corner $scaled
+  }
+}
+
 # Routing tracks on the cells' grid: 0.48 um across and 0.42 um along the
 # rows on Metal1 to Metal5. The platform's tracks miss that grid, which
 # slows the router by a factor of three on this kit.

@@ -22,7 +22,7 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
 write_spef build/lane/final/uruk_lane.spef
-read_spef build/lane/final/uruk_lane.spef
+read_corner_spef build/lane/final/uruk_lane.spef {slow fast}
 report_stage lane final
 
 # The stage row counts the fill cells too.

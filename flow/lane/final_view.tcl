@@ -18,9 +18,8 @@ set lane_mode flow
 read_sdc_strict flow/lane/uruk_lane.sdc
 set_propagated_clock [all_clocks]
 
-# The kit's extraction rules have one, nominal, set of patterns, so every
-# corner reads the final stage's one extraction.
-read_spef build/lane/final/uruk_lane.spef
+# The final stage's one extraction, scaled to the corner as sign-off does
+read_corner_spef build/lane/final/uruk_lane.spef [list $corner]
 
 write_timing_model -library_name uruk_lane_$corner -cell_name uruk_lane \
   build/lane/final/uruk_lane_$corner.lib
