@@ -129,6 +129,10 @@ proc spread {names} {
     [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]
 }
 
+# Useful skew at an SRAM, from the specification's clock budget
+set useful_skew_limit 0.1
+set skewed 0
+set worst_offset 0.0
 set report [open $out/${level}_handoff.txt w]
 set header [format "%-44s %8s  %-30s  %-30s  %s" "SRAM" "clock" "launching flops: n min mean max" \
   "capturing flops: n min mean max" "SRAM minus mean: launching, capturing"]
@@ -174,8 +178,22 @@ foreach sram $srams {
     puts "FAIL clock_handoff $level: $name has [llength $launching] launching and [llength $capturing] capturing flops on clk"
     incr failures
   }
+  foreach offset $offsets {
+    if {$offset ne "-" && abs($offset) > $useful_skew_limit} {
+      incr skewed
+    }
+  }
+  set worst_offset [expr {max($worst_offset, [tcl::mathfunc::max {*}[lmap offset $offsets {
+    expr {$offset eq "-" ? 0.0 : abs($offset)}
+  }]])}]
 }
 close $report
+set verdict [expr {$skewed ? "FAIL" : "PASS"}]
+if {$skewed} {
+  incr failures
+}
+puts [format "%s sram_useful_skew %s: %d SRAM offsets over %.1f ns, largest %.3f ns against the mean of the flops an SRAM exchanges data with" \
+  $verdict $level $skewed $useful_skew_limit $worst_offset]
 puts "clocks: sinks in $out/${level}_sinks.tsv, hand-off report in $out/${level}_handoff.txt"
 
 if {$failures && !$report_only} {
