@@ -15,12 +15,11 @@ set_kit_dont_use
 set block [ord::get_db_block]
 
 # Ties and synthesis buffers
-# A tie cell serves up to 8 pins, the kit's fanout limit. With one a pin,
-# the reset pins of the flops without reset took 3,952 ties (28,700 um2).
-# The buffers that ABC inserted go: repair puts back those that the
+# Each tied pin gets a tie cell of its own, shared after global placement,
+# and the buffers that ABC inserted go: repair puts back those that the
 # placement needs.
-repair_tie_fanout -separation 2 -max_fanout 8 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
-repair_tie_fanout -separation 2 -max_fanout 8 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 2 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
+repair_tie_fanout -separation 2 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
 remove_buffers
 lassign [chip_cell_area] logic_cells logic_area
 puts [format "Synthesized chip level without ABC buffers: %d core cells, %.0f um2" $logic_cells $logic_area]

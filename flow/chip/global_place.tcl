@@ -1,6 +1,7 @@
 # Chip global placement and the two scan chains, stitched by location
 
 source flow/common/views.tcl
+source flow/common/repair.tcl
 source flow/common/stage_report.tcl
 source flow/chip/setup.tcl
 source flow/chip/pads.tcl
@@ -18,6 +19,8 @@ set block [ord::get_db_block]
 # pass places the cells.
 set density 0.62
 global_placement -density $density -timing_driven -routability_driven
+share_ties sg13g2_tiehi 40.0
+share_ties sg13g2_tielo 40.0
 
 # Scan chains
 # Chain k runs from scan_in[k] through half of the chip's flops and then

@@ -94,3 +94,60 @@ proc clock_buffer_delay {input loads} {
   }
   expr {$latest - [get_property $input arrival_max_rise]}
 }
+
+# Shared tie cells
+# repair_tie_fanout gives every tied pin a tie cell of its own, and the
+# reset pins of the flops without reset took 2,080 tie-high cells in a lane
+# and 3,952 in the chip, 59,000 um2 in all. After global placement the ties
+# of one master are grouped by their loads, at most 8 loads (the kit's
+# fanout limit) within a square of side reach um, and each group keeps one
+# tie cell, moved to the centre of its loads. Detailed placement legalizes
+# them later.
+proc share_ties {master reach} {
+  set block [ord::get_db_block]
+  set step [ord::microns_to_dbu $reach]
+  set buckets [dict create]
+  set before 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    incr before
+    set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    lassign [[lindex $loads 0] getAvgXY] found x y
+    dict lappend buckets [list [expr {$x / $step}] [expr {$y / $step}]] [list $inst $net [lindex $loads 0] $x $y]
+  }
+  set removed 0
+  dict for {key members} $buckets {
+    for {set first 0} {$first < [llength $members]} {incr first 8} {
+      set group [lrange $members $first [expr {$first + 7}]]
+      lassign [lindex $group 0] keeper keeper_net
+      set x 0
+      set y 0
+      foreach member $group {
+        lassign $member inst net load load_x load_y
+        incr x $load_x
+        incr y $load_y
+        if {$inst eq $keeper} {
+          continue
+        }
+        $load disconnect
+        $load connect $keeper_net
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+      }
+      set count [llength $group]
+      $keeper setLocation [expr {$x / $count}] [expr {$y / $count}]
+    }
+  }
+  puts "Ties $master: $before cells, $removed merged into shared ones"
+}

@@ -17,13 +17,12 @@ set_kit_wire_rc
 set_kit_dont_use
 
 # Ties and synthesis buffers
-# A tie cell serves up to 8 pins, the kit's fanout limit: with one a pin,
-# the reset pins of the flops without reset took 2,080 ties (15,100 um2).
+# Each tied pin gets a tie cell of its own, shared after global placement.
 # We take out every buffer that ABC inserted: repair_design puts back the
 # few that placement needs, and the count after this, ties aside, is the
 # lane's size.
-repair_tie_fanout -separation 2 -max_fanout 8 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
-repair_tie_fanout -separation 2 -max_fanout 8 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 2 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
+repair_tie_fanout -separation 2 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
 remove_buffers
 eliminate_dead_logic
 require_constrained

@@ -1,6 +1,7 @@
 # Lane global placement, port placement beside the logic, and the scan chain by location
 
 source flow/common/views.tcl
+source flow/common/repair.tcl
 source flow/common/checks.tcl
 source flow/common/stage_report.tcl
 source flow/lane/ports.tcl
@@ -20,6 +21,8 @@ set density 0.60
 global_placement -skip_io -density $density
 place_lane_ports
 global_placement -density $density -timing_driven -routability_driven
+share_ties sg13g2_tiehi 40.0
+share_ties sg13g2_tielo 40.0
 
 # Scan chain
 # One segment from scan_in to scan_out through every scan flop, in bands of
