@@ -61,6 +61,13 @@ if {$mode eq "func"} {
     repair_design -slew_margin 10 -cap_margin 10
     set_case_analysis 0 [get_ports test_mode]
 }
+# Setup margin for the metal fill
+# The fill drawn into the GDS after this stage is seen by no extraction
+# here. Tied to ground it cost the worst setup paths up to 0.19 ns (make
+# own-fill-timing), so function repairs setup to that margin before hold.
+if {$mode eq "func"} {
+    repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 20
+}
 repair_timing -hold -hold_margin 0.03 -setup_margin 0.0 -max_buffer_percent 5
 
 # Legalization of the new and resized cells only
