@@ -70,74 +70,80 @@ Mutants
 Sign-off's ``mutants`` check draws 30 mutants over all modules and 20 more in
 control logic, and the bench must catch 26 and 14 of them. The draw follows
 the RTL's text, so its numbers move when the RTL changes, and the table
-names each survivor by its place. These are the eight survivors of the draw
-on the RTL of commit 18c9508, with the answer to each.
+names each survivor by its number in the draw and its place. These are the
+six survivors of the draw on the RTL of commit 38c123f, which is still the
+RTL of main, with the answer to each.
 
 .. list-table::
    :header-rows: 1
-   :widths: 55 45
+   :widths: 12 48 40
 
    * - survivor
+     - change
      - answer
-   * - ``reciprocal``: exponent 15 of the normalization read as 7
-     - caught by ``full_scale`` in the ``cfo`` run
-   * - ``reciprocal``: bit 5 of partial product 6 set in the compressor's sum
-       row
+   * - 5, all
+     - ``spi_registers.sv:319``: ``core_wait`` never reset
+     - equivalent at the interface's SPI timing, see `Core read flag`_
+   * - 15, all
+     - ``reciprocal.sv:219``: bit 5 of partial product 6 set in the
+       compressor's sum row
      - equivalent, see `Compressor bit`_
-   * - ``reciprocal``: ``inv_start`` inverted as the condition of the
-       denominator's lambda load
-     - equivalent, see `Denominator's lambda load`_
-   * - ``phase_loop``: ``detect_issue`` stuck at 1 in the load of
+   * - 93, control
+     - ``phase_loop.sv:259``: ``detect_issue`` stuck at 1 in the load of
        ``operand_b_im``
      - equivalent, see `Operand of the phase loop`_
-   * - ``phase_loop``: the error product's condition stuck at 1 in the load
-       of ``err_im``
+   * - 95, control
+     - ``phase_loop.sv:399``: the error product's condition stuck at 1 in the
+       load of ``err_im``
      - equivalent, see `Error register`_
-   * - ``sequencer``: the ``Decode`` match stuck at 1 for ``frame_release``
-     - equivalent, see `Frame release`_
-   * - ``spi_registers``: ``core_wait`` never reset
+   * - 96, control
+     - ``spi_registers.sv:334``: the read completion stuck at 0 for
+       ``core_wait``
      - equivalent at the interface's SPI timing, see `Core read flag`_
-   * - ``spi_registers``: the read completion stuck at 0 for ``core_wait``
-     - equivalent at the interface's SPI timing, see `Core read flag`_
+   * - 110, control
+     - ``reciprocal.sv:170``: ``!clear`` stuck at 1 in the load of
+       ``norm_valid``
+     - equivalent, see `Core reset in the reciprocal`_
 
-With the ``full_scale`` frame in the ``cfo`` run, ``signoff run
-signoff/uruk_chip.toml --only bench,mutants`` on that RTL catches 28 of 30
-over all modules and 15 of 20 in control logic, and the seven survivors left
-are the equivalent ones. The frame and its compares take the ``cfo`` run from
-7 to 8 ms of simulated time (4.9 s in that run).
+``signoff run signoff/uruk_chip.toml --only bench,mutants`` on this RTL
+catches 28 of 30 over all modules and 16 of 20 in control logic. The check
+replaced three other mutants before counting: two flops without reset that it
+proved equivalent (26 and 102) and one unreset lane flop that changes only a
+RAM's idle pins (9).
+
+The draw on the RTL of commit 18c9508 left eight survivors. The exponent
+mutant (exponent 15 of the normalization read as 7) is now number 107 of the
+control draw, and the ``full_scale`` frame of the ``cfo`` run catches it (see
+`Exponent 15 read as 7`_). The
+mutants of the denominator's lambda load and of ``frame_release`` are no
+longer drawn, since commit 1bf88e4 made ``inv_start`` and ``frame_release``
+wires of ``frame_begin`` and ``ev_done``. Mutant 110 is new. The
+``full_scale`` frame and its compares take the ``cfo`` run from 7 to 8 ms of
+simulated time.
 
 Exponent 15 read as 7
 ---------------------
 
 The ``full_scale`` frame sets bit 30 as the top bit of lambda + x^H u in its
 first symbol, where the model's r is 254. The mutant shifts that sum by 7
-instead of 15, and in the ``cfo`` run on a copy of the RTL with this change
-both decoded bytes, all 32 taps and all 64 LLRs of the frame differ from the
-model.
+instead of 15. In the ``cfo`` run on a copy of the RTL of commit 18c9508 with
+this change, both decoded bytes, all 32 taps and all 64 LLRs of the frame
+differ from the model, and the sign-off draw above catches it in the same
+run.
 
 Compressor bit
 --------------
 
 Partial product 6 of low y0^2 has its bits 5:0 at zero, so the mutant adds
 exactly 32 to the carry-save rows and takes 32 off the Newton sum
-base - low y0^2 (mod 2^38), whose bits 37:22 are the estimate. The estimate
-changes only where the low 22 bits of that sum are below 32.
-``python3 tb/newton_margin.py`` computes them from the tables in the RTL for
-all 64 x 512 = 32,768 mantissas. The smallest is 89 (mantissa 40,824), so no
-r changes at any exponent. With 128 as the bound (``python3
-tb/newton_margin.py 7``) the script fails, as it should.
-
-Denominator's lambda load
--------------------------
-
-The mutant loads lambda_q in every cycle without partial sums, except the
-cycle of ``inv_start``, where it holds. The sequencer latches ``LAMBDA`` on
-leaving ``Idle`` and raises ``inv_start`` two cycles later, so in the cycle
-before ``inv_start`` the mutant loads the same lambda_q that the RTL loads in
-the ``inv_start`` cycle, and holds it. The normalization stage takes the
-denominator in every cycle, but its result is used only when ``sum_valid``
-was set. Each such cycle follows either a cycle with ``arrived == 2'b11``,
-where both designs load the sum, or the ``inv_start`` cycle above.
+base - low y0^2 (mod 2^38), whose bits 37:22 are the estimate. The rows keep
+bits 37:1, and bit 0 of the carry row is always 0, so the kept bits still sum
+to bits 37:1 of the whole sum. The estimate changes only where the low 22
+bits of that sum are below 32. ``python3 tb/newton_margin.py`` computes them
+from the tables in the RTL for all 64 x 512 = 32,768 mantissas. On the
+current RTL the smallest is 89 (mantissa 40,824), so no r changes at any
+exponent. With 128 as the bound (``python3 tb/newton_margin.py 7``) the
+script fails, as it should.
 
 Operand of the phase loop
 -------------------------
@@ -155,24 +161,39 @@ Error register
 
 The mutant loads ``err_im`` from every product. Between operations the
 operands hold, so the products repeat the last error product and ``err_im``
-keeps its value. It differs from the RTL only before the first error
-product after reset and, in each symbol, from the derotation to the error
-product. The lanes read e only for the weight products of the update pass,
-which starts after the error product (otherwise the RTL would weight with the
-last symbol's error and fail the bench's tap compare) and has written every
-word and weight by the earliest next u pass, 1,048 cycles after
-``seq_update`` (unit interfaces, "Lane"). The next derotation comes only
-after that u pass.
+keeps its value. It differs from the RTL only before the first error product
+after reset and, in each symbol, from the derotation product to the error
+product. The lanes read e only for the weight products of an update pass
+started by ``seq_update`` in cycle U, and the unit interfaces ("Lane") give
+``err_*`` as valid from U and every weight written by U + 1,048, the earliest
+next ``seq_start``. The next derotation follows the u pass of that
+``seq_start``, so no weight product falls in the window where the two
+``err_im`` differ. A core reset between an error product and its update pass
+also drops the update, and the next frame's first update follows its own
+error product.
 
-Frame release
--------------
+We checked this once on a copy of the RTL with the mutant and a copy of the
+bench that reads inside the design, which is not kept, since the sign-off
+bench sees only the pins. In the 12 runs the lanes' e at each of their 60,850
+weight loads equals the RTL's ``err_im``, and the earliest weight load comes
+8 cycles after the error product.
 
-The mutant raises ``frame_release`` on the last pass's ``dec_done`` in every
-state, not only in ``Decode``. ``dec_done`` comes one cycle after a decoder
-run's last output, and a run starts only from the ``dec_start`` that the
-sequencer gives on moving from ``Finish`` to ``Decode``, where it stays until
-that ``dec_done``. The core reset and ``rst_n`` clear the sequencer and the
-decoder in the same cycle, so ``dec_done`` never comes outside ``Decode``.
+Core reset in the reciprocal
+----------------------------
+
+The mutant lets ``norm_valid`` follow ``sum_valid`` in the first cycle of a
+core reset. ``sum_valid`` is low from the second cycle on, and
+``seed_valid``, the only load of ``norm_valid``, takes it together with
+``!clear``. The extra ``norm_valid`` therefore reaches a later stage only if
+the core reset lasts exactly one cycle. ``clear`` is ``core_clear``, a
+register of ``CTRL`` bit 0, which changes only when a write to ``CTRL``
+commits. ``rst_n`` clears ``CTRL``, ``core_clear`` and the reciprocal's valid
+flags at once. Two writes commit at least 1,650 ns apart at 10 MHz (15 clock
+periods, 100 ns of ``spi_cs_n`` high and 50 ns before the first edge,
+interface, "SPI protocol"), more than 180 ``clk`` cycles after the write
+toggle's synchronizer. In test mode the shift logic takes one transfer per
+``rst_n``, so ``CTRL`` changes at most once between resets. A core reset of
+one cycle therefore cannot be made at the pins.
 
 Core read flag
 --------------
@@ -190,15 +211,15 @@ the branch loads ``read_data`` with 0 and ``read_ack_toggle`` with
 read, and every accepted read loads it again before that edge. The answer
 comes within 38 ``clk`` cycles (330 ns) of the address byte, with
 ``core_rd_ack`` at most 32 cycles after the request (unit interfaces, "SPI
-port and registers"), and its toggle crosses in two ``spi_sclk`` edges, so at 10 MHz it is
-ready by the fifth edge after the address byte and the sixteenth edge is the
-eighth. Outside a read being answered, ``read_last`` differs from
+port and registers"), and its toggle crosses in two ``spi_sclk`` edges, so at
+10 MHz it is ready by the fifth edge after the address byte and the sixteenth
+edge is the eighth. Outside a read being answered, ``read_last`` differs from
 ``read_ack_toggle`` only after a read whose start the register file did not
 see, one that was running when ``rst_n`` rose, which only the unreset flag
 can meet. Realigning the toggles then makes the next read wait for its
 answer instead of being marked ready at once, and the answer is there before
-the sixteenth edge in both. In test mode the
-shift logic takes one transfer per ``rst_n``, so no read follows the core
-reset. Both mutants are therefore equivalent for every transfer that the
-interface specification allows. With an SPI clock far above 10 MHz the
-answer could miss the sixteenth edge and they would differ.
+the sixteenth edge in both. In test mode the shift logic takes one transfer
+per ``rst_n``, so no read follows the core reset. Both mutants are therefore
+equivalent for every transfer that the interface specification allows. With
+an SPI clock far above 10 MHz the answer could miss the sixteenth edge and
+they would differ.
