@@ -113,13 +113,12 @@ RAM's idle pins (9).
 
 The draw on the RTL of commit 18c9508 left eight survivors. The exponent
 mutant (exponent 15 of the normalization read as 7) is now number 107 of the
-control draw, and the ``full_scale`` frame of the ``cfo`` run catches it (see
-`Exponent 15 read as 7`_). The
-mutants of the denominator's lambda load and of ``frame_release`` are no
-longer drawn, since commit 1bf88e4 made ``inv_start`` and ``frame_release``
-wires of ``frame_begin`` and ``ev_done``. Mutant 110 is new. The
-``full_scale`` frame and its compares take the ``cfo`` run from 7 to 8 ms of
-simulated time.
+control draw, and the ``full_scale`` frame of the ``cfo`` run catches it, see
+`Exponent 15 read as 7`_. The mutants of the denominator's lambda load and of
+``frame_release`` are no longer drawn, since commit 1bf88e4 made
+``inv_start`` and ``frame_release`` wires of ``frame_begin`` and ``ev_done``.
+Mutant 110 is new. The ``full_scale`` frame and its compares take the
+``cfo`` run from 7 to 8 ms of simulated time.
 
 Exponent 15 read as 7
 ---------------------
@@ -183,15 +182,15 @@ Core reset in the reciprocal
 
 The mutant lets ``norm_valid`` follow ``sum_valid`` in the first cycle of a
 core reset. ``sum_valid`` is low from the second cycle on, and
-``seed_valid``, the only load of ``norm_valid``, takes it together with
+``seed_valid``, the only flop that reads ``norm_valid``, takes it with
 ``!clear``. The extra ``norm_valid`` therefore reaches a later stage only if
 the core reset lasts exactly one cycle. ``clear`` is ``core_clear``, a
 register of ``CTRL`` bit 0, which changes only when a write to ``CTRL``
-commits. ``rst_n`` clears ``CTRL``, ``core_clear`` and the reciprocal's valid
-flags at once. Two writes commit at least 1,650 ns apart at 10 MHz (15 clock
-periods, 100 ns of ``spi_cs_n`` high and 50 ns before the first edge,
-interface, "SPI protocol"), more than 180 ``clk`` cycles after the write
-toggle's synchronizer. In test mode the shift logic takes one transfer per
+commits or ``rst_n`` falls. ``rst_n`` clears ``CTRL``, ``core_clear`` and the reciprocal's valid
+flags at once. Two writes commit at least 1,650 ns apart (at 10 MHz, 15
+clock periods, 100 ns of ``spi_cs_n`` high and 50 ns before the first edge,
+interface, "SPI protocol"), which is still more than 180 ``clk`` cycles after
+the write toggle's synchronizer. In test mode the shift logic takes one transfer per
 ``rst_n``, so ``CTRL`` changes at most once between resets. A core reset of
 one cycle therefore cannot be made at the pins.
 
