@@ -169,7 +169,8 @@ $(CHIP)/final.odb: $(CHIP)/final.hash
 # GDS with the lane's and the kit's layouts merged, the seal ring and fill
 $(CHIP)/stream.hash: $(CHIP)/final.odb $(LANE)/final.gds FORCE
 	@$(STAGE_HASH) $@ flow/chip/stream.sh flow/chip/seal_ring.py flow/chip/fill.py $(CHIP)/final.def \
-	  $(LANE)/final.gds
+	  $(LANE)/final.gds flow/chip/critical_nets.tcl $(CHIP_ROUTED_COMMON) $(CHIP)/final.odb \
+	  $(CHIP)/final/uruk_chip.spef
 
 $(CHIP)/final.gds: $(CHIP)/stream.hash
 	@flock $(CHIP)/.lock $(SHELL) -c '[ $@ -nt $< ] && exit 0; \

@@ -54,7 +54,24 @@ PDK=ihp-sg13g2 KLAYOUT_PATH=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout klayout -n sg
 sealed=build/chip/final/uruk_chip_sealed.gds
 $PYTHON_EXE flow/chip/seal_ring.py $unsealed $ring $sealed
 
+# Nets that set the timing, in both modes, from the final database and its
+# extraction
+sessions=""
+for mode in func scan; do
+  rm -f build/chip/final/critical_$mode.txt
+  LANE_VIEWS=$lane/final CHIP_CRITICAL_MODE=$mode CHIP_CRITICAL_SHAPES=build/chip/final/critical_$mode.txt \
+    openroad -no_init -exit -threads 1 flow/chip/critical_nets.tcl > build/chip/logs/critical_$mode.log 2>&1 &
+  sessions="$sessions $!:$mode"
+done
+for session in $sessions; do
+  mode=${session#*:}
+  wait ${session%:*} || { tail -n 20 build/chip/logs/critical_$mode.log; exit 1; }
+  grep "^critical nets:" build/chip/logs/critical_$mode.log
+done
+
 # Fill
 # The kit's metal filler took a quarter of an hour on the lane alone, so
-# our own fills Metal1 to Metal5, Activ and GatPoly inside the seal ring.
-$PYTHON_EXE flow/chip/fill.py $sealed $output
+# our own fills Metal1 to Metal5, Activ and GatPoly inside the seal ring,
+# clear of those nets' wires.
+$PYTHON_EXE flow/chip/fill.py --critical build/chip/final/critical_func.txt \
+  --critical build/chip/final/critical_scan.txt $sealed $output
