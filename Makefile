@@ -193,8 +193,10 @@ $(LANE)/final/uruk_lane_%.lib: $(LANE)/final_views.hash
 	$(call openroad_stage,lane,flow/lane/final_view.tcl,final_view_$*,VIEW_CORNER=$*)
 
 # Whole sign-off of the routed lane, both modes and every corner
+# make signoff adds --record, which writes the figures to runs/signoff.csv.
+SIGNOFF_ARGS ?= -j 6
 lane-signoff: lane-final
-	signoff run signoff/uruk_lane.toml --out build/signoff/uruk_lane_full
+	signoff run signoff/uruk_lane.toml $(SIGNOFF_ARGS) --out build/signoff/uruk_lane_full
 
 # ---------------------------------------------------------------------------
 # Chip level
@@ -210,5 +212,6 @@ include flow/handoff.mk
 # Both levels from a clean checkout to GDS, the whole sign-off of each, then
 # the own checks, which run to the end and fail if any of them fails
 .PHONY: signoff
+signoff: SIGNOFF_ARGS = -j 6 --record
 signoff: lane-signoff chip-signoff
 	$(MAKE) -k own

@@ -184,4 +184,4 @@ runs/chip_routed.png: $(CHIP)/final.gds flow/lane/picture.py
 
 # Whole sign-off of the routed chip, both modes and every corner
 chip-signoff: chip-final
-	signoff run signoff/uruk_chip.toml --out build/signoff/uruk_chip_full
+	signoff run signoff/uruk_chip.toml $(SIGNOFF_ARGS) --out build/signoff/uruk_chip_full

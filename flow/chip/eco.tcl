@@ -33,6 +33,32 @@ read_corner_spef build/chip/eco/$mode.spef {slow fast}
 set hold_before [expr {min([corner_slack slow min], [corner_slack fast min]) * 1e9}]
 puts [format "ECO %s: hold WNS %.3f ns before" $mode $hold_before]
 
+# Delay cells in front of each endpoint pin that misses hold by more than
+# margin, for the delay that it lacks at the fast corner, in rounds
+proc scan_hold_delays {margin} {
+    set added 0
+    set kinds [dict create]
+    for {set round 0} {$round < 4} {incr round} {
+        set ends [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1]
+        if {![llength $ends]} {
+            break
+        }
+        foreach path_end $ends {
+            set pin [$path_end pin]
+            set lacking [expr {$margin - [get_property $path_end slack]}]
+            dict incr kinds [get_property $pin lib_pin_name]
+            set cell [expr {$lacking > 0.12 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
+            set db_pin [sta::sta_to_db_pin $pin]
+            lassign [$db_pin getAvgXY] found x y
+            insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name scan_hold_$added -net_name scan_hold_net_$added
+            incr added
+        }
+    }
+    puts "Scan hold: $added delay cells, endpoints by pin: $kinds"
+}
+
 # Places and sizes before the repair
 set block [ord::get_db_block]
 set before [dict create]
@@ -68,7 +94,17 @@ if {$mode eq "func"} {
 if {$mode eq "func"} {
     repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 20
 }
-repair_timing -hold -hold_margin 0.03 -setup_margin 0.0 -max_buffer_percent 5
+# Hold in scan shift
+# The resizer's hold repair buffers a driver's net for all its loads. In
+# scan shift it put 0.65 ns in front of a decoder metric flop's functional
+# loads as well as its chain neighbour's scan input, and function, which
+# that session does not time, then missed setup by 0.28 ns. In scan shift
+# each pin that misses hold gets its delay cells in front of it alone.
+if {$mode eq "scan"} {
+    scan_hold_delays 0.03
+} else {
+    repair_timing -hold -hold_margin 0.03 -setup_margin 0.0 -max_buffer_percent 5
+}
 
 # Legalization of the new and resized cells only
 # Every cell that kept its master and place is locked, so that the
@@ -123,22 +159,11 @@ global_route -end_incremental
 
 # Routing
 # Function leaves its changed nets without wires, so that scan shift times
-# them on pin loads alone, and the scan stage routes both rounds at once.
-# Every signal net loses its wires and is routed again on its guides. This
-# began when the router stopped on non-orthogonal segments of its own wires
-# read back (DRT-1010, on 35 nets); those came from an extraction in the
-# same session, which now runs apart. A route of the changed nets alone
-# then also finished clean, but in 14 minutes against 11 for the full one.
+# them on pin loads alone, and the scan stage routes both rounds' nets at
+# once, every other wire kept. A full route of every net on its guides,
+# which this stage once ran, took the decoder's metric loop from +0.208 ns
+# after function's setup repair to +0.023 ns.
 if {$mode eq "scan"} {
-    set nets 0
-    foreach net [$block getNets] {
-        set wire [$net getWire]
-        if {![$net isSpecial] && $wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr nets
-        }
-    }
-    puts "ECO: wires of $nets more nets taken out"
     set extra_pins [chip_port_pins_out]
     chip_fill_and_route build/chip/reports/eco_drc.rpt
     chip_port_pins_back $extra_pins
