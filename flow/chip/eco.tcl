@@ -163,7 +163,21 @@ global_route -end_incremental
 # once, every other wire kept. A full route of every net on its guides,
 # which this stage once ran, took the decoder's metric loop from +0.208 ns
 # after function's setup repair to +0.023 ns.
+# The nets of the trunk's non-default rule are routed again too: after the
+# detailed route's antenna rounds three of them (clknet_tap_ingress,
+# clknet_tap_test, clknet_branch_decoder_1) were open at a pin, with Metal4
+# and Metal5 minimum-area faults, which sign-off's router check found and
+# the router's own did not.
 if {$mode eq "scan"} {
+    set nets 0
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {[$net getNonDefaultRule] ne "NULL" && $wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr nets
+        }
+    }
+    puts "ECO: wires of $nets nets of the trunk's rule taken out"
     set extra_pins [chip_port_pins_out]
     chip_fill_and_route build/chip/reports/eco_drc.rpt
     chip_port_pins_back $extra_pins
