@@ -20,9 +20,14 @@ chip, routed lane views      GDS, SIGNOFF FAIL       4bd387e      +0.126   0    
 chip, first ECO              GDS, run stopped        e37d921      \-       \-      \-            0        \-     \-      chip_second_pass.rst
 chip, trunk, fill, ECO       GDS, SIGNOFF FAIL       75625ae      +0.008   0       +0.025 fast   0        0      679,095 chip_second_pass.rst
 chip, ECO with test_mode     GDS, SIGNOFF OPEN       efe1ac0      +0.084   0       +0.023 fast   0        0      679,095 chip_second_pass.rst
+lane, closing run            GDS, SIGNOFF PASS       243b678      +0.258   0       +0.045 fast   0        0      339,280 closure.rst
+chip, clean build            GDS, run stopped        243b678      +0.106   0       +0.033 fast   0        opens  630,179 closure.rst
+chip, closing run            GDS, SIGNOFF OPEN       e6d0516      +0.107   0       +0.031 fast   0        0      630,179 closure.rst
 ============================ ======================= ============ ======== ======= ============= ======== ====== ======= ============================
 
 ``dens.``: only the kit's density rules failed, before the GDS had fill.
+``opens``: three clock nets open at a pin in sign-off's router check, with
+six minimum-area faults on them; the run was stopped before drc and lvs.
 
 ``signoff.csv`` holds the recorded sign-off figures of both levels, which the
 sign-off's ``record`` check compares with each new run.

@@ -1,28 +1,28 @@
 name,figure,value
 uruk_chip,bench_cycles_per_symbol,1580
-uruk_chip,cell_area_um2,679348
+uruk_chip,cell_area_um2,630179
 uruk_chip,core_area_um2,4.1291e+06
 uruk_chip,die_area_um2,7.58584e+06
-uruk_chip,excepted_endpoints,2422
+uruk_chip,excepted_endpoints,2360
 uruk_chip,exceptions,22
-uruk_chip,hold_slack_ns,0.023067
+uruk_chip,hold_slack_ns,0.030956
 uruk_chip,max_delays_ns,100.39
 uruk_chip,period_ns,8.695
-uruk_chip,power_mw,51.8343
-uruk_chip,setup_slack_ns,0.084195
-uruk_chip,synth_cells,39284
-uruk_chip,timed_endpoints,22509
-uruk_chip,wire_length_um,2.43582e+06
+uruk_chip,power_mw,48.9855
+uruk_chip,setup_slack_ns,0.106607
+uruk_chip,synth_cells,38835
+uruk_chip,timed_endpoints,22472
+uruk_chip,wire_length_um,2.28801e+06
 uruk_lane,bench_cycles_per_symbol,1580
-uruk_lane,cell_area_um2,358801
+uruk_lane,cell_area_um2,339280
 uruk_lane,core_area_um2,790091
 uruk_lane,die_area_um2,828954
 uruk_lane,excepted_endpoints,0
 uruk_lane,exceptions,2
-uruk_lane,hold_slack_ns,0.042672
+uruk_lane,hold_slack_ns,0.044824
 uruk_lane,period_ns,8.695
-uruk_lane,power_mw,14.6481
-uruk_lane,setup_slack_ns,0.266336
+uruk_lane,power_mw,14.1573
+uruk_lane,setup_slack_ns,0.258438
 uruk_lane,synth_cells,18844
 uruk_lane,timed_endpoints,9602
-uruk_lane,wire_length_um,914348
+uruk_lane,wire_length_um,919178

@@ -10,150 +10,184 @@ has two levels: the hardened RLS lane `uruk_lane`, placed twice, and the top
 
 ![routed chip](runs/chip_routed.png)
 
+Release 1.0 is not cut yet: it waits for the chip's closing layout, and three of the chip's own clock checks still miss on the present one (see Status).
+
 ## Targets and results
 
 "Sign-off" is the `signoff` command on its own extraction, in both modes at
-every corner. The chip's figures are from its layout at commit efe1ac0 (the
-flow of that commit; `runs/chip_second_pass.rst`), the lane's from its
-layout of commit db00f75, signed off again at commit ce51f1d. "Placed" is
-the flow's own static timing at the slow corner (1.08 V, 125 C) with ideal
-clocks.
+every corner. Every layout figure below is from the closing run: both levels
+built from a clean checkout of commit e6d0516 (built from an empty `build/` at commit 243b678, the chip's ECO onward redone at e6d0516, which changed only the ECO script) by `make signoff`, with both
+whole sign-offs recorded and every own script run (`runs/closure.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| cycles per symbol and pass, 24-symbol workload | at most 1,600 | 1,580 | bench `test=workload` on RTL; sign-off `goals` |
+| cycles per symbol and pass, 24-symbol workload | at most 1,600 | 1,580 on RTL, 1,580 on both final netlists together | bench `test=workload`; `scripts/own/workload_netlist.sh` |
 | gain latency | at most 12 cycles | 11 | `tb/unit/latency_tb.sv` assertion |
 | decision feedback latency | at most 6 cycles | 4 | `tb/unit/latency_tb.sv` assertion |
 | bench on RTL and on both netlists, bit-exact against the model | every run passes | 12 of 12, and `gatesim` 24 of 24 | chip sign-off |
-| coverage, lines and branches | 90% | 99.59% and 98.96% | `--only coverage`, commit 20a328c |
-| mutants, all modules and control | 26 of 30, 14 of 20 | 28 of 30, 14 of 20 | CI dry run of commit 99aa9b9, `--only mutants` |
-| cells, all levels (LANES = 2) | about 32,000 planned | 66,500 | `runs/first_synthesis.rst` |
-| chip sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF OPEN, 28 passed; open: `rtl`, `routing` | `runs/chip_second_pass.rst` |
-| chip setup, slow (sign-off) | 0 or more | +0.084 ns | same run |
-| chip hold, fast (sign-off) | 0 or more | +0.023 ns | same run |
-| clock insertion, flat, pad to every flop and SRAM | at most 3.5 ns | 3.032 ns (mean 2.765 ns) | `make own-clocks-chip` |
-| skew, flat, flops and SRAMs | at most 0.6 ns | 0.499 ns | `make own-clocks-chip` |
-| SRAM clock against its flops (hand-off report) | useful skew under 0.1 ns (specification) | -0.199 to +0.174 ns | `make own-clocks-chip` |
-| flat timing, both levels linked, both modes, slow and fast | 0 or more | setup +0.084 ns, hold +0.023 ns | `make own-timing-chip` |
-| chip hold buffers | under 8% | 0.96% | `make own-area-chip` |
-| core utilization, flat | 53% | 55.1% routed (52.2% placed) | `make own-area-chip` |
-| static IR drop, chip share | at most 2% | 0.23% | chip sign-off `ir` |
-| chip power, workload | no limit | 51.83 mW | chip sign-off `power` |
-| lane sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, setup +0.266 ns, hold +0.043 ns | `runs/lane_first_pass.rst`; again at ce51f1d |
-| lane hold buffers | under 8% | 0.94% | `make own-area-lane` |
-| lane static IR drop | at most 1% | 0.025% | lane sign-off |
-| scan shift through both chains | pattern out after the chain length | pass, 5,117 cycles at 40 ns | `make own-scan` on the routed chip |
+| coverage, lines and branches | 90% | 99.59% and 98.95% | CI, commit f97da5b |
+| mutants, all modules and control | 26 of 30, 14 of 20 | 28 of 30, 16 of 20; every survivor argued equivalent | `--only mutants`, commit 9a36e63; `doc/verification.rst` |
+| chip sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF OPEN, 29 passed; open: `routing` (its 'tool:' row) | closing run |
+| chip setup, slow | 0 or more, with the fill's effect as margin | +0.107 ns (metric loop, `u_decoder.u_recursion`) | closing run |
+| chip hold, fast | 0 or more | +0.031 ns | closing run |
+| metal fill's effect, grounded bound | within the setup margin | worst setup -0.044 ns, hold +0.003 ns; up to -0.202 ns at a lane endpoint among the worst 24 | `make own-fill-timing` |
+| clock insertion, flat, function | at most 3.5 ns | 3.275 ns (mean 2.890 ns) | `make own-clocks-chip` |
+| skew, flat, function | at most 0.6 ns | **0.676 ns, missed** (0.499 ns before the area work) | `make own-clocks-chip` |
+| clock insertion and skew, flat, scan shift | 3.5 ns, 0.6 ns | **3.574 ns and 0.974 ns, missed** (3.526 and 0.993 ns before) | `make own-clocks-chip-scan` |
+| SRAM clock against its flops | useful skew at most 0.1 ns | **0.118 ns at `u_decoder.u_forward_low`, missed**; every other SRAM within 0.08 ns, the lanes' banks +0.037 ns | `make own-clocks-chip` (`sram_useful_skew`) |
+| flat timing, both levels linked, both modes, slow and fast | 0 or more | setup +0.107 ns, hold +0.031 ns | `make own-timing-chip` |
+| chip hold buffers | under 8% | 1.04% | `make own-area-chip` |
+| core utilization, flat | 53% | 52.9% (55.1% on the second pass) | `make own-area-chip` |
+| static IR drop, chip share | at most 2% | 0.22% | chip sign-off `ir` |
+| chip power, workload | no limit | 48.99 mW (lanes 2 x 14.16 mW) | chip sign-off `power` |
+| lane sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 28 passed; setup +0.258 ns, hold +0.045 ns | closing run |
+| lane hold buffers | under 8% | 0.93% | `make own-area-lane` |
+| lane static IR drop | at most 1% | 0.022% | lane sign-off |
+| scan shift through both chains | pattern out after the chain length | pass, 5,113 cycles at 40 ns | `make own-scan` |
+| routing layers, signal and clock nets | Metal5 at most | pass on both levels, Metal5 highest | `make own-layers` |
 | four-state reset check | no control output unknown after reset | pass | `tb/fourstate_run.sh` |
-| TopMetal2 spacing beside wide lines | 5 um beside lines over 5 um wide, over 50 um | 178 lines, pass | `make chip-check` |
-| clock-tree slew in the SDC | checked if the SDC limits it | not applicable: neither SDC sets a transition limit; sign-off holds clock pins to 150 ps at typical (`clocks`, passed) | \- |
+| TopMetal2 spacing beside wide lines | 5 um beside lines over 5 um wide, over 50 um | pass | `make chip-check` |
+| CI | about 20 minutes | 702 s for a clean run | `.ci/run`, commit f97da5b |
 
 ## Status
 
-The design is **not signed off**. The `signoff` command gives the lane
-SIGNOFF PASS and the chip SIGNOFF OPEN (layout of commit efe1ac0): 28
-checks passed, and `rtl` and `routing` are open. Only SIGNOFF PASS is
-signed off. What keeps the chip from it stands in `signoff/pending` with its
-figure.
+The design is **not signed off**. On the closing run the `signoff`
+command gives the lane SIGNOFF PASS, also under `--release`, and the chip
+SIGNOFF OPEN: 29 checks passed, and `routing` is open on its 'tool:' row
+alone. `rtl` now passes. Three of the chip's own clock checks miss (skew in
+function, insertion and skew in scan shift, one SRAM's useful skew); they
+stand in `signoff/pending` with their figures. Only SIGNOFF PASS at every
+level with every own script passing is signed off.
 
-**RTL freeze** is declared at commit 18c9508, the last change to `rtl/`. The
-outline that the measured cell and SRAM area gives at 53% is 2,754.24 um
-square, with a core of 2,030.40 x 2,033.64 um (design specification,
-"Floorplan"); it was fixed then and has not moved.
+**RTL freeze** was declared at commit 18c9508. The RTL changed once after
+it, at commits 3044283, 1bf88e4 and 38c123f, each naming the `rtl` report
+lines that gave its reason: 45 registers were duplicates, copies of a sign
+bit, constant or unread bits, or the decoder's coset sums that Yosys had
+turned into a memory. The outline fixed at freeze, 2,754.24 um square with a
+core of 2,030.40 x 2,033.64 um (design specification, "Floorplan"), has not
+moved.
 
 Closed:
 
-- Specification, interface, unit interfaces, integration notes and design
-  review, with a row for each finding of the plan's review and of the second
-  reading (R1 to R6).
+- Specification, interface, unit interfaces, integration notes, design
+  review and verification plan.
 - Bit-accurate model with its own tests; generated vector cases.
 - Full RTL of both levels; top-level bench of 12 runs, bit-exact against the
   model on RTL and on both netlists; unit benches with the two latency
-  assertions; mutants (28 of 30, 14 of 20) and coverage in CI.
-- Lane: scan segment, clock gates with test enable, clock tree, routing,
-  antenna repair, fill cells, GDS, timing views written one corner per run,
-  abstract; SIGNOFF PASS.
-- Chip: placed on the routed lane's views; two scan chains, lane k on chain
-  k mod 2 (2,400 and 2,386 chip flops with their lanes), no chain ending on
-  a synchronizer's first stage; the planned clock distribution (root buffer
-  at the south-west pad, a trunk on Metal4 and Metal5 at double width and
-  spacing, taps for the six sink groups, the lane taps leading by the lane's
-  1.43 ns); routing, antenna repair, fill cells, an ECO stage on the routed
-  database, seal ring, metal, Activ and GatPoly fill, GDS; whole sign-off in
-  both modes at every corner, including `levels` (passed).
-- Constraints: port budgets from each clock's pin edge at the pads, all 209
-  crossings listed with their schemes, the inserted scan under
-  `[[inserted]]`; `sdc`, `constrained`, `exceptions`, `crossings`, `equiv`
-  pass.
-- The project's own scripts on the routed chip: flat timing of both levels linked (both modes, slow and fast),
-  flat clock insertion (3.032 ns) and skew (0.499 ns) with the SRAM clock
-  hand-off report, hold-buffer area (0.96%), utilization, scan shift through
-  both chains, four-state reset check, floorplan check with TopMetal2
-  spacing; `make signoff` rebuilds both levels and runs them all.
+  assertions; mutants and coverage in CI.
+- Lane: scan segment, clock gates with test enable, clock tree with its
+  buffers sized for slew and the bank within 0.05 ns of its flops, shared
+  ties, routing, antenna repair, fill cells, GDS, timing views written one
+  corner per run on corner-scaled parasitics, abstract; SIGNOFF PASS, also
+  under `--release`.
+- Chip: placed on the routed lane's views; two scan chains; the planned clock
+  distribution with the test clock muxes on a tap of their own and the SRAMs
+  trimmed to the flops; routing, antenna repair, an ECO stage on the routed
+  database that repairs setup to 0.2 ns in function and puts scan shift's
+  hold delays in front of each failing pin alone; seal ring and fill that
+  keeps 2 um from the nets that set the timing; whole sign-off in both modes
+  at every corner.
+- `rtl` passes: each RTL register has its partner in the netlist.
+- The flow's parasitics match sign-off's: vias at the technology LEF's 20
+  ohms a cut (the platform's script gave 2), and the one nominal extraction
+  read at slow and fast with sign-off's capacitance scale.
+- Own scripts: flat timing of both levels linked, flat clock insertion and
+  skew in function and scan shift, SRAM useful skew, hold-buffer area,
+  utilization, scan shift, four-state reset check, floorplan check,
+  routing layers, lane pins against the pre-route abstract, fill timing;
+  each seen failing once on a bad input or a real layout (`make own-bad`).
 
 Open, by class (figures in `signoff/pending` and `runs/`):
 
-- `rtl` (logic): 849 of 4,784 registers unproved or differing. Synthesis
-  merged or dropped 45 RTL registers (`u_reciprocal.product_sum[0]`,
-  `u_decoder.u_output.coset_sum[4][8]` and others) and names the decoder's
-  unpacked array bits apart from the check, which then reports 9 bits of
-  `u_decoder.u_output.coset_sum[1]` as differing and the lanes'
-  `gain_valid` inputs as unmatched. We read this as a mispairing; it is not
-  proven. `equiv` proves the final netlist equal to the synthesized one, and
-  the bench passes bit-exact on both netlists (`gatesim`). A `[[retimed]]`
-  entry for the merged decoder registers was tried on the previous layout
-  and moved the differences to other registers, so it was not kept.
 - `routing`, a row starting with 'tool:': the command counts the 32 pad
   ports' single pins, on the kit's TopMetal2 bond pads, as nets above
-  Metal5. The flow routes signals on Metal2 to Metal5 only; the floorplan
-  check's `routing_layers` item holds the flow's settings and the ports'
-  places, and no own check reads the routed wires' layers. (The other
-  'tool:' row of the first pass, DRT-0302 on two-pin ports, is gone: each
-  port now has one pin, and the router check passes.)
-- Utilization, own check: 55.1% flat on the routed chip against the 53%
-  target. The outline was fixed at RTL freeze from the placed 52.2%; the
-  clock trunk and trees (about 43,700 um2), the inputs' hold delays and the
-  SRAM-input buffers came after. No attempt to win the area back was made.
-- The own checks for the four-state reset and the floorplan have no recorded
-  run on a bad input in this repository; the hold-buffer and scan-shift
-  checks were shown failing on bad inputs (`make own-bad`), and the flat
-  timing, clock and utilization checks have failed on real layouts.
+  Metal5. All 32 items are such pins, none a wire or via. `make own-layers`
+  stands in: it fails on any signal or clock wire, via or special wire above
+  Metal5 on either level, and passes.
+- Clock skew, function, own check: 0.676 ns against 0.6 ns. The chip's leaves
+  end about 0.28 ns after the target that the trunk balance reads on global
+  routes, and the lane's own spread grew from 0.359 to 0.439 ns with its tree
+  buffers sized for slew, which the utilization target needed (5,900 um2 a
+  lane). Best figure 0.499 ns on the second pass.
+- Clocks in scan shift, own check: insertion 3.574 ns at `u_spi.spi_miso` and
+  skew 0.974 ns against 3.5 and 0.6 ns. The test clock muxes' own tap moved
+  the sample FIFO's flops from 3.44 to 3.33 ns; the SPI domain's
+  negative-edge MISO flop still comes 0.25 ns after them.
+- SRAM useful skew, own check: `u_decoder.u_forward_low` 0.118 ns before its
+  launching flops against 0.1 ns (was 0.199 ns, with 11 offsets over 0.1 ns).
 
 Known weaknesses:
 
 - `rtl` compares functional mode only, with `scan_en`, `test_mode` and the
   lanes' `scan_in` held at 0: the test-mode logic (clock muxes, reset
-  bypass, the `spi_cs_n` mask) rests on the bench's `test_mode` run alone.
-- The SRAM clock pins stand up to 0.199 ns before the flops that launch
-  into them (`u_decoder.u_forward_low`) and the lanes' banks 0.174 ns after
-  theirs, against the specification's 0.1 ns of useful skew; the timing
-  meets with them.
-- Scan shift is not balanced by the trunk: the test muxes put the sample and
-  SPI flops on clk by another branch. An estimate at global route gave
-  0.814 ns of spread in scan mode; the own clock check measures function
-  only. Scan hold meets at sign-off.
-- Setup at the slow corner meets by 0.084 ns on the decoder's metric
-  loop (`u_decoder.u_recursion`), with no margin for a later ECO.
-- Fill is not seen by timing: sign-off extracts from the database, without
-  the floating fill 0.43 um from signal wires. Metal2's worst 800 um window
-  holds 25.5% against 25%.
-- The ECO routes every signal net again on its guides, which takes 13
-  minutes where an incremental route of the changed nets took 14.
+  bypass, the `spi_cs_n` mask) rests on the bench's `test_mode` run, the scan
+  shift and the scan-mode timing.
+- The fill's effect is a bound: the fill is tied to ground in the own check,
+  and the lanes' own nets get no keep-out (one lane endpoint among the chip's
+  worst 24 moves by 0.20 ns, against 0.258 ns of lane slack). The own fill
+  check reads the extraction without sign-off's corner scale, so its
+  absolute slacks are not sign-off's; its differences are the figure.
+- Six surviving mutants rest on hand equivalence arguments, two of them only
+  for an SPI clock of 10 MHz or below.
+- CI places the chip on the lane's pre-route abstract, so the chip's early
+  sign-off there reads no lane Liberty (12 of its 19 `constrained` items);
+  `make signoff` reads the routed views.
+- The lane's Liberty lumps each port-to-register path into one arc; the chip
+  on the hand-off views reads up to 0.40 ns more setup slack into the lanes
+  than flat timing (within the hand-off check's stated margin).
+- The chip-level SRAMs draw about 6 uW together in the power report against
+  2.68 mW for the lane's bank in its own run; their power models were not
+  examined further.
 - Algorithm limits found in the model: 8 training symbols lose 3 to 4 of 40
   benign frames of 64 symbols; `P_INIT` and `LAMBDA` ranges were narrowed for
   that reason (design specification, "Operating range").
-- The design has about 66,500 cells against the planned 32,000 (lane 17,430,
-  chip 31,640), which moved the die from 2,410 to 2,754 um.
+- The design has about 76,600 cells after synthesis (chip 38,875, each lane
+  18,844) against the planned 32,000, which moved the die from 2,410 to
+  2,754 um.
+
+## Hand-off views
+
+`make handoff` writes the views of both levels into `build/handoff/` from
+their final databases and then checks them by use. A second run does nothing
+unless a database or a script has changed.
+
+| folder | `uruk_lane` | `uruk_chip` |
+|---|---|---|
+| `gds/` | the lane's GDS, as the chip merged it | sealed and filled |
+| `lef/` | the routed lane's abstract that the chip read | outline with its 32 signal and 4 supply pins on the bond pads |
+| `lib/` | slow, typ and fast, each written with one corner loaded | timing model at slow, typ and fast, in function, with no driving cell on the clock ports and the lanes by their Liberty |
+| `verilog/` | final netlist, and with supply pins (`.pg.v`) | the same |
+| `spef/` | slow, typ and fast | the same |
+| `sdc/` | `func` and `scan`, read on the final netlist and written back | the same |
+| `clocks/` | \- | insertion, skew and each SRAM's clock arrival against its launching and capturing flops, flat, in both modes at slow and fast |
+
+The kit's extraction rules have one nominal set, so each level has one
+extraction; its slow and fast SPEF carry a capacitance unit of 1.12 and 0.88
+pF, as sign-off times those corners. `MANIFEST.tsv` lists every file with
+its level, kind, corner or mode, size, sha256, the commit it was built from
+and whether the tree was clean. The target fails when a check misses: the
+lane's LEF and GDS must be identical to those that the chip's sign-off
+configuration names, the SPEF to sign-off's own but for the date, and the
+chip timed on the hand-off views must agree with flat timing in function at
+slow and fast within 0.45 ns of setup and 0.10 ns of hold, over all paths and
+over the paths into and out of the lanes. `make handoff-bad` runs the checks
+on bad views, each of which must fail. The views need the whole sign-off runs
+of the same databases (`make signoff` first).
+
+The integration notes for the package and board team are in
+`doc/integration.rst`.
 
 ## Layout of the repository
 
 | path | content |
 |---|---|
-| `doc/` | specification (plan of record, floorplan, clocking, power), interface (pins, SPI, registers), unit interfaces, design review |
+| `doc/` | specification (plan of record, floorplan, clocking, power), interface (pins, SPI, registers), unit interfaces, design review, verification plan, integration notes |
 | `model/` | bit-accurate reference model in Python, which also generates `tests/cases/` |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | top-level testbench `uruk_tb.sv` and the unit benches in `tb/unit/` |
+| `tb/` | top-level testbench `uruk_tb.sv`, its extra cases and the unit benches in `tb/unit/` |
 | `tests/` | model tests and generated vector cases |
-| `flow/` | constraints and the OpenROAD stages of both levels, after ORFS synthesis |
+| `flow/` | constraints and the OpenROAD stages of both levels, after ORFS synthesis; hand-off views |
+| `scripts/` | the own checks (`scripts/own/`), the floorplan check and the pinout generator |
 | `signoff/` | sign-off configurations; the `*.limits.toml` files are the specification's limits |
 | `designs/` | design descriptions read by sign-off |
 | `runs/` | table of runs, records of runs that decided something, layout pictures |
@@ -163,23 +197,37 @@ Known weaknesses:
 The project needs the machine's `signoff` command, which is its sign-off: only
 `SIGNOFF PASS` at every level is signed off. It also needs OpenROAD,
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator 5,
-Icarus Verilog, Python 3 and the IHP SG13G2 kit (`$PDK_ROOT`).
+Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), Python 3 and
+the IHP SG13G2 kit (`$PDK_ROOT`).
 
 ## Test command
 
     bash .ci/run
 
-This installs what it uses, then runs the model tests, the unit benches and
-the four-state reset check, `signoff run --only
-lock,design,bench,coverage,mutants` on the chip and `--only lock,design,bench`
-on the lane, builds the lane to placement and then to its routed views, the
-chip to placement on those views, runs `signoff run --early` on each placed
-database, and the floorplan check, then prints one summary line.
+This installs what it uses, then runs three groups of steps side by side and
+prints one summary line. The first group runs the model tests, the unit
+benches with the four-state reset check, `signoff run --only
+lock,design,bench` on the lane and `--only lock,design,bench,coverage` on the
+chip. The second runs the chip's mutants on four cores. The third builds the
+lane to placement and its abstract, places the chip on that abstract, and
+runs `signoff run --early` on each placed database and the floorplan check.
+Each step's log is in `build/ci`. A clean run of commit f97da5b took 702 s
+on a shared 15-core machine.
+
+CI does not route the lane. `make signoff` does, and `make own-lane-pins`
+then holds the routed lane's pins to the abstract's.
 
 ## Build
 
-    make lane-place lane-final      # lane: synthesis to GDS and the routed lane's views
+    make lane-final                 # lane: synthesis to GDS and the routed lane's views
     make chip-place                 # chip: synthesis to detailed placement on those views
     make chip-early chip-check      # early sign-off and the floorplan check
-    make chip-final                 # chip: clock tree, routing, GDS with seal ring and fill
-    make signoff                    # both levels from a clean checkout, whole sign-off, own checks
+    make chip-final                 # chip: clock tree, routing, ECO, GDS with seal ring and fill
+    make signoff                    # both levels to GDS, whole sign-offs recorded, own checks
+    make handoff                    # hand-off views and their checks, after make signoff
+    make own-fill-timing            # the fill's effect on timing, after make signoff
+    make own-bad                    # each own check on a bad input
+
+Stages run on 4 threads (the detailed routers on 8), so that runs repeat
+exactly. Nothing generated is committed: `build/` holds every database,
+netlist, SPEF, Liberty, LEF, GDS and log.
