@@ -159,8 +159,11 @@ the target that the balance reads on the clock nets' global routes (3.275
 against 2.993 ns), as they did before (3.032 against 2.754), and the lane's
 own spread grew from 0.359 to 0.439 ns with its tree buffers sized for
 slew. The SRAM trims brought every SRAM but ``u_decoder.u_forward_low``
-(-0.118 ns) within 0.08 ns, and the lanes' banks to +0.037 ns. These are
-the first attempt at the clock targets on this layout; they stay open.
+(-0.118 ns) within 0.08 ns, and the lanes' banks to +0.037 ns. At global route
+the own estimate of the same build (``make own-estimate-chip``) read 3.193
+ns, 0.539 ns and 0.051 ns, so the balance on global routes under-reads the
+routed skew by about 0.14 ns and the SRAM offsets by 0.07 ns. These are the
+first attempt at the clock targets on this layout; they stay open.
 
 Fill margin
 -----------
