@@ -10,14 +10,18 @@ has two levels: the hardened RLS lane `uruk_lane`, placed twice, and the top
 
 ![routed chip](runs/chip_routed.png)
 
-Release 1.0 is not cut yet: it waits for the chip's closing layout, and three of the chip's own clock checks still miss on the present one (see Status).
+Release 1.0 is not cut yet: it waits for the chip's closing layout, and
+three of the chip's own clock checks still miss on the present one (see
+Status).
 
 ## Targets and results
 
 "Sign-off" is the `signoff` command on its own extraction, in both modes at
-every corner. Every layout figure below is from the closing run: both levels
-built from a clean checkout of commit e6d0516 (built from an empty `build/` at commit 243b678, the chip's ECO onward redone at e6d0516, which changed only the ECO script) by `make signoff`, with both
-whole sign-offs recorded and every own script run (`runs/closure.rst`).
+every corner. Every layout figure below is from the closing run
+(`runs/closure.rst`): both levels built by `make signoff` from an empty
+`build/` at commit 243b678, and the chip's ECO onward redone at commit
+e6d0516, which changed only the ECO script, with both whole sign-offs
+recorded and every own script run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -25,8 +29,8 @@ whole sign-offs recorded and every own script run (`runs/closure.rst`).
 | gain latency | at most 12 cycles | 11 | `tb/unit/latency_tb.sv` assertion |
 | decision feedback latency | at most 6 cycles | 4 | `tb/unit/latency_tb.sv` assertion |
 | bench on RTL and on both netlists, bit-exact against the model | every run passes | 12 of 12, and `gatesim` 24 of 24 | chip sign-off |
-| coverage, lines and branches | 90% | 99.59% and 98.95% | CI, commit f97da5b |
-| mutants, all modules and control | 26 of 30, 14 of 20 | 28 of 30, 16 of 20; every survivor argued equivalent | `--only mutants`, commit 9a36e63; `doc/verification.rst` |
+| coverage, lines and branches | 90% | 99.59% and 98.95% | closing run |
+| mutants, all modules and control | 26 of 30, 14 of 20 | 28 of 30, 16 of 20; every survivor argued equivalent | closing run; `doc/verification.rst` |
 | chip sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF OPEN, 29 passed; open: `routing` (its 'tool:' row) | closing run |
 | chip setup, slow | 0 or more, with the fill's effect as margin | +0.107 ns (metric loop, `u_decoder.u_recursion`) | closing run |
 | chip hold, fast | 0 or more | +0.031 ns | closing run |
@@ -47,7 +51,7 @@ whole sign-offs recorded and every own script run (`runs/closure.rst`).
 | routing layers, signal and clock nets | Metal5 at most | pass on both levels, Metal5 highest | `make own-layers` |
 | four-state reset check | no control output unknown after reset | pass | `tb/fourstate_run.sh` |
 | TopMetal2 spacing beside wide lines | 5 um beside lines over 5 um wide, over 50 um | pass | `make chip-check` |
-| CI | about 20 minutes | 702 s for a clean run | `.ci/run`, commit f97da5b |
+| CI | about 20 minutes | 702 s for a clean run of commit f97da5b, 12 minutes for commit 46e8cb7 | `.ci/run` |
 
 ## Status
 
