@@ -91,7 +91,8 @@ Closed:
   hold delays in front of each failing pin alone; seal ring and fill that
   keeps 2 um from the nets that set the timing; whole sign-off in both modes
   at every corner.
-- `rtl` passes: each RTL register has its partner in the netlist.
+- `rtl` passes: each RTL register has its partner in the netlist (16 of
+  15,857 compare points rest on random cycles, as the check notes).
 - The flow's parasitics match sign-off's: vias at the technology LEF's 20
   ohms a cut (the platform's script gave 2), and the one nominal extraction
   read at slow and fast with sign-off's capacitance scale.
