@@ -255,8 +255,11 @@ Not run or open
   in.
 * The chip was not run under ``--release``; it would fail on the pending
   rows.
-* Not run on the closing layout: ``make own-bad`` (run on the working tree's
-  builds while the checks were written) and a second mutants draw
-  (``--seed``).
+* ``make own-bad`` on the closing build catches all its bad inputs (hold
+  buffers 37.20%, the unstitched scan chains, a TopMetal1 net and a missing
+  database, the four-state check's ``busy`` without reset with 4,003 errors,
+  the SRAM turned R180, a lane pin moved one track, a LEF without pins and a
+  missing one). Not run on it: ``make own-fill-timing-bad``, and a second
+  mutants draw (``--seed``).
 * The synthesis naming hook was tried and not kept (above); no
   ``[[retimed]]`` entry was needed.
