@@ -162,8 +162,13 @@ slew. The SRAM trims brought every SRAM but ``u_decoder.u_forward_low``
 (-0.118 ns) within 0.08 ns, and the lanes' banks to +0.037 ns. At global route
 the own estimate of the same build (``make own-estimate-chip``) read 3.193
 ns, 0.539 ns and 0.051 ns, so the balance on global routes under-reads the
-routed skew by about 0.14 ns and the SRAM offsets by 0.07 ns. These are the
-first attempt at the clock targets on this layout; they stay open.
+routed skew by about 0.14 ns and the SRAM offsets by 0.07 ns. The nine latest
+chip flops (3.269 to 3.275 ns, ``u_interleaver.u_read_stream.position`` and
+``wrap``) hang on one regrouping buffer, ``clkbuf_reach_20118132``, which the
+sizing took to ``sg13g2_buf_2``, fed by 320 um of wire from its leaf; the
+next latest chip flop is at 3.182 ns, which with the lanes' 2.599 ns gives
+0.583 ns. These are the first attempt at the clock targets on this layout;
+they stay open.
 
 Fill margin
 -----------
