@@ -113,7 +113,9 @@ Open, by class (figures in `signoff/pending` and `runs/`):
   end about 0.28 ns after the target that the trunk balance reads on global
   routes, and the lane's own spread grew from 0.359 to 0.439 ns with its tree
   buffers sized for slew, which the utilization target needed (5,900 um2 a
-  lane). Best figure 0.499 ns on the second pass.
+  lane). The nine latest chip flops hang on one regrouping buffer that the
+  sizing took to `sg13g2_buf_2`; without them the skew reads 0.583 ns. Best
+  figure 0.499 ns on the second pass.
 - Clocks in scan shift, own check: insertion 3.574 ns at `u_spi.spi_miso` and
   skew 0.974 ns against 3.5 and 0.6 ns. The test clock muxes' own tap moved
   the sample FIFO's flops from 3.44 to 3.33 ns; the SPI domain's
