@@ -103,6 +103,8 @@ foreach point $points {
 # branch starts beside that stage, so that the trunk carries no branch wire.
 set balance {}
 set lane_lead [trunk_lane_lead $lane_views/uruk_lane_slow.lib]
+set trunk_lane_min [trunk_lane_lead $lane_views/uruk_lane_slow.lib min]
+set trunk_half_period [expr {[get_property [get_clocks clk] period] / 2.0}]
 foreach pin $lanes {
   lassign [trunk_microns $pin] x y
   set side [expr {$x < $channel_x ? 10.0 : -10.0}]
@@ -298,30 +300,37 @@ foreach net $trunk_nets {
 # Balance
 # A unit of sinks is a tap's own flops, an SRAM, a clock gate's flops or a
 # lane's flops behind its clock pin. The latest unit, normally a lane's,
-# sets the target. Each tap is delayed until its latest unit meets the
-# target, and each SRAM and clock gate until it meets the latest unit of
-# its tap. The first round trims 50 ps short and the next two make up the
-# rest, so that no unit passes the target, and the last round trims the
-# leaves that come early.
+# sets the target: the lane's latest flop, from its Liberty. Each tap is
+# delayed until its latest sink meets the target, and each SRAM and clock
+# gate until its latest sink meets the latest of its tap. The first round
+# trims 50 ps short and the next two make up the rest, so that no sink
+# passes the target; the leaves round trims the leaf drivers whose flops
+# come before the lanes' earliest, those behind the test clock muxes read in
+# scan shift, and the last round trims each SRAM toward the flops that it
+# exchanges data with.
 # The arrivals are read on global routes of the clock nets, which put the
 # trunk and the trees' upper levels on Metal4 and Metal5. Placement
 # estimates charge those wires the resistance of Metal2 and read every
 # arrival about 0.4 ns late. A second global route in one session stops on
 # the first one's routes (GRT-0226), so each round routes incrementally.
 trunk_route_clocks
-size_clock_buffers {^clkbuf_} {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} 0.2 0.015
+# The regrouping buffers (clkbuf_reach_*) keep their size: the sizing took
+# one to sg13g2_buf_2 at the end of 320 um of wire, and its nine flops came
+# 0.09 ns after every other chip flop on the routed layout of commit e6d0516.
+size_clock_buffers {^clkbuf_(?!reach_)} {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} 0.2 0.015
 # Only a placement estimate clears the nets that the swaps left invalid,
 # which the trims' incremental routes would stop on (EST-0104).
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 set target [trunk_target $balance]
-foreach round {first second third leaves} {
+foreach round {first second third leaves srams} {
   global_route -start_incremental
   set start [llength $trunk_cells]
   switch $round {
     first {trunk_balance $balance $target 0.05 0.0}
     second - third {trunk_balance $balance $target 0.0 0.03}
-    leaves {trunk_balance_leaves $balance $target}
+    leaves {trunk_balance_leaves $balance}
+    srams {trunk_balance_srams $balance}
   }
   trunk_legalize [lrange $trunk_cells $start end]
   global_route -end_incremental
@@ -330,6 +339,7 @@ foreach round {first second third leaves} {
 }
 puts [format "Target %.3f ns; arrivals on the clock nets' global routes:" $target]
 trunk_report $balance
+trunk_scan_summary $balance
 chip_set_routing
 global_connect
 

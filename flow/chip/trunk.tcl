@@ -223,13 +223,21 @@ proc trunk_legalize {cells} {
 }
 
 # Arrivals
-# Late rising arrival at the slow corner, in ns
+# Late arrival of the rising edge at a clock pin at the slow corner, in ns.
+# A flop behind an inverter takes the clock's falling edge, half a period
+# later, which is taken off, as the own clock check does: its arrival then
+# includes the pad's slower falling edge.
 proc trunk_arrival {iterm} {
-  set arrival [get_property [sta::find_pin [$iterm getName]] arrival_max_rise]
-  if {![string is double -strict $arrival]} {
+  set pin [sta::find_pin [$iterm getName]]
+  set rise [get_property $pin arrival_max_rise]
+  if {![string is double -strict $rise]} {
     error "trunk: no clock arrival at [$iterm getName]"
   }
-  return $arrival
+  set fall [get_property $pin arrival_max_fall]
+  if {[string is double -strict $fall] && $rise > $fall} {
+    set rise [expr {$rise - $::trunk_half_period}]
+  }
+  return $rise
 }
 
 proc trunk_mean {iterms} {
@@ -240,30 +248,59 @@ proc trunk_mean {iterms} {
   expr {$sum / [llength $iterms]}
 }
 
+# The latest of some clock pins: the balance brings each unit's latest pin,
+# not its mean, to the target, so that no sink passes the target and the
+# leaf trims bring the early ones up to it. On the layout of commit e6d0516
+# the mean left the latest flops of a tap 0.16 ns past the target on global
+# routes.
+proc trunk_latest_of {iterms} {
+  tcl::mathfunc::max {*}[lmap iterm $iterms { trunk_arrival $iterm }]
+}
+
 proc trunk_unit_arrival {pins lead} {
-  expr {[trunk_mean $pins] + $lead}
+  expr {[trunk_latest_of $pins] + $lead}
+}
+
+# Scan shift in the stage's timing: the test clock muxes pass clk (A1) and
+# not the sample and SPI clocks (A0), as test_mode selects in the scan
+# constraints. The functional constraints cut A1 of each mux.
+proc trunk_scan {on} {
+  set muxes [get_cells -filter "ref_name =~ sg13g2_mux2_*" *u_cell]
+  if {$on} {
+    unset_disable_timing -from A1 -to X $muxes
+    set_disable_timing -from A0 -to X $muxes
+    set_case_analysis 1 [get_ports test_mode]
+  } else {
+    unset_disable_timing -from A0 -to X $muxes
+    set_disable_timing -from A1 -to X $muxes
+    set_case_analysis 0 [get_ports test_mode]
+  }
 }
 
 # A unit is {name trim pins}, or {name trim pins via} for a test clock
-# mux, whose pins take clk only in scan shift: their functional clock's
-# arrivals less its arrival at the mux's other input give the depth behind
-# the mux, which counts from the trim pin.
+# mux, whose pins take clk only in scan shift: their arrivals are read in
+# scan shift. (The depth behind the mux read on the functional clock missed
+# the sample FIFO's flops by 0.4 ns on the layout of commit e6d0516.)
 proc trunk_unit_time {unit} {
   lassign $unit name trim pins via
   if {$via eq ""} {
-    return [trunk_mean $pins]
+    return [trunk_latest_of $pins]
   }
-  expr {[trunk_arrival $trim] + [trunk_mean $pins] - [trunk_arrival $via]}
+  trunk_scan 1
+  set latest [trunk_latest_of $pins]
+  trunk_scan 0
+  return $latest
 }
 
 # The lane's Liberty gives the late insertion of its own tree at its clock
 # pin, rising.
-proc trunk_lane_lead {path} {
+proc trunk_lane_lead {path {type max}} {
   set stream [open $path]
   set text [string map {" " ""} [read $stream]]
   close $stream
-  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\{\s*values\("([0-9.]+)"\)} $text whole lead]} {
-    error "trunk: no max_clock_tree_path in $path"
+  set pattern [string map [list TYPE $type] {TYPE_clock_tree_path;\s*cell_rise\(scalar\)\{\s*values\("([0-9.]+)"\)}]
+  if {![regexp $pattern $text whole lead]} {
+    error "trunk: no ${type}_clock_tree_path in $path"
   }
   return $lead
 }
@@ -331,6 +368,10 @@ proc trunk_balance {balance target short allowance} {
     set latest [trunk_latest $tap]
     set count [trunk_trim [list $trim] [expr {$target - $short - $latest}] $allowance]
     foreach unit $units {
+      # An SRAM waits for the last round, which trims it toward its flops.
+      if {[[[[lindex $unit 1] getInst] getMaster] isBlock]} {
+        continue
+      }
       set arrival [trunk_unit_time $unit]
       incr count [trunk_trim [list [lindex $unit 1]] [expr {$latest - $arrival}] $allowance]
     }
@@ -339,32 +380,17 @@ proc trunk_balance {balance target short allowance} {
 }
 
 # Trims at the leaf drivers whose flops come early
-proc trunk_balance_leaves {balance target} {
+proc trunk_leaf_drivers {pins} {
   set leaves {}
-  set srams {}
-  foreach tap $balance {
-    lassign $tap name trim pins lead units
-    if {$lead != 0.0} {
-      continue
-    }
-    foreach unit $units {
-      if {[llength $unit] > 3} {
-        continue
-      }
-      foreach pin [lindex $unit 2] {
-        if {[[[$pin getInst] getMaster] isBlock]} {
-          lappend srams $pin
-        } else {
-          dict lappend leaves [[[$pin getNet] getFirstOutput] getInst] $pin
-        }
-      }
-    }
-    foreach pin $pins {
-      if {![[[$pin getInst] getMaster] isBlock]} {
-        dict lappend leaves [[[$pin getNet] getFirstOutput] getInst] $pin
-      }
+  foreach pin $pins {
+    if {![[[$pin getInst] getMaster] isBlock]} {
+      dict lappend leaves [[[$pin getNet] getFirstOutput] getInst] $pin
     }
   }
+  return $leaves
+}
+
+proc trunk_trim_leaves {leaves target} {
   set count 0
   set trimmed 0
   dict for {driver pins} $leaves {
@@ -382,22 +408,166 @@ proc trunk_balance_leaves {balance target} {
       }
     }
     set place [expr {$feeds ? $pins : [list [trunk_clock_input $driver]]}]
-    set added [trunk_trim $place [expr {$target - [trunk_mean $pins]}] 0.02]
+    set added [trunk_trim $place [expr {$target - [trunk_latest_of $pins]}] 0.02]
     if {$added} {
       incr count $added
       incr trimmed
     }
   }
-  puts "Balance leaves: $trimmed of [dict size $leaves] leaf drivers early, $count trim cells"
+  list $trimmed [dict size $leaves] $count
+}
 
-  # The leaf trims bring the flops up to the target, and an SRAM trimmed
-  # to its tap's latest unit in the rounds before then comes early against
-  # the flops that it exchanges data with (0.2 ns before this round).
-  set count 0
-  foreach pin $srams {
-    incr count [trunk_trim [list $pin] [expr {$target - [trunk_arrival $pin]}] 0.02]
+# The lanes' earliest flops, from their Liberty, bound the skew from below.
+# The leaves of the chip's taps in function, and those behind the test
+# clock muxes in scan shift, that come before them are trimmed up to them.
+# (Trimmed up to the target, 451 of 868 leaf drivers took 472 trim cells for
+# no gain in skew, since the lanes' own spread sets it.)
+proc trunk_floor {balance} {
+  set floor {}
+  foreach tap $balance {
+    lassign $tap name trim pins lead units
+    if {$lead != 0.0} {
+      lappend floor [expr {[trunk_arrival [lindex $pins 0]] + $::trunk_lane_min}]
+    }
   }
-  puts "Balance SRAMs: [llength $srams] clock pins, $count trim cells"
+  tcl::mathfunc::min {*}$floor
+}
+
+proc trunk_balance_leaves {balance} {
+  set floor [trunk_floor $balance]
+  set pins {}
+  set scan_pins {}
+  foreach tap $balance {
+    lassign $tap name trim tap_pins lead units
+    if {$lead != 0.0} {
+      continue
+    }
+    foreach unit $units {
+      if {[llength $unit] > 3} {
+        lappend scan_pins {*}[lindex $unit 2]
+      } else {
+        lappend pins {*}[lindex $unit 2]
+      }
+    }
+    lappend pins {*}$tap_pins
+  }
+  lassign [trunk_trim_leaves [trunk_leaf_drivers $pins] $floor] trimmed drivers count
+  puts [format "Balance leaves: %d of %d leaf drivers before the lanes' earliest flops at %.3f ns, %d trim cells" \
+    $trimmed $drivers $floor $count]
+  trunk_scan 1
+  lassign [trunk_trim_leaves [trunk_leaf_drivers $scan_pins] $floor] trimmed drivers count
+  trunk_scan 0
+  puts "Balance leaves behind the test clock muxes, in scan shift: $trimmed of $drivers leaf drivers early, $count trim cells"
+}
+
+# SRAMs
+# The specification allows an SRAM's clock pin 0.1 ns of useful skew
+# against the flops that launch into it and those that capture its read
+# data. Each SRAM is trimmed toward the midpoint of the two groups' mean
+# arrivals, the flops found as the own clock check finds them (the worst
+# setup path into each input and out of each output); an SRAM that comes
+# after them has their leaf drivers trimmed up toward it. Flops inside the
+# lanes are not seen here, where a lane is one cell. On the layout of
+# commit e6d0516 the SRAMs trimmed to the target came up to 0.118 ns before
+# their launching flops, whose latest leaves had passed the target.
+proc trunk_register_clock_pin {cell} {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin is_register_clock]} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+proc trunk_flop_mean {pins} {
+  set values {}
+  foreach pin [lsort -unique $pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] eq "uruk_lane"} {
+      continue
+    }
+    lappend values [trunk_arrival [sta::sta_to_db_pin $pin]]
+  }
+  if {![llength $values]} {
+    return ""
+  }
+  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+proc trunk_balance_srams {balance} {
+  set count 0
+  set srams 0
+  foreach tap $balance {
+    lassign $tap name trim pins lead units
+    if {$lead != 0.0} {
+      continue
+    }
+    foreach unit [concat [list [list tap $trim $pins]] $units] {
+      if {[llength $unit] > 3} {
+        continue
+      }
+      foreach pin [lindex $unit 2] {
+        if {![[[$pin getInst] getMaster] isBlock]} {
+          continue
+        }
+        set cell [sta::find_instance [[$pin getInst] getName]]
+        set clock_pin [sta::find_pin [$pin getName]]
+        set launching {}
+        foreach path_end [find_timing_paths -to [get_pins -of_objects $cell -filter "direction == input"] \
+                            -path_delay max -group_path_count 10000 -endpoint_path_count 1] {
+          foreach start [lreverse [[$path_end path] pins]] {
+            if {[get_property $start is_register_clock]} {
+              if {$start ne $clock_pin} {
+                lappend launching $start
+              }
+              break
+            }
+          }
+        }
+        set capturing {}
+        foreach path_end [find_timing_paths -through [get_pins -of_objects $cell -filter "direction == output"] \
+                            -path_delay max -group_path_count 10000 -endpoint_path_count 1] {
+          set end [trunk_register_clock_pin [get_cells -of_objects [$path_end pin]]]
+          if {$end ne ""} {
+            lappend capturing $end
+          }
+        }
+        set means {}
+        foreach group [list $launching $capturing] {
+          set mean [trunk_flop_mean $group]
+          if {$mean ne ""} {
+            lappend means $mean
+          }
+        }
+        if {![llength $means]} {
+          error "trunk: [$pin getName] exchanges data with no flop on clk"
+        }
+        set goal [expr {[tcl::mathop::+ {*}$means] / [llength $means]}]
+        set arrival [trunk_arrival $pin]
+        # The smallest trim gives 0.13 ns: one goes in where it brings the
+        # SRAM nearer to the goal. An SRAM that comes late has the leaf
+        # drivers of its flops trimmed up toward it instead.
+        if {$arrival - $goal > 0.065} {
+          set flops {}
+          foreach flop [concat $launching $capturing] {
+            if {[get_property [get_cells -of_objects $flop] ref_name] ne "uruk_lane"} {
+              lappend flops [sta::sta_to_db_pin $flop]
+            }
+          }
+          lassign [trunk_trim_leaves [trunk_leaf_drivers [lsort -unique $flops]] $arrival] trimmed drivers added
+          set what "$added trim cells at $trimmed of its flops' $drivers leaf drivers"
+        } else {
+          set added [trunk_trim [list $pin] [expr {$goal - $arrival}] 0.065]
+          set what "$added trim cells"
+        }
+        puts [format "Balance SRAM %-40s at %.3f ns, flops %s ns, %s" [[$pin getInst] getName] $arrival \
+          [join [lmap mean $means { format %.3f $mean }] " and "] $what]
+        incr count $added
+        incr srams
+      }
+    }
+  }
+  puts "Balance SRAMs: $srams clock pins, $count trim cells"
 }
 
 # Reports
@@ -414,7 +584,7 @@ proc trunk_report {balance} {
     puts $line
     foreach unit $units {
       lassign $unit unit_name unit_trim unit_pins
-      puts [format "    %-50s %4d sinks, mean %.3f ns" $unit_name [llength $unit_pins] [trunk_unit_time $unit]]
+      puts [format "    %-50s %4d sinks, latest %.3f ns" $unit_name [llength $unit_pins] [trunk_unit_time $unit]]
     }
   }
   trunk_summary $balance
@@ -422,11 +592,15 @@ proc trunk_report {balance} {
 
 proc trunk_summary {balance} {
   set chip {}
+  set lanes {}
   foreach tap $balance {
     lassign $tap name trim pins lead units
     if {$lead != 0.0} {
-      puts [format "Lane clock pin %s at %.3f ns, %.3f ns with the lane's insertion" \
-        [[lindex $pins 0] getName] [trunk_arrival [lindex $pins 0]] [trunk_unit_arrival $pins $lead]]
+      set pin [lindex $pins 0]
+      puts [format "Lane clock pin %s at %.3f ns, %.3f to %.3f ns with the lane's insertion" \
+        [$pin getName] [trunk_arrival $pin] [expr {[trunk_arrival $pin] + $::trunk_lane_min}] \
+        [trunk_unit_arrival $pins $lead]]
+      lappend lanes [expr {[trunk_arrival $pin] + $::trunk_lane_min}] [trunk_unit_arrival $pins $lead]
       continue
     }
     foreach pin [concat $pins {*}[lmap unit $units { expr {[llength $unit] > 3 ? {} : [lindex $unit 2]} }]] {
@@ -435,4 +609,25 @@ proc trunk_summary {balance} {
   }
   puts [format "Chip flops and SRAMs: %d clock pins, %.3f to %.3f ns, mean %.3f ns" [llength $chip] \
     [tcl::mathfunc::min {*}$chip] [tcl::mathfunc::max {*}$chip] [expr {[tcl::mathop::+ {*}$chip] / [llength $chip]}]]
+  set all [concat $chip $lanes]
+  puts [format "Function on global routes: insertion %.3f ns, skew %.3f ns" \
+    [tcl::mathfunc::max {*}$all] [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+}
+
+# The scan-shift figures on global routes: the sinks behind the test clock
+# muxes with every other sink as in function
+proc trunk_scan_summary {balance} {
+  set scan {}
+  foreach tap $balance {
+    foreach unit [lindex $tap 4] {
+      if {[llength $unit] > 3} {
+        lappend scan {*}[lindex $unit 2]
+      }
+    }
+  }
+  trunk_scan 1
+  set values [lmap pin $scan { trunk_arrival $pin }]
+  trunk_scan 0
+  puts [format "Sinks behind the test clock muxes in scan shift: %d clock pins, %.3f to %.3f ns" [llength $values] \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
