@@ -122,11 +122,24 @@ proc trunk_clock_input {inst} {
   expr {[trunk_is_gate $inst] ? [$inst findITerm CLK] : [$inst findITerm A]}
 }
 
+# The clock pins behind a gate or mux, through the inverters and buffers
+# that synthesis put in front of some (the SPI domain's negative-edge MISO
+# flop stands behind an inverter, and the balance missed it by 0.5 ns in
+# scan shift on the layout of commit e488758)
 proc trunk_sinks_behind {iterm} {
-  lmap load [[[trunk_output [$iterm getInst]] getNet] getITerms] {
-    if {![$load isInputSignal]} continue
-    set load
+  set sinks {}
+  foreach load [[[trunk_output [$iterm getInst]] getNet] getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    if {![trunk_is_gate $inst] && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      lappend sinks {*}[trunk_sinks_behind $load]
+    } else {
+      lappend sinks $load
+    }
   }
+  return $sinks
 }
 
 proc trunk_move {iterms net} {
@@ -366,7 +379,8 @@ proc trunk_balance {balance target short allowance} {
   foreach tap $balance {
     lassign $tap name trim pins lead units
     set latest [trunk_latest $tap]
-    set count [trunk_trim [list $trim] [expr {$target - $short - $latest}] $allowance]
+    set aim [expr {$target - $short - ($lead == 0.0 ? $::trunk_chip_short : 0.0)}]
+    set count [trunk_trim [list $trim] [expr {$aim - $latest}] $allowance]
     foreach unit $units {
       # An SRAM waits for the last round, which trims it toward its flops.
       if {[[[[lindex $unit 1] getInst] getMaster] isBlock]} {
@@ -390,7 +404,7 @@ proc trunk_leaf_drivers {pins} {
   return $leaves
 }
 
-proc trunk_trim_leaves {leaves target} {
+proc trunk_trim_leaves {leaves target {allowance 0.02}} {
   set count 0
   set trimmed 0
   dict for {driver pins} $leaves {
@@ -408,7 +422,7 @@ proc trunk_trim_leaves {leaves target} {
       }
     }
     set place [expr {$feeds ? $pins : [list [trunk_clock_input $driver]]}]
-    set added [trunk_trim $place [expr {$target - [trunk_latest_of $pins]}] 0.02]
+    set added [trunk_trim $place [expr {$target - [trunk_latest_of $pins]}] $allowance]
     if {$added} {
       incr count $added
       incr trimmed
@@ -422,6 +436,14 @@ proc trunk_trim_leaves {leaves target} {
 # clock muxes in scan shift, that come before them are trimmed up to them.
 # (Trimmed up to the target, 451 of 868 leaf drivers took 472 trim cells for
 # no gain in skew, since the lanes' own spread sets it.)
+# The chip's taps aim short of the lanes' latest flops, and the floor
+# stands above the lanes' earliest: on the routed layout of commit e488758
+# the chip's latest leaves came 0.145 ns after the stage's global-route
+# reading and the lanes' latest 0.048 ns after it, while the chip's
+# earliest leaves came 0.05 ns before theirs.
+set trunk_chip_short 0.08
+set trunk_floor_margin 0.08
+
 proc trunk_floor {balance} {
   set floor {}
   foreach tap $balance {
@@ -430,7 +452,7 @@ proc trunk_floor {balance} {
       lappend floor [expr {[trunk_arrival [lindex $pins 0]] + $::trunk_lane_min}]
     }
   }
-  tcl::mathfunc::min {*}$floor
+  expr {[tcl::mathfunc::min {*}$floor] + $::trunk_floor_margin}
 }
 
 proc trunk_balance_leaves {balance} {
@@ -451,11 +473,13 @@ proc trunk_balance_leaves {balance} {
     }
     lappend pins {*}$tap_pins
   }
-  lassign [trunk_trim_leaves [trunk_leaf_drivers $pins] $floor] trimmed drivers count
-  puts [format "Balance leaves: %d of %d leaf drivers before the lanes' earliest flops at %.3f ns, %d trim cells" \
+  # Above the floor a leaf may end anywhere below the target, so each one
+  # takes a trim once it is nearer to the floor so.
+  lassign [trunk_trim_leaves [trunk_leaf_drivers $pins] $floor 0.065] trimmed drivers count
+  puts [format "Balance leaves: %d of %d leaf drivers below the floor at %.3f ns, %d trim cells" \
     $trimmed $drivers $floor $count]
   trunk_scan 1
-  lassign [trunk_trim_leaves [trunk_leaf_drivers $scan_pins] $floor] trimmed drivers count
+  lassign [trunk_trim_leaves [trunk_leaf_drivers $scan_pins] $floor 0.065] trimmed drivers count
   trunk_scan 0
   puts "Balance leaves behind the test clock muxes, in scan shift: $trimmed of $drivers leaf drivers early, $count trim cells"
 }
@@ -470,6 +494,8 @@ proc trunk_balance_leaves {balance} {
 # lanes are not seen here, where a lane is one cell. On the layout of
 # commit e6d0516 the SRAMs trimmed to the target came up to 0.118 ns before
 # their launching flops, whose latest leaves had passed the target.
+set trunk_sram_drift 0.1
+
 proc trunk_register_clock_pin {cell} {
   foreach pin [get_pins -of_objects $cell] {
     if {[get_property $pin is_register_clock]} {
@@ -542,7 +568,11 @@ proc trunk_balance_srams {balance} {
         if {![llength $means]} {
           error "trunk: [$pin getName] exchanges data with no flop on clk"
         }
-        set goal [expr {[tcl::mathop::+ {*}$means] / [llength $means]}]
+        # On the routed layout of commit e488758 each SRAM came 0.04 to
+        # 0.12 ns earlier against its flops than the stage's global-route
+        # reading (u_decoder.u_forward_low -0.211 and -0.087 ns against
+        # -0.115 and +0.029), so the goal stands that much later.
+        set goal [expr {[tcl::mathop::+ {*}$means] / [llength $means] + $::trunk_sram_drift}]
         set arrival [trunk_arrival $pin]
         # The smallest trim gives 0.13 ns: one goes in where it brings the
         # SRAM nearer to the goal. An SRAM that comes late has the leaf
