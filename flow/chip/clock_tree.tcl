@@ -306,8 +306,8 @@ foreach net $trunk_nets {
 # trims 50 ps short and the next two make up the rest, so that no sink
 # passes the target; the leaves round trims the leaf drivers whose flops
 # come before the lanes' earliest, those behind the test clock muxes read in
-# scan shift, and the last round trims each SRAM toward the flops that it
-# exchanges data with.
+# scan shift, and the last two rounds trim each SRAM toward the flops that
+# it exchanges data with and size its last trim buffer.
 # The arrivals are read on global routes of the clock nets, which put the
 # trunk and the trees' upper levels on Metal4 and Metal5. Placement
 # estimates charge those wires the resistance of Metal2 and read every
@@ -323,7 +323,7 @@ size_clock_buffers {^clkbuf_(?!reach_)} {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 set target [trunk_target $balance]
-foreach round {first second third leaves srams} {
+foreach round {first second third leaves srams tune} {
   global_route -start_incremental
   set start [llength $trunk_cells]
   switch $round {
@@ -331,8 +331,10 @@ foreach round {first second third leaves srams} {
     second - third {trunk_balance $balance $target 0.0 0.03}
     leaves {trunk_balance_leaves $balance}
     srams {trunk_balance_srams $balance}
+    tune {trunk_balance_srams $balance 1}
   }
-  trunk_legalize [lrange $trunk_cells $start end]
+  trunk_legalize [concat [lrange $trunk_cells $start end] $trunk_moved]
+  set trunk_moved {}
   global_route -end_incremental
   estimate_parasitics -global_routing
   trunk_summary $balance

@@ -25,10 +25,19 @@ set_dont_use [get_lib_cells sg13g2_IOPad*]
 # sign-off's on the routed chip. The extractor reorders the wires, which
 # the router then reads as 2,900 shorts, spacing and area faults in one
 # 120 um window, so it runs in a session of its own.
+# The placement estimate comes first, with the fill already out (which
+# the estimate would count as edits): the extraction then stands for every
+# routed net, and a net that the repairs change gets the estimate's wires,
+# where it had its pins' loads alone. On pin loads, function's setup repair
+# read the metric loop at +0.303 ns, which its routes then took to +0.023
+# ns (layout of commit 842f0f2).
 file mkdir build/chip/eco
 exec env CHIP_EXTRACT_DB=$source CHIP_EXTRACT_SPEF=build/chip/eco/$mode.spef \
     openroad -no_init -exit -threads 4 flow/chip/extract.tcl > build/chip/eco/extract_$mode.log 2>@1
+remove_fillers
+estimate_parasitics -placement
 read_corner_spef build/chip/eco/$mode.spef {slow fast}
+puts [format "ECO %s: setup WNS %.3f ns on the extraction" $mode [expr {[corner_slack slow max] * 1e9}]]
 
 set hold_before [expr {min([corner_slack slow min], [corner_slack fast min]) * 1e9}]
 puts [format "ECO %s: hold WNS %.3f ns before" $mode $hold_before]
@@ -70,7 +79,6 @@ foreach inst [$block getInsts] {
 # Repair
 # Fill comes out so that new cells find sites. The nets of the pads stay
 # as they are.
-remove_fillers
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] eq "SIGNAL"} {
         [$bterm getNet] setDoNotTouch 1

@@ -122,10 +122,12 @@ proc trunk_clock_input {inst} {
   expr {[trunk_is_gate $inst] ? [$inst findITerm CLK] : [$inst findITerm A]}
 }
 
-# The clock pins behind a gate or mux, through the inverters and buffers
-# that synthesis put in front of some (the SPI domain's negative-edge MISO
-# flop stands behind an inverter, and the balance missed it by 0.5 ns in
-# scan shift on the layout of commit e488758)
+# The clock pins behind a gate or mux, through the inverters, buffers and
+# clock gates behind it: the SPI domain's negative-edge MISO flop stands
+# behind an inverter, and the sample FIFO's words behind clock gates on the
+# sample clock's tree. Counted at the inverter and the gates, the balance
+# missed them in scan shift by 0.5 and 0.55 ns on the layouts of commits
+# e488758 and 842f0f2.
 proc trunk_sinks_behind {iterm} {
   set sinks {}
   foreach load [[[trunk_output [$iterm getInst]] getNet] getITerms] {
@@ -133,7 +135,7 @@ proc trunk_sinks_behind {iterm} {
       continue
     }
     set inst [$load getInst]
-    if {![trunk_is_gate $inst] && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+    if {[trunk_passes_clock $inst] && $load eq [trunk_clock_input $inst]} {
       lappend sinks {*}[trunk_sinks_behind $load]
     } else {
       lappend sinks $load
@@ -496,6 +498,39 @@ proc trunk_balance_leaves {balance} {
 # their launching flops, whose latest leaves had passed the target.
 set trunk_sram_drift 0.1
 
+# The smallest trim, 0.13 ns, is coarse against the 0.1 ns allowed, where
+# an SRAM's launching and capturing flops stand 0.12 ns apart
+# (u_decoder.u_forward_low on the layout of commit 842f0f2). In a round of
+# its own, on the trims' global routes, the trim buffer that drives an
+# SRAM takes the size of sg13g2_buf_1 to sg13g2_buf_8 that brings the SRAM
+# nearest to its goal.
+set trunk_moved {}
+proc trunk_tune_sram {pin goal} {
+  set driver [[[$pin getNet] getFirstOutput] getInst]
+  set name [$driver getName]
+  if {![string match clk_trim_* $name] || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    return
+  }
+  set original [[$driver getMaster] getName]
+  set best $original
+  set best_error [expr {abs([trunk_arrival $pin] - $goal)}]
+  set start [trunk_arrival $pin]
+  foreach master {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {
+    $driver swapMaster [[ord::get_db] findMaster $master]
+    set error [expr {abs([trunk_arrival $pin] - $goal)}]
+    if {$error < $best_error - 0.002} {
+      set best $master
+      set best_error $error
+    }
+  }
+  $driver swapMaster [[ord::get_db] findMaster $best]
+  if {$best ne $original} {
+    lappend ::trunk_moved $driver
+  }
+  puts [format "Tune SRAM %-40s %s at %.3f ns to %s at %.3f ns, goal %.3f ns" [[$pin getInst] getName] \
+    $original $start $best [trunk_arrival $pin] $goal]
+}
+
 proc trunk_register_clock_pin {cell} {
   foreach pin [get_pins -of_objects $cell] {
     if {[get_property $pin is_register_clock]} {
@@ -520,7 +555,7 @@ proc trunk_flop_mean {pins} {
   expr {[tcl::mathop::+ {*}$values] / [llength $values]}
 }
 
-proc trunk_balance_srams {balance} {
+proc trunk_balance_srams {balance {tune 0}} {
   set count 0
   set srams 0
   foreach tap $balance {
@@ -574,6 +609,10 @@ proc trunk_balance_srams {balance} {
         # -0.115 and +0.029), so the goal stands that much later.
         set goal [expr {[tcl::mathop::+ {*}$means] / [llength $means] + $::trunk_sram_drift}]
         set arrival [trunk_arrival $pin]
+        if {$tune} {
+          trunk_tune_sram $pin $goal
+          continue
+        }
         # The smallest trim gives 0.13 ns: one goes in where it brings the
         # SRAM nearer to the goal. An SRAM that comes late has the leaf
         # drivers of its flops trimmed up toward it instead.
@@ -597,7 +636,9 @@ proc trunk_balance_srams {balance} {
       }
     }
   }
-  puts "Balance SRAMs: $srams clock pins, $count trim cells"
+  if {!$tune} {
+    puts "Balance SRAMs: $srams clock pins, $count trim cells"
+  }
 }
 
 # Reports
