@@ -314,10 +314,12 @@ foreach net $trunk_nets {
 # arrival about 0.4 ns late. A second global route in one session stops on
 # the first one's routes (GRT-0226), so each round routes incrementally.
 trunk_route_clocks
-# The regrouping buffers (clkbuf_reach_*) keep their size: the sizing took
-# one to sg13g2_buf_2 at the end of 320 um of wire, and its nine flops came
-# 0.09 ns after every other chip flop on the routed layout of commit e6d0516.
-size_clock_buffers {^clkbuf_(?!reach_)} {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} 0.2 0.015
+# The regrouping buffers (clkbuf_reach_*) are sized with the rest. Kept at
+# sg13g2_buf_4, the 455 of them took utilization from 52.9% to 53.0% (layout
+# of commit ad8c935); the one that the sizing had taken to sg13g2_buf_2 at
+# the end of 320 um of wire set the skew only while the balance aimed the
+# taps' mean arrivals, not their latest (commit e6d0516).
+size_clock_buffers {^clkbuf_} {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} 0.2 0.015
 # Only a placement estimate clears the nets that the swaps left invalid,
 # which the trims' incremental routes would stop on (EST-0104).
 estimate_parasitics -placement

@@ -85,6 +85,17 @@ foreach bterm [$block getBTerms] {
     }
 }
 global_route -start_incremental
+
+# SRAM clock pins against their flops, on the routed arrivals, before the
+# timing repairs (function only)
+if {$mode eq "func"} {
+    source flow/chip/trunk.tcl
+    set trunk_half_period [expr {[get_property [get_clocks clk] period] / 2.0}]
+    set trunk_cells {}
+    set trunk_nets {}
+    set trunk_trims 900000
+    puts "ECO func: [trunk_routed_srams $::chip_srams 0.08] clock trim cells at the SRAMs"
+}
 repair_design -slew_margin 10 -cap_margin 10
 
 # The timer gives a net under case analysis no slew, so test_mode's net
@@ -109,9 +120,9 @@ if {$mode eq "func"} {
 # that session does not time, then missed setup by 0.28 ns. In scan shift
 # each pin that misses hold gets its delay cells in front of it alone.
 if {$mode eq "scan"} {
-    scan_hold_delays 0.03
+    scan_hold_delays 0.05
 } else {
-    repair_timing -hold -hold_margin 0.03 -setup_margin 0.0 -max_buffer_percent 5
+    repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -max_buffer_percent 5
 }
 
 # Legalization of the new and resized cells only

@@ -702,3 +702,100 @@ proc trunk_scan_summary {balance} {
   puts [format "Sinks behind the test clock muxes in scan shift: %d clock pins, %.3f to %.3f ns" [llength $values] \
     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
+
+# SRAM clock pins on the routed database
+# The global routes of the clock stage read an SRAM's offset from its
+# flops within about 0.06 ns of the routed figure either way, against
+# windows of 0.05 to 0.08 ns where an SRAM's launching and capturing flops
+# stand 0.12 to 0.15 ns apart. The ECO reads the routed arrivals on the
+# extraction and, where an SRAM stands more than limit from either group's
+# mean, trims it toward the midpoint of the two means if it comes early, or
+# trims the leaf drivers of the earlier group up toward it if it comes late.
+proc trunk_flop_groups {pin} {
+  set cell [sta::find_instance [[$pin getInst] getName]]
+  set clock_pin [sta::find_pin [$pin getName]]
+  set launching {}
+  foreach path_end [find_timing_paths -to [get_pins -of_objects $cell -filter "direction == input"] \
+                      -path_delay max -group_path_count 10000 -endpoint_path_count 1] {
+    foreach start [lreverse [[$path_end path] pins]] {
+      if {[get_property $start is_register_clock]} {
+        if {$start ne $clock_pin} {
+          lappend launching $start
+        }
+        break
+      }
+    }
+  }
+  set capturing {}
+  foreach path_end [find_timing_paths -through [get_pins -of_objects $cell -filter "direction == output"] \
+                      -path_delay max -group_path_count 10000 -endpoint_path_count 1] {
+    set end [trunk_register_clock_pin [get_cells -of_objects [$path_end pin]]]
+    if {$end ne ""} {
+      lappend capturing $end
+    }
+  }
+  set groups {}
+  foreach group [list $launching $capturing] {
+    set flops {}
+    foreach flop [lsort -unique $group] {
+      if {[get_property [get_cells -of_objects $flop] ref_name] ne "uruk_lane"} {
+        lappend flops [sta::sta_to_db_pin $flop]
+      }
+    }
+    lappend groups $flops
+  }
+  return $groups
+}
+
+proc trunk_routed_srams {masters limit} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} {
+      continue
+    }
+    set pin [$inst findITerm A_CLK]
+    set means {}
+    set by_mean {}
+    foreach group [trunk_flop_groups $pin] {
+      if {[llength $group]} {
+        set mean [trunk_mean $group]
+        lappend means $mean
+        lappend by_mean [list $mean $group]
+      }
+    }
+    if {![llength $means]} {
+      error "trunk: [$inst getName] exchanges data with no flop on clk"
+    }
+    set arrival [trunk_arrival $pin]
+    set low [tcl::mathfunc::min {*}$means]
+    set high [tcl::mathfunc::max {*}$means]
+    set added 0
+    set what "within $limit ns"
+    if {$arrival < $high - $limit} {
+      set need [expr {($low + $high) / 2.0 - $arrival}]
+      set added [trunk_trim [list $pin] $need 0.065]
+      set what "early: $added trim cells"
+      # Where it lacks less than the smallest trim and the two groups stand
+      # apart, the earlier group's leaf drivers are trimmed up toward the
+      # later group first, and the SRAM then toward the new midpoint.
+      if {!$added} {
+        set early [lindex [lsort -real -index 0 $by_mean] 0 1]
+        lassign [trunk_trim_leaves [trunk_leaf_drivers $early] $high 0.065] trimmed drivers added
+        set means [lmap entry $by_mean { trunk_mean [lindex $entry 1] }]
+        set middle [expr {([tcl::mathfunc::min {*}$means] + [tcl::mathfunc::max {*}$means]) / 2.0}]
+        set sram [trunk_trim [list $pin] [expr {$middle - [trunk_arrival $pin]}] 0.065]
+        set what "early: $added trim cells at $trimmed of the earlier group's $drivers leaf drivers, then $sram at the SRAM"
+        incr added $sram
+      }
+    } elseif {$arrival > $low + $limit} {
+      set early [lindex [lsort -real -index 0 $by_mean] 0 1]
+      lassign [trunk_trim_leaves [trunk_leaf_drivers $early] $arrival 0.065] trimmed drivers added
+      set what "late: $added trim cells at $trimmed of the earlier group's $drivers leaf drivers"
+    }
+    puts [format "SRAM %-40s at %.3f ns, flops %s ns, %s" [$inst getName] $arrival \
+      [join [lmap mean $means { format %.3f $mean }] " and "] $what]
+    incr count $added
+  }
+  return $count
+}
+
