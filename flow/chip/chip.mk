@@ -148,13 +148,13 @@ $(CHIP)/routed.odb: $(CHIP)/routed.hash
 # ECO on the routed chip: slew, load and hold on extracted parasitics, in
 # function and then in scan shift, each with its own incremental route
 $(CHIP)/eco_func.hash: $(CHIP)/routed.odb FORCE
-	@$(STAGE_HASH) $@ flow/chip/eco.tcl flow/chip/extract.tcl $(CHIP_ROUTED_COMMON) $(CHIP)/routed.odb
+	@$(STAGE_HASH) $@ flow/chip/eco.tcl flow/chip/trunk.tcl flow/chip/extract.tcl $(CHIP_ROUTED_COMMON) $(CHIP)/routed.odb
 
 $(CHIP)/eco_func.odb: $(CHIP)/eco_func.hash
 	$(call openroad_stage,chip,flow/chip/eco.tcl,eco_func,$(CHIP_ROUTED_ENV) CHIP_ECO_MODE=func,8)
 
 $(CHIP)/eco.hash: $(CHIP)/eco_func.odb FORCE
-	@$(STAGE_HASH) $@ flow/chip/eco.tcl flow/chip/extract.tcl $(CHIP_ROUTED_COMMON) $(CHIP)/eco_func.odb
+	@$(STAGE_HASH) $@ flow/chip/eco.tcl flow/chip/trunk.tcl flow/chip/extract.tcl $(CHIP_ROUTED_COMMON) $(CHIP)/eco_func.odb
 
 $(CHIP)/eco.odb: $(CHIP)/eco.hash
 	$(call openroad_stage,chip,flow/chip/eco.tcl,eco_scan,$(CHIP_ROUTED_ENV) CHIP_ECO_MODE=scan,8)
