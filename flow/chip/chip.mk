@@ -159,9 +159,17 @@ $(CHIP)/eco.hash: $(CHIP)/eco_func.odb FORCE
 $(CHIP)/eco.odb: $(CHIP)/eco.hash
 	$(call openroad_stage,chip,flow/chip/eco.tcl,eco_scan,$(CHIP_ROUTED_ENV) CHIP_ECO_MODE=scan,8)
 
+# Last ECO round: function's setup and hold by resizing gates, on the
+# routed result of both rounds
+$(CHIP)/eco_polish.hash: $(CHIP)/eco.odb FORCE
+	@$(STAGE_HASH) $@ flow/chip/eco_polish.tcl flow/chip/extract.tcl $(CHIP_ROUTED_COMMON) $(CHIP)/eco.odb
+
+$(CHIP)/eco_polish.odb: $(CHIP)/eco_polish.hash
+	$(call openroad_stage,chip,flow/chip/eco_polish.tcl,eco_polish,$(CHIP_ROUTED_ENV),8)
+
 # Final database, DEF, netlist and parasitics
-$(CHIP)/final.hash: $(CHIP)/eco.odb FORCE
-	@$(STAGE_HASH) $@ flow/chip/final.tcl $(CHIP_ROUTED_COMMON) $(CHIP)/eco.odb
+$(CHIP)/final.hash: $(CHIP)/eco_polish.odb FORCE
+	@$(STAGE_HASH) $@ flow/chip/final.tcl $(CHIP_ROUTED_COMMON) $(CHIP)/eco_polish.odb
 
 $(CHIP)/final.odb: $(CHIP)/final.hash
 	$(call openroad_stage,chip,flow/chip/final.tcl,final,$(CHIP_ROUTED_ENV))

@@ -5,7 +5,7 @@ source flow/common/stage_report.tcl
 source flow/chip/setup.tcl
 
 chip_read_libs
-read_db build/chip/eco.odb
+read_db build/chip/eco_polish.odb
 set ::clock_tree_built 1
 set ::chip_mode func
 chip_read_constraints flow/chip/uruk_chip.sdc 0
