@@ -90,6 +90,20 @@ dict for {name net} $changed {
     }
 }
 global_route -end_incremental
+# The nets of the trunk's non-default rule are routed again too, as in
+# scan shift's round: after this round's detailed route and its antenna
+# rounds three of them (clknet_trunk_0, clknet_branch_datapath_0,
+# clknet_branch_llr_1) came out open at a pin, which sign-off's extraction
+# found (layout of commit 912ccc7).
+set nets 0
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net getNonDefaultRule] ne "NULL" && $wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr nets
+    }
+}
+puts "ECO polish: wires of $nets nets of the trunk's rule taken out"
 set extra_pins [chip_port_pins_out]
 chip_fill_and_route build/chip/reports/eco_polish_drc.rpt
 chip_port_pins_back $extra_pins
