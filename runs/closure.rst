@@ -168,7 +168,8 @@ chip flops (3.269 to 3.275 ns, ``u_interleaver.u_read_stream.position`` and
 sizing took to ``sg13g2_buf_2``, fed by 320 um of wire from its leaf; the
 next latest chip flop is at 3.182 ns, which with the lanes' 2.599 ns gives
 0.583 ns. These are the first attempt at the clock targets on this layout;
-they stay open.
+they stayed open here, and the later attempts, which met them, are in
+``release.rst``.
 
 Fill margin
 -----------

@@ -1,18 +1,18 @@
 name,figure,value
 uruk_chip,bench_cycles_per_symbol,1580
-uruk_chip,cell_area_um2,630179
+uruk_chip,cell_area_um2,631161
 uruk_chip,core_area_um2,4.1291e+06
 uruk_chip,die_area_um2,7.58584e+06
 uruk_chip,excepted_endpoints,2360
 uruk_chip,exceptions,22
-uruk_chip,hold_slack_ns,0.030956
+uruk_chip,hold_slack_ns,0.042909
 uruk_chip,max_delays_ns,100.39
 uruk_chip,period_ns,8.695
-uruk_chip,power_mw,48.9855
-uruk_chip,setup_slack_ns,0.106607
+uruk_chip,power_mw,48.9305
+uruk_chip,setup_slack_ns,0.116211
 uruk_chip,synth_cells,38835
 uruk_chip,timed_endpoints,22472
-uruk_chip,wire_length_um,2.28801e+06
+uruk_chip,wire_length_um,2.29139e+06
 uruk_lane,bench_cycles_per_symbol,1580
 uruk_lane,cell_area_um2,339280
 uruk_lane,core_area_um2,790091
