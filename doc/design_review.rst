@@ -104,7 +104,8 @@ the README.
      - The SRAM clock pins are balanced with the flops (under 0.1 ns of
        useful skew); about 430 SRAM inputs take one or two delay cells.
      - Hold at both corners in sign-off; the hold-buffer area script (under
-       8%); the skew script (at most 0.6 ns).
+       8%); the skew script (at most 0.6 ns) and its SRAM useful-skew check
+       (at most 0.1 ns, largest 0.074 ns on the release layout).
    * - 10
      - A handshake synchronized on ``spi_sclk`` returns the read data one bit
        late, and a write cannot complete a handshake once the clock stops.

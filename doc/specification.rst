@@ -478,11 +478,15 @@ the sequencer), lane 0, lane 1, LLR and interleaver, and decoder. A chip
 group has one tap at the centroid of its flops and SRAMs and another at the
 centroid of its clock gates; a lane's tap stands beside its clock pin. The
 tool builds the leaf trees below the taps, with the upper levels on Metal4
-and Metal5. The lane taps lead by the lane's own insertion delay (1.43 ns at
-the slow corner, from its Liberty): the chip-side taps, SRAMs, gates and
-early leaves take delay cells until each meets the lanes' clock pins plus
-that delay. The SRAM clock pins are balanced with the flops, and useful skew
-on them stays under 0.1 ns.
+and Metal5. The lane taps lead by the lane's own insertion delay (1.18 to
+1.60 ns at the slow corner, earliest and latest flop, from its Liberty). The
+chip-side taps and clock gates take delay cells until the latest sink of
+each comes 0.08 ns before the lanes' latest flop, and leaves that come
+before the lanes' earliest flop plus 0.08 ns are trimmed up to it; the
+sinks behind the test clock muxes are balanced in scan shift. The SRAM clock
+pins are trimmed toward the midpoint of the flops that launch into them and
+capture from them, and set again on the routed database, so that useful
+skew on them stays under 0.1 ns.
 
 ============================ ======== =====================================
 slow-corner budget           ns       note

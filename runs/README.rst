@@ -23,11 +23,21 @@ chip, ECO with test_mode     GDS, SIGNOFF OPEN       efe1ac0      +0.084   0    
 lane, closing run            GDS, SIGNOFF PASS       243b678      +0.258   0       +0.045 fast   0        0      339,280 closure.rst
 chip, clean build            GDS, run stopped        243b678      +0.106   0       +0.033 fast   0        opens  630,179 closure.rst
 chip, closing run            GDS, SIGNOFF OPEN       e6d0516      +0.107   0       +0.031 fast   0        0      630,179 closure.rst
+chip, latest-sink balance    GDS, own clocks         e488758      +0.043   0       +0.031 fast   0        \-     \-      release.rst
+chip, MISO and floor         GDS, own clocks         842f0f2      +0.023   0       +0.031 fast   0        \-     \-      release.rst
+chip, sinks behind gates     GDS, own clocks         ad8c935      +0.169   0       -0.014 fast   0        \-     632,823 release.rst
+chip, SRAMs on routed DB     GDS, final stage        bae8974      -0.022   -0.022  +0.044 fast   0        \-     \-      release.rst
+chip, last ECO round         GDS, run stopped        912ccc7      +0.116   0       +0.035 fast   0        opens  \-      release.rst
+lane, release run            GDS, SIGNOFF PASS       99019b0      +0.258   0       +0.045 fast   0        0      339,280 release.rst
+chip, release run            GDS, SIGNOFF OPEN       99019b0      +0.116   0       +0.043 fast   0        0      631,161 release.rst
 ============================ ======================= ============ ======== ======= ============= ======== ====== ======= ============================
 
 ``dens.``: only the kit's density rules failed, before the GDS had fill.
-``opens``: three clock nets open at a pin in sign-off's router check, with
-six minimum-area faults on them; the run was stopped before drc and lvs.
+``opens``: three clock nets open at a pin (at 243b678 in sign-off's router
+check, with six minimum-area faults on them; at 912ccc7 in its parasitics
+check); each run was stopped before drc and lvs. Rows without a DRC figure
+were judged by the flow's final stage and the own clock check on a
+``parasitics``-only sign-off run, not by a whole sign-off.
 
 ``signoff.csv`` holds the recorded sign-off figures of both levels, which the
 sign-off's ``record`` check compares with each new run.
