@@ -35,8 +35,9 @@ The chip's sign-off line::
 
     SIGNOFF OPEN uruk_chip (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, faults, record
 
-The worst paths of each mode and corner, from the sign-off's reports, are in
-``closure_paths.txt``.
+The worst paths of each mode and corner, from the sign-off's reports, were
+in ``closure_paths.txt``, which now holds those of the release run
+(``release.rst``).
 
 Logic: ``rtl``
 --------------

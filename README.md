@@ -10,58 +10,64 @@ has two levels: the hardened RLS lane `uruk_lane`, placed twice, and the top
 
 ![routed chip](runs/chip_routed.png)
 
-Release 1.0 is not cut yet: it waits for the chip's closing layout, and
-three of the chip's own clock checks still miss on the present one (see
-Status).
+**Release 1.0** (tag `v1.0`): the layout of commit 99019b0, with its
+release run recorded in `runs/release.rst`; the tagged commit adds only
+documents and run records to that commit. Under `--release` the lane gives
+SIGNOFF PASS (29 passed) and the chip SIGNOFF FAIL (30 passed; failed:
+`routing`), since a release run fails on the chip's one pending row, whose
+reason starts with 'tool:' (see Status). The design is therefore **not
+signed off** as a whole.
 
 ## Targets and results
 
 "Sign-off" is the `signoff` command on its own extraction, in both modes at
-every corner. Every layout figure below is from the closing run
-(`runs/closure.rst`): both levels built by `make signoff` from an empty
-`build/` at commit 243b678, and the chip's ECO onward redone at commit
-e6d0516, which changed only the ECO script, with both whole sign-offs
-recorded and every own script run.
+every corner. Every layout figure below is from the release run
+(`runs/release.rst`): the chip rebuilt from its clock stage at commit
+99019b0 in the build of the closing run (whose lane and chip placement came
+from an empty `build/` at commit 243b678, their inputs unchanged since, as
+the stages' content stamps showed), then `make signoff` with both whole
+sign-offs recorded and every own script run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| cycles per symbol and pass, 24-symbol workload | at most 1,600 | 1,580 on RTL, 1,580 on both final netlists together | bench `test=workload`; `scripts/own/workload_netlist.sh` |
+| cycles per symbol and pass, 24-symbol workload | at most 1,600 | 1,580 on RTL, 1,580 on both final netlists of the release layout together | bench `test=workload`; `scripts/own/workload_netlist.sh` |
 | gain latency | at most 12 cycles | 11 | `tb/unit/latency_tb.sv` assertion |
 | decision feedback latency | at most 6 cycles | 4 | `tb/unit/latency_tb.sv` assertion |
 | bench on RTL and on both netlists, bit-exact against the model | every run passes | 12 of 12, and `gatesim` 24 of 24 | chip sign-off |
-| coverage, lines and branches | 90% | 99.59% and 98.95% | closing run |
-| mutants, all modules and control | 26 of 30, 14 of 20 | 28 of 30, 16 of 20; every survivor argued equivalent | closing run; `doc/verification.rst` |
-| chip sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF OPEN, 29 passed; open: `routing` (its 'tool:' row) | closing run |
-| chip setup, slow | 0 or more, with the fill's effect as margin | +0.107 ns (metric loop, `u_decoder.u_recursion`) | closing run |
-| chip hold, fast | 0 or more | +0.031 ns | closing run |
-| metal fill's effect, grounded bound | within the setup margin | worst setup -0.044 ns, hold +0.003 ns; up to -0.202 ns at a lane endpoint among the worst 24 | `make own-fill-timing` |
-| clock insertion, flat, function | at most 3.5 ns | 3.275 ns (mean 2.890 ns) | `make own-clocks-chip` |
-| skew, flat, function | at most 0.6 ns | **0.676 ns, missed** (0.499 ns before the area work) | `make own-clocks-chip` |
-| clock insertion and skew, flat, scan shift | 3.5 ns, 0.6 ns | **3.574 ns and 0.974 ns, missed** (3.526 and 0.993 ns before) | `make own-clocks-chip-scan` |
-| SRAM clock against its flops | useful skew at most 0.1 ns | **0.118 ns at `u_decoder.u_forward_low`, missed**; every other SRAM within 0.08 ns, the lanes' banks +0.037 ns | `make own-clocks-chip` (`sram_useful_skew`) |
-| flat timing, both levels linked, both modes, slow and fast | 0 or more | setup +0.107 ns, hold +0.031 ns | `make own-timing-chip` |
-| chip hold buffers | under 8% | 1.04% | `make own-area-chip` |
-| core utilization, flat | 53% | 52.9% (55.1% on the second pass) | `make own-area-chip` |
+| coverage, lines and branches | 90% | 99.59% and 98.95% | release run |
+| mutants, all modules and control | 26 of 30, 14 of 20 | 28 of 30, 16 of 20; every survivor argued equivalent | release run; `doc/verification.rst` |
+| chip sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF OPEN, 29 passed; open: `routing` (its 'tool:' row) | release run |
+| chip setup, slow | 0 or more, with the fill's effect as margin | +0.116 ns (metric loop, `u_decoder.u_recursion`) | release run |
+| chip hold, fast | 0 or more | +0.043 ns | release run |
+| metal fill's effect, grounded bound | within the setup margin | worst setup -0.007 ns, hold +0.001 ns; up to -0.202 ns at a lane endpoint among the worst 25 | `make own-fill-timing` on the release layout |
+| clock insertion, flat, function | at most 3.5 ns | 3.043 ns (mean 2.786 ns) | `make own-clocks-chip` |
+| skew, flat, function | at most 0.6 ns | 0.535 ns (0.676 ns on the closing run) | `make own-clocks-chip` |
+| clock insertion and skew, flat, scan shift | 3.5 ns, 0.6 ns | 3.043 ns and 0.535 ns (3.574 and 0.974 ns on the closing run) | `make own-clocks-chip-scan` |
+| SRAM clock against its flops | useful skew at most 0.1 ns | largest 0.074 ns (`u_interleaver.u_memory1`), the lanes' banks +0.037 ns | `make own-clocks-chip` (`sram_useful_skew`) |
+| flat timing, both levels linked, both modes, slow and fast | 0 or more | setup +0.116 ns, hold +0.043 ns | `make own-timing-chip` |
+| chip hold buffers | under 8% | 1.14% | `make own-area-chip` |
+| core utilization, flat | 53% | 52.97%, shown as 53.0% (55.1% on the second pass) | `make own-area-chip` |
 | static IR drop, chip share | at most 2% | 0.22% | chip sign-off `ir` |
-| chip power, workload | no limit | 48.99 mW (lanes 2 x 14.16 mW) | chip sign-off `power` |
-| lane sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 28 passed; setup +0.258 ns, hold +0.045 ns | closing run |
+| chip power, workload | no limit | 48.93 mW (lanes 2 x 14.16 mW) | chip sign-off `power` |
+| lane sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 28 passed; setup +0.258 ns, hold +0.045 ns | release run |
 | lane hold buffers | under 8% | 0.93% | `make own-area-lane` |
 | lane static IR drop | at most 1% | 0.022% | lane sign-off |
 | scan shift through both chains | pattern out after the chain length | pass, 5,113 cycles at 40 ns | `make own-scan` |
 | routing layers, signal and clock nets | Metal5 at most | pass on both levels, Metal5 highest | `make own-layers` |
 | four-state reset check | no control output unknown after reset | pass | `tb/fourstate_run.sh` |
 | TopMetal2 spacing beside wide lines | 5 um beside lines over 5 um wide, over 50 um | pass | `make chip-check` |
-| CI | about 20 minutes | 702 s for a clean run of commit f97da5b, 12 minutes for commit 46e8cb7 | `.ci/run` |
+| CI | about 20 minutes | 702 s for a clean run of commit f97da5b, about 11 minutes for commit 63d559f | `.ci/run` |
 
 ## Status
 
-The design is **not signed off**. On the closing run the `signoff`
-command gives the lane SIGNOFF PASS, also under `--release`, and the chip
-SIGNOFF OPEN: 29 checks passed, and `routing` is open on its 'tool:' row
-alone. `rtl` now passes. Three of the chip's own clock checks miss (skew in
-function, insertion and skew in scan shift, one SRAM's useful skew); they
-stand in `signoff/pending` with their figures. Only SIGNOFF PASS at every
-level with every own script passing is signed off.
+The design is **not signed off**. On the release run the `signoff` command
+gives the lane SIGNOFF PASS, also under `--release`, and the chip SIGNOFF
+OPEN: 29 checks passed, and `routing` is open on its 'tool:' row alone;
+under `--release` the chip gives SIGNOFF FAIL on that row, 30 checks
+passed. Every own check passes,
+the clock checks in function and scan shift and the SRAMs' useful skew
+among them. Only SIGNOFF PASS at every level with every own script passing
+is signed off.
 
 **RTL freeze** was declared at commit 18c9508. The RTL changed once after
 it, at commits 3044283, 1bf88e4 and 38c123f, each naming the `rtl` report
@@ -85,12 +91,18 @@ Closed:
   corner per run on corner-scaled parasitics, abstract; SIGNOFF PASS, also
   under `--release`.
 - Chip: placed on the routed lane's views; two scan chains; the planned clock
-  distribution with the test clock muxes on a tap of their own and the SRAMs
-  trimmed to the flops; routing, antenna repair, an ECO stage on the routed
-  database that repairs setup to 0.2 ns in function and puts scan shift's
-  hold delays in front of each failing pin alone; seal ring and fill that
-  keeps 2 um from the nets that set the timing; whole sign-off in both modes
-  at every corner.
+  distribution, balanced so that each unit's latest sink meets the lanes'
+  latest flop (the chip's taps 0.08 ns short), with the test clock muxes on a
+  tap of their own read in scan shift and early leaves trimmed up to the
+  lanes' earliest flops; routing, antenna repair; an ECO stage on the routed
+  database that sets each SRAM's clock against its flops, repairs setup to
+  0.2 ns in function and hold to 0.05 ns in both modes, and a last round
+  that resizes gates on the routed result; seal ring and fill that keeps 2
+  um from the nets that set the timing; whole sign-off in both modes at
+  every corner.
+- Clocks, flat on the routed chip in function and scan shift: insertion
+  3.043 ns and skew 0.535 ns in both; every SRAM within 0.074 ns of its
+  launching and capturing flops.
 - `rtl` passes: each RTL register has its partner in the netlist (16 of
   15,857 compare points rest on random cycles, as the check notes).
 - The flow's parasitics match sign-off's: vias at the technology LEF's 20
@@ -102,26 +114,14 @@ Closed:
   routing layers, lane pins against the pre-route abstract, fill timing;
   each seen failing once on a bad input or a real layout (`make own-bad`).
 
-Open, by class (figures in `signoff/pending` and `runs/`):
+Open (figures in `signoff/pending` and `runs/`):
 
 - `routing`, a row starting with 'tool:': the command counts the 32 pad
   ports' single pins, on the kit's TopMetal2 bond pads, as nets above
-  Metal5. All 32 items are such pins, none a wire or via. `make own-layers`
-  stands in: it fails on any signal or clock wire, via or special wire above
-  Metal5 on either level, and passes.
-- Clock skew, function, own check: 0.676 ns against 0.6 ns. The chip's leaves
-  end about 0.28 ns after the target that the trunk balance reads on global
-  routes, and the lane's own spread grew from 0.359 to 0.439 ns with its tree
-  buffers sized for slew, which the utilization target needed (5,900 um2 a
-  lane). The nine latest chip flops hang on one regrouping buffer that the
-  sizing took to `sg13g2_buf_2`; without them the skew reads 0.583 ns. Best
-  figure 0.499 ns on the second pass.
-- Clocks in scan shift, own check: insertion 3.574 ns at `u_spi.spi_miso` and
-  skew 0.974 ns against 3.5 and 0.6 ns. The test clock muxes' own tap moved
-  the sample FIFO's flops from 3.44 to 3.33 ns; the SPI domain's
-  negative-edge MISO flop still comes 0.25 ns after them.
-- SRAM useful skew, own check: `u_decoder.u_forward_low` 0.118 ns before its
-  launching flops against 0.1 ns (was 0.199 ns, with 11 offsets over 0.1 ns).
+  Metal5. All 32 items are such pins, none a wire or via; the check still
+  counts them under `signoff` 1.6d (tried again on the closing layout).
+  `make own-layers` stands in: it fails on any signal or clock wire, via or
+  special wire above Metal5 on either level, and passes.
 
 Known weaknesses:
 
@@ -131,16 +131,25 @@ Known weaknesses:
   shift and the scan-mode timing.
 - The fill's effect is a bound: the fill is tied to ground in the own check,
   and the lanes' own nets get no keep-out (one lane endpoint among the chip's
-  worst 24 moves by 0.20 ns, against 0.258 ns of lane slack). The own fill
+  worst 25 moves by 0.20 ns, against 0.258 ns of lane slack). The own fill
   check reads the extraction without sign-off's corner scale, so its
   absolute slacks are not sign-off's; its differences are the figure.
+- The clock balance carries three allowances read from one routed layout
+  each (the chip's taps 0.08 ns short of the lanes' latest flop, the floor
+  0.08 ns above their earliest, the SRAM goals 0.1 ns later), since the clock
+  stage's global routes read the routed arrivals only within about 0.15 ns.
+  The skew keeps 0.065 ns of the 0.6 ns limit, 0.034 ns with the fill's
+  grounded bound; utilization keeps 0.03 points (1,300 um2) of the 53%.
+- The ECO's function round times its changed nets on placement estimates,
+  which read the metric loop 0.27 ns better than its routes did; the last
+  round's gate resizing on the routed result makes that up (+0.116 ns).
 - Six surviving mutants rest on hand equivalence arguments, two of them only
   for an SPI clock of 10 MHz or below.
 - CI places the chip on the lane's pre-route abstract, so the chip's early
   sign-off there reads no lane Liberty (12 of its 19 `constrained` items);
   `make signoff` reads the routed views.
 - The lane's Liberty lumps each port-to-register path into one arc; the chip
-  on the hand-off views reads up to 0.40 ns more setup slack into the lanes
+  on the hand-off views reads up to 0.35 ns more setup slack into the lanes
   than flat timing (within the hand-off check's stated margin).
 - The chip-level SRAMs draw about 6 uW together in the power report against
   2.68 mW for the lane's bank in its own run; their power models were not
@@ -181,6 +190,8 @@ over the paths into and out of the lanes. `make handoff-bad` runs the checks
 on bad views, each of which must fail. The views need the whole sign-off runs
 of the same databases (`make signoff` first).
 
+On the release layout `make handoff`, run in a clean checkout of commit
+63d559f, built its 25 views and passed its 20 checks (`runs/release.rst`).
 The integration notes for the package and board team are in
 `doc/integration.rst`.
 
