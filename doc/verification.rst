@@ -71,8 +71,8 @@ Sign-off's ``mutants`` check draws 30 mutants over all modules and 20 more in
 control logic, and the bench must catch 26 and 14 of them. The draw follows
 the RTL's text, so its numbers move when the RTL changes, and the table
 names each survivor by its number in the draw and its place. These are the
-six survivors of the draw on the RTL of commit 38c123f, which is still the
-RTL of main, with the answer to each.
+survivors of the draw on the RTL of commit 38c123f, which is still the RTL
+of main, with the answer to each.
 
 .. list-table::
    :header-rows: 1
@@ -84,6 +84,9 @@ RTL of main, with the answer to each.
    * - 5, all
      - ``spi_registers.sv:319``: ``core_wait`` never reset
      - equivalent at the interface's SPI timing, see `Core read flag`_
+   * - 9, all
+     - ``uruk_lane.sv:109``: ``start_init`` of lane 1 never reset
+     - equivalent, see `Init flag of the lane's start`_
    * - 15, all
      - ``reciprocal.sv:219``: bit 5 of partial product 6 set in the
        compressor's sum row
@@ -109,7 +112,11 @@ RTL of main, with the answer to each.
 catches 28 of 30 over all modules and 16 of 20 in control logic. The check
 replaced three other mutants before counting: two flops without reset that it
 proved equivalent (26 and 102) and one unreset lane flop that changes only a
-RAM's idle pins (9).
+RAM's idle pins (9). That last one is not always replaced. In the
+``--release`` run on a clean clone of tag ``v1.0``, which ran beside other
+jobs, the check tried a sequential proof of mutant 9, which ended at its
+20 s CPU limit with no verdict, and counted the mutant as a survivor (27 of
+30 caught). The table lists it for that reason.
 
 The draw on the RTL of commit 18c9508 left eight survivors. The exponent
 mutant (exponent 15 of the normalization read as 7) is now number 107 of the
@@ -176,6 +183,18 @@ bench that reads inside the design, which is not kept, since the sign-off
 bench sees only the pins. In the 12 runs the lanes' e at each of their 60,850
 weight loads equals the RTL's ``err_im``, and the earliest weight load comes
 8 cycles after the error product.
+
+Init flag of the lane's start
+-----------------------------
+
+``start_init`` is read in three places, the u pass's init select, the load
+of ``pass_init`` and the weight clear, and each of them reads it only in a
+cycle in which ``start`` is 1. ``start`` and ``start_init`` are loaded at the
+same clock edge, from ``seq_start`` and ``seq_init``. ``start`` is held at 0
+while ``rst_n`` is low, so in any cycle in which it is 1 both flops were
+last loaded at an edge with ``rst_n`` high, where the RTL and the mutant
+load the same ``seq_init``. The value that the mutant keeps through reset is
+therefore never read, and the two are equivalent in every trace.
 
 Core reset in the reciprocal
 ----------------------------

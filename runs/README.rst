@@ -30,6 +30,8 @@ chip, SRAMs on routed DB     GDS, final stage        bae8974      -0.022   -0.02
 chip, last ECO round         GDS, run stopped        912ccc7      +0.116   0       +0.035 fast   0        opens  \-      release.rst
 lane, release run            GDS, SIGNOFF PASS       99019b0      +0.258   0       +0.045 fast   0        0      339,280 release.rst
 chip, release run            GDS, SIGNOFF OPEN       99019b0      +0.116   0       +0.043 fast   0        0      631,161 release.rst
+lane, empty build/           GDS, SIGNOFF PASS       12023f0      +0.258   0       +0.045 fast   0        0      339,280 release.rst
+chip, empty build/           GDS, SIGNOFF OPEN       12023f0      +0.116   0       +0.043 fast   0        0      631,161 release.rst
 ============================ ======================= ============ ======== ======= ============= ======== ====== ======= ============================
 
 ``dens.``: only the kit's density rules failed, before the GDS had fill.

@@ -3,7 +3,8 @@ Release 1.0: the clock balance on the latest sinks, the SRAMs on the routed data
 
 This record follows ``closure.rst``. It covers the last clock work on the
 chip, the ECO changes that came with it, the closing ``make signoff`` of
-the release and the two ``signoff run --release`` verdicts.
+the release, the two ``signoff run --release`` verdicts, the rebuild of the
+tag from an empty ``build/`` and a run of the stricter antenna deck.
 
 Clocks after the closing run
 ----------------------------
@@ -164,8 +165,8 @@ The two release runs, as printed::
 Under ``--release`` a pending row fails its check: the chip's only one is
 ``routing:top_layer``, whose reason starts with 'tool:' (the 32 pad ports'
 pins on the kit's TopMetal2 bond pads, counted as nets above Metal5, still
-so under ``signoff`` 1.6d, where a run of ``--only routing`` on the closing
-layout gave the same 32 items). ``make own-layers`` stands in and passes on
+so under ``signoff`` 1.6d, where runs of ``--only routing`` on the closing
+layout and later on the release layout gave the same 32 items). ``make own-layers`` stands in and passes on
 both levels. Every other check passed, ``record`` among them against the
 figures that ``make signoff`` had written to ``signoff.csv``. The design is
 therefore not signed off as a whole; the lane is.
@@ -189,17 +190,86 @@ is +0.350 ns of setup on the paths into the lanes at slow, which the lane's
 Liberty lumps into one arc a port; over all paths the two agree to the
 picosecond (+0.116 and +0.043 ns).
 
+Rebuild from an empty build/
+----------------------------
+
+The tag ``v1.0`` (commit 12023f0) was cloned into a new folder with an empty
+``build/`` and built with ``make -j2 signoff`` at the Makefile's four
+threads a stage, which rebuilt both levels from synthesis to GDS, ran both
+whole sign-offs with ``--record`` and then ``make -k own``. It took 93
+minutes:
+
+================================ ==========================================
+lane, synthesis to GDS           15 minutes (detailed route 513 s)
+chip, synthesis to GDS           36 minutes after the lane (detailed route 548 s, ECO rounds 640 s, stream 350 s)
+lane sign-off                    9 minutes, beside the chip's flow
+chip sign-off                    40 minutes (``drc`` 2,412 s)
+own checks                       2 minutes
+================================ ==========================================
+
+The rebuild gave the release layout again, exactly:
+
+* The final databases of both levels (``final.odb``), the chip's ECO
+  database, the lane's abstract and its Liberty views are byte for byte
+  those of the release run. The chip's GDS is byte for byte the same; the
+  lane's GDS differs only in the structures' time stamps (``strmcmp``
+  finds no difference), and its SPEF only in the date.
+* Lane sign-off SIGNOFF PASS, 28 passed; chip sign-off SIGNOFF OPEN, 29
+  passed, open ``routing`` (its 'tool:' row). Of the figures in the two
+  ``report.json`` files, every one equals the release run's but the RTL
+  simulation's wall time (lane 78 of 79, chip 87 of 88), and every check
+  has the same verdict. ``--record`` left ``signoff.csv`` unchanged.
+* Every own check passed with the release run's figures (setup +0.116 ns,
+  hold +0.043 ns flat; clocks 3.043 and 0.535 ns in both modes; SRAM
+  useful skew 0.074 ns; utilization 53.0%, hold buffers 1.14%; scan shift
+  in 5,113 cycles), and make printed no error.
+
+On that build, ``make own-bad`` caught each of its 7 bad inputs (hold
+buffers, scan chain rules, a net on TopMetal1, a missing database, the
+four-state reset, a turned SRAM, moved and missing lane pins) and exited 0.
+The two ``--release`` runs on that build gave the release run's verdicts
+again: uruk_lane SIGNOFF PASS (29 passed) and uruk_chip SIGNOFF FAIL (30
+passed; failed: ``routing``, the 'tool:' row). One figure differed. The
+chip's ``mutants`` check, run beside ``make handoff`` and the fill check,
+caught 27 of 30 over all modules (bar 26) against 28 before, since its
+proof of mutant 9 (``start_init`` of lane 1 never reset) ended at its 20 s
+CPU limit, where the other runs had set that mutant aside. It is
+equivalent, as the verification plan now shows. ``make handoff`` there
+built the 25 views, with ``MANIFEST.tsv`` naming commit 12023f0 and a clean
+tree, and passed all 20 checks with the same figures as before.
+``make own-fill-timing`` gave the release run's bound line for line
+(1,581,137 fill squares; worst setup -0.0067 ns, hold +0.0006 ns at fast),
+and ``make own-fill-timing-bad`` failed on the GDS without fill, as it
+must.
+
+Stricter antenna deck
+---------------------
+
+``signoff``'s ``antenna`` check reads the technology LEF's rules, and the
+kit's antenna deck counts a gate as protected when any diffusion joins its
+net, even through a higher metal. The stricter copy of that deck from the
+kit's notes for this flow (the diode flag set to 0 and each layer's ratio
+zeroed only where a diode joins by that layer) was run with KLayout on the
+release GDS of the chip, the lanes included, with 4 threads in 15 minutes.
+It marks one gate, inside ``u_decoder.u_forward_low.u_macro`` beside its
+``A_DIN[8]`` pin and of that pin's gate area in the LEF (0.201 um2), at a
+cumulative ratio of 201.5 from Metal3 up (186.7 of it on Metal3) against
+the rule's 200. The notes let a ratio up to 220
+stand, so the layout was not changed for it. The kit's own deck on the same
+GDS marks nothing (0 items in 31 rules). The commands::
+
+    D=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+    sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+        -e "s|^ *script_dir = .*|script_dir = '$D'|" $D/antenna.drc > strict.drc
+    klayout -b -r strict.drc -rd input=build/chip/final.gds -rd topcell=uruk_chip -rd report=strict.lyrdb -rd threads=4
+
 Not run or open
 ---------------
 
 * ``routing:top_layer``, the 'tool:' row, with ``make own-layers`` standing
   in; the chip's release run fails on it.
-* The release build was not started from an empty ``build/``: the chip was
-  rebuilt from its clock stage in the closing run's build, whose earlier
-  stages and lane came from an empty ``build/`` at commit 243b678 and whose
-  inputs were unchanged since by content. No full rebuild of the tag was run.
-* ``make own-bad`` and ``make own-fill-timing-bad`` were not run again on the
-  release build; the own checks' code did not change since the closing run,
-  where ``make own-bad`` caught every bad input.
+* The stricter antenna deck is a single run on the release GDS, not part of
+  ``make own`` or CI, and it leaves one gate at a ratio of 201.5 (see
+  above).
 * The clock figures of the intermediate layouts come from ``parasitics``-only
   sign-off runs and the flow's final stage, not from whole sign-offs.

@@ -23,10 +23,11 @@ signed off** as a whole.
 "Sign-off" is the `signoff` command on its own extraction, in both modes at
 every corner. Every layout figure below is from the release run
 (`runs/release.rst`): the chip rebuilt from its clock stage at commit
-99019b0 in the build of the closing run (whose lane and chip placement came
-from an empty `build/` at commit 243b678, their inputs unchanged since, as
-the stages' content stamps showed), then `make signoff` with both whole
-sign-offs recorded and every own script run.
+99019b0 in the build of the closing run, then `make signoff` with both
+whole sign-offs recorded and every own script run. A clean clone of the tag
+with an empty `build/` then ran `make -j2 signoff` in 93 minutes and gave
+the same layout (both levels' final databases and the chip's GDS byte for
+byte) and every figure below again.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -35,7 +36,7 @@ sign-offs recorded and every own script run.
 | decision feedback latency | at most 6 cycles | 4 | `tb/unit/latency_tb.sv` assertion |
 | bench on RTL and on both netlists, bit-exact against the model | every run passes | 12 of 12, and `gatesim` 24 of 24 | chip sign-off |
 | coverage, lines and branches | 90% | 99.59% and 98.95% | release run |
-| mutants, all modules and control | 26 of 30, 14 of 20 | 28 of 30, 16 of 20; every survivor argued equivalent | release run; `doc/verification.rst` |
+| mutants, all modules and control | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 (27 of 30 in the clean clone's release run, where one proof ran out of time); every survivor argued equivalent | release run; `doc/verification.rst` |
 | chip sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF OPEN, 29 passed; open: `routing` (its 'tool:' row) | release run |
 | chip setup, slow | 0 or more, with the fill's effect as margin | +0.116 ns (metric loop, `u_decoder.u_recursion`) | release run |
 | chip hold, fast | 0 or more | +0.043 ns | release run |
@@ -113,18 +114,30 @@ Closed:
   utilization, scan shift, four-state reset check, floorplan check,
   routing layers, lane pins against the pre-route abstract, fill timing;
   each seen failing once on a bad input or a real layout (`make own-bad`).
+- The release layout rebuilds from committed files: `make -j2 signoff` in a
+  clean clone of the tag with an empty `build/` reproduced both levels'
+  databases byte for byte, both sign-off verdicts and every figure, and
+  `make own-bad` on that build caught each of its 7 bad inputs
+  (`runs/release.rst`, "Rebuild from an empty build/").
 
 Open (figures in `signoff/pending` and `runs/`):
 
 - `routing`, a row starting with 'tool:': the command counts the 32 pad
   ports' single pins, on the kit's TopMetal2 bond pads, as nets above
   Metal5. All 32 items are such pins, none a wire or via; the check still
-  counts them under `signoff` 1.6d (tried again on the closing layout).
+  counts them under `signoff` 1.6d (tried again on the release layout with
+  `--only routing`, the same 32 items).
   `make own-layers` stands in: it fails on any signal or clock wire, via or
   special wire above Metal5 on either level, and passes.
 
 Known weaknesses:
 
+- The stricter antenna deck of the kit's notes for this flow, run once on
+  the release GDS, marks one SRAM input gate (`A_DIN[8]` of
+  `u_decoder.u_forward_low`) at a cumulative ratio of 201.5 against 200,
+  within the 220 those notes let stand. The kit's own deck marks nothing,
+  and `signoff`'s `antenna` check passes. Neither deck runs in `make own`
+  or CI.
 - `rtl` compares functional mode only, with `scan_en`, `test_mode` and the
   lanes' `scan_in` held at 0: the test-mode logic (clock muxes, reset
   bypass, the `spi_cs_n` mask) rests on the bench's `test_mode` run, the scan
@@ -143,7 +156,7 @@ Known weaknesses:
 - The ECO's function round times its changed nets on placement estimates,
   which read the metric loop 0.27 ns better than its routes did; the last
   round's gate resizing on the routed result makes that up (+0.116 ns).
-- Six surviving mutants rest on hand equivalence arguments, two of them only
+- Seven surviving mutants rest on hand equivalence arguments, two of them only
   for an SPI clock of 10 MHz or below.
 - CI places the chip on the lane's pre-route abstract, so the chip's early
   sign-off there reads no lane Liberty (12 of its 19 `constrained` items);
