@@ -137,6 +137,7 @@ address name             access reset    function
 0x06    ``PLL_K2``       rw     8        integral gain 2^-K2, 0 to 15
 0x07    ``LLR_SCALE``    rw     16       LLR = part of z times LLR_SCALE / 256
 0x08    ``P_INIT``       rw     2        initial P = 2^P_INIT I, 0 to 2
+0x0A    ``TRAIN_LEN``    rw     8        training symbols T per frame, 8 or 16
 0x10    ``STATUS``       r/w1c  0x00     see below
 0x11    ``FRAMES``       r      0x00     frames decoded, modulo 256
 0x20    ``TAP_INDEX``    rw     0x00     tap 0 to 31 for ``TAP_*``
@@ -152,7 +153,16 @@ address name             access reset    function
 
 A write outside the stated range of ``FRAME_LEN``, ``PASSES``, ``LAMBDA``,
 ``PLL_K1``, ``PLL_K2`` or ``P_INIT`` stores the nearest value in range, and a
-read returns the stored value.
+read returns the stored value. ``TRAIN_LEN`` stores 16 for a write of 16 or
+more and 8 for any other value (12 is stored as 8), and reads back 8 or 16.
+
+A frame takes the ``FRAME_LEN`` and ``TRAIN_LEN`` values of the cycle in which
+its first word is accepted into a buffer. At ``TRAIN_LEN`` = 16 a
+``FRAME_LEN`` below 32 is taken as 32, so the frame is 512 words and is
+processed as 32 symbols, while ``FRAME_LEN`` still reads back the value
+written (24 to 31). A frame then gives ceil((L - T - 4) / 8) decoded bytes,
+at most 15 at T = 8 and 14 at T = 16. ``TRAIN_LEN`` is reset by ``rst_n``
+only. In release 1.0 address 0x0A was unused and T was 8.
 
 STATUS
 ------
@@ -180,6 +190,13 @@ case                                           outcome
 ============================================== ==========================================
 write to ``FRAME_LEN`` while a frame fills     the filling frame keeps the length latched
                                                at its first word
+write to ``TRAIN_LEN`` while a frame fills     the filling frame keeps the T and L latched
+                                               at its first word
+write to ``TRAIN_LEN`` while a frame waits in  that frame keeps its latched T and L, and
+the other buffer or is processed               the next frame to start filling takes the
+                                               new value
+write to ``TRAIN_LEN`` or ``FRAME_LEN`` as a   the frame takes the old or the new value;
+frame's first word arrives                     order free
 write to ``PASSES``, ``LAMBDA``, ``PLL_*``,    taken at the start of the next frame
 ``LLR_SCALE`` or ``P_INIT`` during processing
 frame fills while the other is processed       waits in its buffer; taken when the core is
@@ -191,6 +208,9 @@ core reset in the middle of an SPI transfer    the transfer completes; registers
                                                than ``STATUS`` and ``FRAMES`` keep
                                                their values
 ``rst_n`` released in the middle of a transfer that transfer commits nothing
+core reset or ingress reset                    ``TRAIN_LEN`` keeps its value, and both
+                                               buffers are freed by a core reset
+``rst_n``                                      ``TRAIN_LEN`` returns to 8
 ingress reset during a frame                   frame discarded as ``SHORT_FRAME`` if it
                                                had started filling
 ============================================== ==========================================

@@ -33,7 +33,7 @@ clock_reset    chip  test clock muxes, reset synchronizers
 ingress        chip  sample capture on ``smp_clk``, frame gap detection,
                      asynchronous FIFO into ``clk``
 sample_buffer  chip  two frame buffers (512x64 SRAMs), fill and release,
-                     frame length per buffer, status
+                     frame and training length per buffer, status
 regressor      chip  builds x for each symbol, keeps the u file, broadcasts x
                      and u to the lanes
 uruk_lane      lane  its rows of P: u, partial filter output, partial x^H u,
@@ -62,12 +62,28 @@ tied low.
 Frame format
 ============
 
-A frame has L symbols, where L is the ``FRAME_LEN`` register (24 to 128). The
-first T = 8 symbols are a known training sequence. The other D = L - 8 data
-symbols carry M = 2D coded bits. The code is a rate-1/2 convolutional code of
-constraint length 5 (16 states) with generators 23 and 35 (octal). It is
-started in state 0 and terminated by four tail bits of zero, so a frame
-carries K = D - 4 = L - 12 information bits, 12 at L = 24 and 116 at L = 128.
+A frame has L symbols, of which the first T are a known training sequence.
+The host sets L with the ``FRAME_LEN`` register and T with ``TRAIN_LEN``, which
+holds 8 or 16, and the sample buffer latches both at the frame's first word
+(see `Samples`_). The other D = L - T data symbols carry M = 2D coded bits.
+The code is a rate-1/2 convolutional code of constraint length 5 (16 states)
+with generators 23 and 35 (octal). It is started in state 0 and terminated by
+four tail bits of zero, so a frame carries K = D - 4 = L - T - 4 information
+bits.
+
+=== ========= ========== ========== ==========
+T   L         D          M          K
+=== ========= ========== ========== ==========
+8   24 to 128 16 to 120  32 to 240  12 to 116
+16  32 to 128 16 to 112  32 to 224  12 to 108
+=== ========= ========== ========== ==========
+
+At T = 16 a ``FRAME_LEN`` of 24 to 31 is taken as L = 32, because the
+interleaver needs M >= 32 (see `Interleaver`_). Both training lengths then
+give the decoder and the interleaver the same range of D and M. After reset
+T is 8, and the chip behaves exactly as release 1.0, which has T = 8 fixed.
+For example, a 64-symbol frame carries 52 information bits at T = 8 and 44
+at T = 16.
 
 Encoder
 -------
@@ -84,23 +100,29 @@ Channel bit q (0 <= q < M) carries coded bit c_{pi(q)} with
 pi(q) = (127 q) mod M. Because 127 is prime and M <= 240, pi is a permutation
 for every frame length. The hardware steps it incrementally: pi(0) = 0 and
 pi(q + 1) = pi(q) + a - M if that is not negative, else pi(q) + a, with
-a = 127 mod M computed at frame start.
+a = 127 mod M computed at frame start. The step takes 2M off 127 when
+2M <= 127 and then M off the rest when the rest is at least M. This is
+127 mod M for M >= 32 only, so M = 24 would give 55 instead of 7, and the
+frame would decode to wrong bytes with no status bit set. For this reason no
+frame is shorter than 32 symbols at T = 16.
 
 Symbol mapping
 --------------
 
-Data symbol m (symbol n = m + 8 of the frame) carries channel bits 2m on the
+Data symbol m (symbol n = m + T of the frame) carries channel bits 2m on the
 in-phase and 2m + 1 on the quadrature part. Bit 0 maps to +A and bit 1 to -A,
 with A = 1448 (0.7071 in the 12-bit sample format). The training symbols are,
 as (in-phase bit, quadrature bit) pairs for n = 0 to 7:
 (0,0), (1,1), (0,1), (1,0), (1,1), (0,0), (1,0), (0,1).
+At T = 16 they continue for n = 8 to 15 with
+(1,1), (0,1), (0,0), (1,0), (0,0), (0,1), (1,0), (1,1).
 
 Information bits
 ----------------
 
 Decoded bit k goes to bit (k mod 8) of decoded byte k / 8. Unused bits of the
 last byte are zero, and so are the bytes past ceil(K / 8), so a frame gives up
-to 15 bytes.
+to 15 bytes at T = 8 and up to 14 at T = 16.
 
 Number formats
 ==============
@@ -148,8 +170,8 @@ The sample port carries one 12-bit word per ``smp_clk`` cycle in which
 words come in tag order 0 to 7, and a frame is 2L half-symbols, 16L words.
 
 The front end scales each hydrophone's samples to an rms level of 0.45 to
-0.75 of full scale. Below about 0.3 the eight training symbols leave the fit
-leaning on the feedback taps, and the model loses most frames.
+0.75 of full scale. Below about 0.3 the eight training symbols of T = 8
+leave the fit leaning on the feedback taps, and the model loses most frames.
 
 The ingress starts a new frame on the first valid word after ``smp_valid`` has
 been low for at least 1,024 ``smp_clk`` cycles (102.4 us), and marks that word
@@ -162,11 +184,13 @@ of a frame never shifts the alignment of later frames. The front end provides
 the gap between frames.
 
 The sample buffer has two 512x64 SRAMs, one frame each. On the first word of a
-frame it takes a free buffer, latches ``FRAME_LEN`` into that buffer's length
-register and fills it. The stored length is used for every pass over that
-buffer, so a later write to ``FRAME_LEN`` changes only frames that start
-after it. If no buffer is free the whole frame is discarded and the sticky
-``OVERRUN`` status bit is set. The sample port never stalls. A word whose tag
+frame it takes a free buffer, latches L and T into that buffer's length and
+training registers and fills it. T is ``TRAIN_LEN``. L is ``FRAME_LEN`` at
+T = 8 and max(``FRAME_LEN``, 32) at T = 16, so a frame written as 24 symbols
+at T = 16 fills 512 words and is processed as 32 symbols. The stored pair is
+used for every pass over that buffer, so a later write to ``FRAME_LEN`` or
+``TRAIN_LEN`` changes only frames that start after it. If no buffer is free
+the whole frame is discarded and the sticky ``OVERRUN`` status bit is set. The sample port never stalls. A word whose tag
 is not the next in order ends the frame: the buffer is freed, the rest of the
 frame is discarded, and ``TAG_ERROR`` is set. A frame that has fewer than 16L
 words when the next gap ends is freed and sets ``SHORT_FRAME``. Words after the
@@ -277,7 +301,7 @@ Q[0..64] = 0, 50, 100, 151, 201, 251, 300, 350, 399, 449, 497, 546, 594, 642,
 For symbol n of pass p:
 
 - z = sat14(rnd(y (cos - i sin), 11)), the derotated output.
-- The decision d is the training symbol for n < 8. For a data symbol it is the
+- The decision d is the training symbol for n < T. For a data symbol it is the
   slicer output (+-A per part, +A for zero) in pass 0, and the soft symbol of
   the decoder's extrinsic LLRs from the previous pass otherwise.
 - The feedback symbol is f(n) = d.
@@ -295,7 +319,7 @@ is kept from pass to pass.
 Soft mapper
 -----------
 
-For a data symbol the mapper writes the LLRs of its two channel bits,
+For a data symbol (n >= T) the mapper writes the LLRs of its two channel bits,
 L = sat8(rnd(z_part LLR_SCALE, 8)) for the in-phase and the quadrature part,
 to LLR memory 0 at the coded-bit positions pi(2m) and pi(2m + 1), in every
 pass. In passes after the first it reads the decoder's extrinsic LLRs of those
@@ -356,10 +380,13 @@ two-path channel at 12 dB SNR for each setting.
   run out, x^H P x turns negative after 378 to 484 symbols, and 37 of 40
   frames of 128 symbols were lost in the third pass. From 2 to 8 none was
   lost, and 5 of 40 at 16.
-- Eight training symbols are short for 32 taps. Three to four of 40 frames of
-  64 symbols fail in the first pass and later passes do not recover them.
-  Sixteen training symbols lost none, at the cost of 8 information bits a
-  frame. The design keeps 8.
+- Eight training symbols are short for 32 taps. In five sets of 40 frames of
+  64 symbols, T = 8 lost 1 to 4 frames of a set in the first pass (10 of 200)
+  and later passes recovered few of them (7 of 200 after four passes). T = 16
+  lost none of the same 200 frames in any pass, at the cost of 8 information
+  bits a frame. The host chooses T with ``TRAIN_LEN``. Release 1.0 has T = 8
+  fixed, and 8 stays the reset value. The figures come from the run
+  "Training length of 8 or 16 symbols" in the run records.
 
 
 Symbol schedule

@@ -64,7 +64,7 @@ def p_entries(p):
     return [(re[i][j], im[i][j]) for i in range(lane.TAPS) for j in range(lane.TAPS)]
 
 
-def write_trace(result, config, lanes, directory):
+def write_trace(result, config, lanes, directory, training_field=False):
     os.makedirs(directory, exist_ok=True)
     symbols = result["symbols"]
     data, coded_bits, info_bits = result["sizes"]
@@ -100,11 +100,12 @@ def write_trace(result, config, lanes, directory):
         cases.write_lines(os.path.join(directory, name + ".hex"), lines)
 
     # end of frame
-    for name, lines in cases.expected_files(config, result).items():
+    for name, lines in cases.expected_files(config, result, training_field=training_field).items():
         cases.write_lines(os.path.join(directory, name.replace("expect_", "")), lines)
 
     meta = (
-        ("frame_len", config.frame_len), ("passes", config.passes),
+        ("frame_len", result["shape"][0]), ("train_len", result["shape"][1]),
+        ("passes", config.passes),
         ("lambda", config.lambda_setting), ("pll_k1", config.pll_k1),
         ("pll_k2", config.pll_k2), ("llr_scale", config.llr_scale),
         ("p_init", config.p_init), ("lanes", lanes), ("data_symbols", data),
@@ -125,10 +126,12 @@ def main(argv=None):
                         help="also write P after every symbol (P.hex)")
     args = parser.parse_args(argv)
 
-    config, samples = cases.load(cases.resolve(args.case))
+    directory = cases.resolve(args.case)
+    config, samples = cases.load(directory)
     result = run_frame(samples, config, lanes=args.lanes, trace=True,
                        keep_p=args.p)
-    write_trace(result, config, args.lanes, args.outdir)
+    write_trace(result, config, args.lanes, args.outdir,
+                cases.writes_training(directory))
 
 
 if __name__ == "__main__":

@@ -6,12 +6,13 @@ import random
 from . import channel, frame, transmitter
 from .fixed import to_word
 from .ingress import Ingress, stream_word, split_word, GAP_CYCLES
-from .registers import Config, CONFIG_ORDER
+from .registers import Config, TRAINING_ORDER, TRAIN_LEN
 from .sample_buffer import SampleBuffer, pack, unpack, samples_from_words
 from .receiver import run_frame
 
 # register writes in the bench's order: FRAME_LEN, PASSES, LAMBDA, PLL_K1,
-# PLL_K2, LLR_SCALE, P_INIT (the clamp case writes values out of range)
+# PLL_K2, LLR_SCALE, P_INIT and, in the training cases only, TRAIN_LEN (the
+# clamp cases write values out of range)
 TWO_PATHS = ((0, 1.0), (3, 0.4))
 
 CASES = {
@@ -59,17 +60,60 @@ CASES = {
     ),
 }
 
+# frames at T = 16, written to eco/cases
+TRAINING_CASES = {
+    "t16_l32": dict(
+        writes=(32, 4, 4, 4, 8, 16, 2, 16), seed=3216,
+        paths=TWO_PATHS, level=0.6, snr_db=12.0, offset=0.0,
+    ),
+    # FRAME_LEN below 32 at T = 16: the buffer latches 32
+    "t16_l24": dict(
+        writes=(24, 4, 4, 4, 8, 16, 2, 16), seed=2416,
+        paths=TWO_PATHS, level=0.6, snr_db=12.0, offset=0.0,
+    ),
+    "t16_l28": dict(
+        writes=(28, 2, 4, 4, 8, 16, 2, 16), seed=2816,
+        paths=TWO_PATHS, level=0.6, snr_db=12.0, offset=0.0,
+    ),
+    "t16_l31": dict(
+        writes=(31, 2, 8, 4, 8, 16, 1, 16), seed=3116,
+        paths=TWO_PATHS, level=0.6, snr_db=12.0, offset=0.0,
+    ),
+    "t16_f128": dict(
+        writes=(128, 4, 3, 3, 7, 12, 2, 16), seed=12817,
+        paths=((0, 1.0), (2, 0.5), (5, 0.3)), level=0.6, snr_db=10.0,
+        offset=0.0,
+    ),
+    "t16_cfo": dict(
+        writes=(64, 4, 6, 2, 5, 20, 2, 16), seed=6416,
+        paths=TWO_PATHS, level=0.6, snr_db=12.0, offset=0.004,
+    ),
+    # every write out of range, TRAIN_LEN = 255 stored as 16
+    "t16_clamp": dict(
+        writes=(20, 9, 0, 16, 255, 10, 7, 255), seed=2016,
+        paths=TWO_PATHS, level=0.6, snr_db=12.0, offset=0.0,
+    ),
+    # the settings and seed of w24 with TRAIN_LEN = 12, stored as 8
+    "t8_w24": dict(
+        writes=(24, 4, 4, 4, 8, 16, 2, 12), seed=2401,
+        paths=TWO_PATHS, level=0.6, snr_db=12.0, offset=0.0,
+    ),
+}
+
+
 def config_writes(case):
-    return list(zip(CONFIG_ORDER, case["writes"]))
+    return list(zip(TRAINING_ORDER, case["writes"]))
 
 
 def transmitted(case):
     """Information bits and samples[h][t] of a case, from its seed."""
     config = Config.from_writes(config_writes(case))
     rng = random.Random(case["seed"])
-    data, coded_bits, info_count = frame.sizes(config.frame_len)
+    training = config.train_len
+    length = frame.latched_length(config.frame_len, training)
+    data, coded_bits, info_count = frame.sizes(length, training)
     info = transmitter.information_bits(rng, info_count)
-    symbols = transmitter.symbols(info, config.frame_len)
+    symbols = transmitter.symbols(info, length, training)
     responses = channel.impulse_responses(rng, case["paths"], case["level"])
     samples = channel.receive(rng, symbols, responses, case["snr_db"],
                               case["offset"])
@@ -86,17 +130,17 @@ def stream(samples):
     return words
 
 
-def frame_from_stream(words, frame_len):
+def frame_from_stream(words, frame_len, train_len=frame.TRAINING_SYMBOLS):
     """samples[h][t] as the ingress and the sample buffer store them."""
     ingress = Ingress()
     buffer = SampleBuffer()
     for k, (tag, data) in enumerate(words):
         taken = ingress.word(GAP_CYCLES if k == 0 else 0, tag, data)
         if taken is not None:
-            if buffer.word(*taken, frame_len) == "tag_error":
+            if buffer.word(*taken, frame_len, train_len) == "tag_error":
                 ingress.tag_error()
     assert buffer.completed, "the stream does not hold a whole frame"
-    _, length, frame_words = buffer.completed[0]
+    _, length, frame_words, _ = buffer.completed[0]
     return unpack(pack(samples_from_words(frame_words), length), length)
 
 
@@ -111,9 +155,14 @@ def read_lines(path):
                 if line.split("//")[0].strip()]
 
 
-def expected_files(config, result, info=None):
-    """File name to lines of the expected results of one frame."""
+def expected_files(config, result, info=None, training_field=False):
+    """File name to lines of the expected results of one frame.
+
+    With `training_field` meta.hex has T as a sixth line, which only the
+    cases that write TRAIN_LEN carry.
+    """
     data, coded_bits, info_count = result["sizes"]
+    length, training = result["shape"]
     files = {
         "expect_bytes.hex": ["%02x" % b for b in result["bytes"]],
         "expect_taps.hex": [
@@ -129,10 +178,12 @@ def expected_files(config, result, info=None):
             for q, v in enumerate(result["llr1"])
         ],
         "meta.hex": ["%x" % v for v in (
-            config.frame_len, config.passes, coded_bits, info_count,
+            length, config.passes, coded_bits, info_count,
             (info_count + 7) // 8,
         )],
     }
+    if training_field:
+        files["meta.hex"].append("%x" % training)
     if info is not None:
         info_bytes = frame.pack_bytes(info)
         files["info.hex"] = ["%02x" % b for b in info_bytes + [0] * (15 - len(info_bytes))]
@@ -140,39 +191,51 @@ def expected_files(config, result, info=None):
 
 
 def generate(name, directory):
-    case = CASES[name]
+    case = CASES[name] if name in CASES else TRAINING_CASES[name]
     config, info, samples = transmitted(case)
     words = stream(samples)
-    result = run_frame(frame_from_stream(words, config.frame_len), config)
+    buffered = frame_from_stream(words, config.frame_len, config.train_len)
+    result = run_frame(buffered, config)
 
     os.makedirs(directory, exist_ok=True)
     write_lines(os.path.join(directory, "config.hex"),
                 ["%02x%02x" % (a, d & 0xFF) for a, d in config_writes(case)])
     write_lines(os.path.join(directory, "samples.hex"),
                 ["%04x" % stream_word(tag, data) for tag, data in words])
-    for file_name, lines in expected_files(config, result, info).items():
+    training_field = len(case["writes"]) == len(TRAINING_ORDER)
+    for file_name, lines in expected_files(config, result, info, training_field).items():
         write_lines(os.path.join(directory, file_name), lines)
     return config, info, result
 
 
-def load(directory):
-    """Settings and samples of a case directory."""
+def read_writes(directory):
     writes = []
     for line in read_lines(os.path.join(directory, "config.hex")):
         value = int(line, 16)
         writes.append((value >> 8, value & 0xFF))
-    config = Config.from_writes(writes)
+    return writes
+
+
+def writes_training(directory):
+    """True for a case that writes TRAIN_LEN, whose meta.hex then holds T."""
+    return any(address == TRAIN_LEN for address, _ in read_writes(directory))
+
+
+def load(directory):
+    """Settings and samples of a case directory."""
+    config = Config.from_writes(read_writes(directory))
     words = [split_word(int(line, 16))
              for line in read_lines(os.path.join(directory, "samples.hex"))]
-    return config, frame_from_stream(words, config.frame_len)
+    return config, frame_from_stream(words, config.frame_len, config.train_len)
 
 
 def resolve(case):
-    """A case directory from a path or a case name."""
+    """A case directory from a path or a case name under tests/cases or eco/cases."""
     if os.path.isdir(case):
         return case
     root = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
-    directory = os.path.join(root, "tests", "cases", case)
-    if not os.path.isdir(directory):
-        raise SystemExit("no case directory %s" % case)
-    return directory
+    for folder in (("tests", "cases"), ("eco", "cases")):
+        directory = os.path.join(root, *folder, case)
+        if os.path.isdir(directory):
+            return directory
+    raise SystemExit("no case directory %s" % case)

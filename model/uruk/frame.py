@@ -1,6 +1,7 @@
 """Frame sizes, the convolutional code and the symbol mapping."""
 
 TRAINING_SYMBOLS = 8
+TRAINING_LENGTHS = (8, 16)
 TAIL_BITS = 4
 STATES = 16
 AMPLITUDE = 1448
@@ -8,13 +9,29 @@ AMPLITUDE = 1448
 GENERATOR_0 = 0b10011
 GENERATOR_1 = 0b11101
 
-# (in-phase bit, quadrature bit) of training symbols 0 to 7
-TRAINING_BITS = ((0, 0), (1, 1), (0, 1), (1, 0), (1, 1), (0, 0), (1, 0), (0, 1))
+# shortest frame for each training length
+MIN_LENGTH = {8: 24, 16: 32}
+MAX_LENGTH = 128
+
+# (in-phase bit, quadrature bit) of training symbols 0 to 15
+TRAINING_BITS = (
+    (0, 0), (1, 1), (0, 1), (1, 0), (1, 1), (0, 0), (1, 0), (0, 1),
+    (1, 1), (0, 1), (0, 0), (1, 0), (0, 0), (0, 1), (1, 0), (1, 1),
+)
 
 
-def sizes(length):
+def latched_length(frame_len, training=TRAINING_SYMBOLS):
+    """Length L that a buffer latches from FRAME_LEN and the training length T.
+
+    At T = 16 a FRAME_LEN below 32 is taken as 32, because the interleaver's
+    step is right only for M >= 32.
+    """
+    return max(frame_len, MIN_LENGTH[training])
+
+
+def sizes(length, training=TRAINING_SYMBOLS):
     """Data symbols D, coded bits M and information bits K of a frame."""
-    data = length - TRAINING_SYMBOLS
+    data = length - training
     return data, 2 * data, data - TAIL_BITS
 
 

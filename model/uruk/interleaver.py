@@ -3,14 +3,24 @@
 STEP = 127
 
 
+def step(coded_bits):
+    """a = 127 mod M by the hardware's two conditional subtractions.
+
+    The first takes 2M off when 2M <= 127 and the second M when the rest is
+    at least M, so the result is 127 mod M only for M >= 32.
+    """
+    remainder = STEP - 2 * coded_bits if 2 * coded_bits <= STEP else STEP
+    return remainder - coded_bits if remainder >= coded_bits else remainder
+
+
 def permutation(coded_bits):
     """pi(q) for q = 0 .. M-1, stepped as the hardware steps it."""
-    step = STEP % coded_bits
+    increment = step(coded_bits)
     out = []
     pi = 0
     for _ in range(coded_bits):
         out.append(pi)
-        pi = pi + step - coded_bits if pi + step - coded_bits >= 0 else pi + step
+        pi = pi + increment - coded_bits if pi + increment - coded_bits >= 0 else pi + increment
     return out
 
 

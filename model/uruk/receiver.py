@@ -16,9 +16,11 @@ def run_frame(samples, config, lanes=LANES, trace=False, keep_p=False,
     Returns the decoded bytes, the final taps, both LLR memories and, with
     `trace`, one dict per pass and symbol plus the decoder run of each pass.
     `check_hermitian` is called with P (re, im rows) after every symbol.
+    The frame has the L and T that a buffer latches from `config`.
     """
-    length = config.frame_len
-    data, coded_bits, info_bits = frame.sizes(length)
+    training = config.train_len
+    length = frame.latched_length(config.frame_len, training)
+    data, coded_bits, info_bits = frame.sizes(length, training)
     lam = lambda_q(config.lambda_setting)
     inv_lambda = recip(lam)
     pi = permutation(coded_bits)
@@ -64,10 +66,10 @@ def run_frame(samples, config, lanes=LANES, trace=False, keep_p=False,
             z = phase_loop.derotate(y, cos, sin)
             fb_llr = None
             llr = None
-            if n < frame.TRAINING_SYMBOLS:
+            if n < training:
                 d = frame.training_symbol(n)
             else:
-                m = n - frame.TRAINING_SYMBOLS
+                m = n - training
                 if pass_index == 0:
                     d = phase_loop.slicer(z)
                 else:
@@ -137,6 +139,7 @@ def run_frame(samples, config, lanes=LANES, trace=False, keep_p=False,
         "error_energy": errors,
         "inv_lambda": inv_lambda,
         "sizes": (data, coded_bits, info_bits),
+        "shape": (length, training),
     }
 
 

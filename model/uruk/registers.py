@@ -9,6 +9,7 @@ PLL_K1 = 0x05
 PLL_K2 = 0x06
 LLR_SCALE = 0x07
 P_INIT = 0x08
+TRAIN_LEN = 0x0A
 STATUS = 0x10
 FRAMES = 0x11
 TAP_INDEX = 0x20
@@ -34,6 +35,7 @@ SETTINGS = {
     PLL_K2: (8, (0, 15)),
     LLR_SCALE: (16, None),
     P_INIT: (2, (0, 2)),
+    TRAIN_LEN: (8, (8, 16)),
     TAP_INDEX: (0x00, None),
     LLR_INDEX: (0x00, None),
     LLR_SEL: (0x00, None),
@@ -42,8 +44,10 @@ SETTINGS = {
 # bits that a register keeps; the others read as 0
 WIDTHS = {CTRL: 0x03, TAP_INDEX: 0x1F, LLR_SEL: 0x01}
 
-# order in which a testbench writes a case's settings
+# order in which a testbench writes a case's settings, TRAIN_LEN last and
+# only in cases that set it
 CONFIG_ORDER = (FRAME_LEN, PASSES, LAMBDA, PLL_K1, PLL_K2, LLR_SCALE, P_INIT)
+TRAINING_ORDER = CONFIG_ORDER + (TRAIN_LEN,)
 
 STATUS_CLEARABLE = 0x1E
 
@@ -51,6 +55,8 @@ STATUS_CLEARABLE = 0x1E
 def clamp(address, data):
     """Value stored by a write of `data`: nearest value in range."""
     data &= 0xFF
+    if address == TRAIN_LEN:
+        return 16 if data >= 16 else 8
     limits = SETTINGS[address][1]
     if limits is not None:
         data = min(max(data, limits[0]), limits[1])
@@ -61,12 +67,23 @@ class Registers:
     """Register file as a host sees it while the core is idle."""
 
     def __init__(self):
+        self.reset()
+
+    def reset(self):
+        """rst_n: every register to its reset value."""
         self.values = {address: reset for address, (reset, _) in SETTINGS.items()}
         self.status = 0
         self.frames = 0
         self.decoded = [0] * BYTES
         self.taps = [(0, 0)] * 32
         self.llr = ([0] * 256, [0] * 256)
+        self.busy = False
+
+    def core_reset(self):
+        """CTRL bit 0: events, FRAMES and the decoded bytes clear, settings stay."""
+        self.status = 0
+        self.frames = 0
+        self.decoded = [0] * BYTES
         self.busy = False
 
     def write(self, address, data):
@@ -117,12 +134,13 @@ class Registers:
             pll_k2=self.values[PLL_K2],
             llr_scale=self.values[LLR_SCALE],
             p_init=self.values[P_INIT],
+            train_len=self.values[TRAIN_LEN],
         )
 
 
 class Config:
     def __init__(self, frame_len=128, passes=4, lambda_setting=4, pll_k1=4,
-                 pll_k2=8, llr_scale=16, p_init=4):
+                 pll_k2=8, llr_scale=16, p_init=4, train_len=8):
         self.frame_len = frame_len
         self.passes = passes
         self.lambda_setting = lambda_setting
@@ -130,6 +148,7 @@ class Config:
         self.pll_k2 = pll_k2
         self.llr_scale = llr_scale
         self.p_init = p_init
+        self.train_len = train_len
 
     def writes(self):
         """Register writes (address, data) in the bench's order."""
@@ -141,8 +160,10 @@ class Config:
             PLL_K2: self.pll_k2,
             LLR_SCALE: self.llr_scale,
             P_INIT: self.p_init,
+            TRAIN_LEN: self.train_len,
         }
-        return [(address, values[address]) for address in CONFIG_ORDER]
+        order = CONFIG_ORDER if self.train_len == 8 else TRAINING_ORDER
+        return [(address, values[address]) for address in order]
 
     @classmethod
     def from_writes(cls, writes):

@@ -1,6 +1,7 @@
 """Sample buffer: word packing, frame fill and release."""
 
 from .fixed import to_word, from_word
+from .frame import TRAINING_SYMBOLS, latched_length
 from .ingress import WORDS_PER_HALF_SYMBOL
 
 BUFFER_WORDS = 512
@@ -54,8 +55,9 @@ def samples_from_words(words):
 class SampleBuffer:
     """Frame fill of the two buffers, as seen from the ingress words.
 
-    A frame is taken into a free buffer at its first word and is complete
-    after 16L words in tag order. `release` frees a processed buffer.
+    A frame is taken into a free buffer at its first word, which latches L
+    and T, and is complete after 16L words in tag order. `completed` lists
+    (buffer, L, words, T). `release` frees a processed buffer.
     """
 
     def __init__(self):
@@ -64,11 +66,16 @@ class SampleBuffer:
         self.expected_tag = 0
         self.words = []
         self.length = 0
+        self.training = TRAINING_SYMBOLS
         self.completed = []
         self.status = {"OVERRUN": 0, "TAG_ERROR": 0, "SHORT_FRAME": 0}
 
-    def word(self, first, tag, data, frame_len):
-        """Take one word from the ingress; returns 'tag_error' when it ends a frame."""
+    def word(self, first, tag, data, frame_len, train_len=TRAINING_SYMBOLS):
+        """Take one word from the ingress; returns 'tag_error' when it ends a frame.
+
+        `frame_len` and `train_len` are the FRAME_LEN and TRAIN_LEN registers
+        in the cycle of the word.
+        """
         if first:
             if self.filling is not None:
                 self.status["SHORT_FRAME"] = 1
@@ -79,7 +86,8 @@ class SampleBuffer:
                 return None
             self.filling = free[0]
             self.full[self.filling] = True
-            self.length = frame_len
+            self.length = latched_length(frame_len, train_len)
+            self.training = train_len
             self.expected_tag = 0
             self.words = []
 
@@ -95,9 +103,14 @@ class SampleBuffer:
         self.words.append((tag, data))
         self.expected_tag = (tag + 1) % WORDS_PER_HALF_SYMBOL
         if len(self.words) == 16 * self.length:
-            self.completed.append((self.filling, self.length, self.words))
+            self.completed.append((self.filling, self.length, self.words, self.training))
             self.filling = None
         return None
 
     def release(self, buffer):
         self.full[buffer] = False
+
+    def core_reset(self):
+        """Both buffers freed and a filling frame dropped."""
+        self.full = [False, False]
+        self.filling = None

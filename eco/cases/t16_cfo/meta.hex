@@ -1,0 +1,6 @@
+40
+4
+60
+2c
+6
+10

@@ -1,0 +1,15 @@
+fb
+0e
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00

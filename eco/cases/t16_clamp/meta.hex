@@ -1,0 +1,6 @@
+20
+8
+20
+c
+2
+10

@@ -1,0 +1,6 @@
+80
+4
+e0
+6c
+e
+10

@@ -1,0 +1,15 @@
+43
+01
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00

@@ -1,0 +1,15 @@
+a0
+0e
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00

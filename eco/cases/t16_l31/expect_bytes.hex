@@ -1,0 +1,15 @@
+70
+03
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00

@@ -1,0 +1,15 @@
+7f
+05
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00

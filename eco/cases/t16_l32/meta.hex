@@ -1,0 +1,6 @@
+20
+4
+20
+c
+2
+10

@@ -1,0 +1,15 @@
+9e
+0e
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00

@@ -1,0 +1,6 @@
+18
+4
+20
+c
+2
+8
