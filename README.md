@@ -164,9 +164,11 @@ Known weaknesses:
 - The lane's Liberty lumps each port-to-register path into one arc; the chip
   on the hand-off views reads up to 0.35 ns more setup slack into the lanes
   than flat timing (within the hand-off check's stated margin).
-- The chip-level SRAMs draw about 6 uW together in the power report against
-  2.68 mW for the lane's bank in its own run; their power models were not
-  examined further.
+- The power check reads the SRAMs' access energy low, because it takes the
+  kit's clock-pin conditions on `A_MEN`, `A_WEN` and `A_REN` as independent.
+  Counted accesses give 0.10 mW for the six chip-level SRAMs (check 6 uW)
+  and 4.98 mW for each lane's bank (check 2.68 mW), 53.64 mW in all on the
+  workload (integration notes, "SRAM access power").
 - Algorithm limits found in the model: 8 training symbols lose 3 to 4 of 40
   benign frames of 64 symbols; `P_INIT` and `LAMBDA` ranges were narrowed for
   that reason (design specification, "Operating range").
