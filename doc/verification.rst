@@ -113,7 +113,7 @@ catches 28 of 30 over all modules and 16 of 20 in control logic. The check
 replaced three other mutants before counting: two flops without reset that it
 proved equivalent (26 and 102) and one unreset lane flop that changes only a
 RAM's idle pins (9). That last one is not always replaced. In the
-``--release`` run on a clean clone of tag ``v1.0``, which ran beside other
+``--release`` run on a clean clone of commit 12023f0, which ran beside other
 jobs, the check tried a sequential proof of mutant 9, which ended at its
 20 s CPU limit with no verdict, and counted the mutant as a survivor (27 of
 30 caught). The table lists it for that reason.

@@ -4,7 +4,7 @@ Release 1.0: the clock balance on the latest sinks, the SRAMs on the routed data
 This record follows ``closure.rst``. It covers the last clock work on the
 chip, the ECO changes that came with it, the closing ``make signoff`` of
 the release, the two ``signoff run --release`` verdicts, the rebuild of the
-tag from an empty ``build/`` and a run of the stricter antenna deck.
+release commit from an empty ``build/`` and a run of the stricter antenna deck.
 
 Clocks after the closing run
 ----------------------------
@@ -193,7 +193,7 @@ picosecond (+0.116 and +0.043 ns).
 Rebuild from an empty build/
 ----------------------------
 
-The tag ``v1.0`` (commit 12023f0) was cloned into a new folder with an empty
+Commit 12023f0, the release 1.0 commit, was cloned into a new folder with an empty
 ``build/`` and built with ``make -j2 signoff`` at the Makefile's four
 threads a stage, which rebuilt both levels from synthesis to GDS, ran both
 whole sign-offs with ``--record`` and then ``make -k own``. It took 93

@@ -10,8 +10,8 @@ has two levels: the hardened RLS lane `uruk_lane`, placed twice, and the top
 
 ![routed chip](runs/chip_routed.png)
 
-**Release 1.0** (tag `v1.0`): the layout of commit 99019b0, with its
-release run recorded in `runs/release.rst`; the tagged commit adds only
+**Release 1.0** (commit 12023f0): the layout of commit 99019b0, with its
+release run recorded in `runs/release.rst`; the release commit adds only
 documents and run records to that commit. Under `--release` the lane gives
 SIGNOFF PASS (29 passed) and the chip SIGNOFF FAIL (30 passed; failed:
 `routing`), since a release run fails on the chip's one pending row, whose
@@ -24,10 +24,18 @@ signed off** as a whole.
 every corner. Every layout figure below is from the release run
 (`runs/release.rst`): the chip rebuilt from its clock stage at commit
 99019b0 in the build of the closing run, then `make signoff` with both
-whole sign-offs recorded and every own script run. A clean clone of the tag
+whole sign-offs recorded and every own script run. A clean clone of commit 12023f0
 with an empty `build/` then ran `make -j2 signoff` in 93 minutes and gave
 the same layout (both levels' final databases and the chip's GDS byte for
-byte) and every figure below again.
+byte) and every figure below again. That repeat is not assured: the chip's
+first ECO round (`eco_func`) orders each SRAM's flops by the timer's pin
+handles, which are memory addresses, so from that stage on a rebuild can
+differ from the release by a few clock trim cells. Two reruns of that stage
+here gave two other databases, and a rebuild on another machine gave the
+same verdicts with the chip's figures a little apart (cell area +9 um2,
+setup +0.0003 ns, hold +0.0011 ns). Every stage before it repeats exactly
+(`runs/rebuild_repeat.rst`, stage hashes in `runs/release_stage_hashes.txt`).
+The 1.0 flow is kept as it is, so that it still builds release 1.0.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -115,7 +123,7 @@ Closed:
   routing layers, lane pins against the pre-route abstract, fill timing;
   each seen failing once on a bad input or a real layout (`make own-bad`).
 - The release layout rebuilds from committed files: `make -j2 signoff` in a
-  clean clone of the tag with an empty `build/` reproduced both levels'
+  clean clone of commit 12023f0 with an empty `build/` reproduced both levels'
   databases byte for byte, both sign-off verdicts and every figure, and
   `make own-bad` on that build caught each of its 7 bad inputs
   (`runs/release.rst`, "Rebuild from an empty build/").
