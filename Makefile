@@ -202,6 +202,7 @@ lane-signoff: lane-final
 # Chip level
 
 include flow/chip/chip.mk
+include flow/eco1/eco1.mk
 
 # ---------------------------------------------------------------------------
 # The project's own checks

@@ -178,3 +178,135 @@ the README.
        measured cell area (design specification, "Floorplan").
      - The chip flow through detailed placement on the lane's own views,
        and the floorplan check script (bands, orientation, utilization).
+
+Functional ECO 1: training length
+=================================
+
+The change that adds ``TRAIN_LEN`` (a training length of 8 or 16 symbols,
+design specification, "Frame format") was reviewed before its RTL patch was
+written, against the requirements, the design specification, the interface
+specification and the written change alone, by working the limits, the
+latch point, the resets and the mode changes through it. Rows E1 to E8 are
+its findings, and rows E9 to E14 the cases that the ECO had to settle. The
+figures of the runs are in the ECO's run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 30 32
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The write rule read two ways: "below 16 stores 8" and "the nearest
+       value" disagree for writes of 13 to 15.
+     - medium
+     - One rule: a write of 16 or more stores 16, any other value stores 8
+       (interface specification, "Registers").
+     - Bench run ``train_reg`` (writes of 0, 7, 8, 12, 13, 15, 16, 17, 255
+       read back); the register unit bench.
+   * - E2
+     - "After reset the chip behaves as 1.0 bit for bit" is false at 0x0A,
+       which now reads 8 and takes writes.
+     - low
+     - The claim is that with ``TRAIN_LEN`` = 8 every frame, port and
+       register but 0x0A behaves as in 1.0; 0x0A reads 8 after reset.
+     - The 1.0 bench's 12 runs, unchanged, on the ECO's RTL and netlists.
+   * - E3
+     - A ``TRAIN_LEN`` write that commits in the cycle in which a frame's
+       first word is accepted has no stated outcome.
+     - medium
+     - Order free: the frame takes the old or the new value (interface
+       specification, "Where requests meet"), as for ``FRAME_LEN`` in 1.0.
+     - Bench run ``train_latch`` (writes before the first word and while
+       the frame fills). The commit cycle itself is not swept.
+   * - E4
+     - ``FRAME_LEN`` and ``TRAIN_LEN`` are two writes, so a frame that
+       starts between them latches a mixed pair and decodes to wrong bytes
+       with no status, and the host cannot read the pair a frame used.
+     - medium
+     - The interface specification gives the host's order: both registers
+       are written while no frame arrives (in the gap before a frame, or
+       under ingress reset). The latched pair stays unreadable, a limit
+       listed in the README.
+     - Bench run ``train_latch``; the model's latch tests.
+   * - E5
+     - The change did not say where the interleaver, decoder and byte count
+       take T, nor list the other loads of the 1.0 test n >= 8.
+     - medium
+     - Every unit takes T from the sequencer's per-frame flop: the soft
+       mapper's data-symbol test, the soft fetch, the phase loop's
+       decision, and M, D and K for the interleaver and the decoder
+       (design specification, "Frame format").
+     - Bench runs ``t16_l32``, ``t16_f128``, ``t16_cfo`` and ``t16_clamp``,
+       bit-exact against the model in bytes, taps and LLRs.
+   * - E6
+     - If the ingress counted 16L words from ``FRAME_LEN``, a frame at
+       T = 16 and ``FRAME_LEN`` = 24 would end short.
+     - medium
+     - Not a fault: the ingress does not read ``FRAME_LEN``; only the
+       sample buffer counts words, against the latched length.
+     - Bench runs ``t16_l24``, ``t16_l28``, ``t16_l31`` (512-word frames,
+       no ``SHORT_FRAME``); ``crossings`` on the ECO netlist.
+   * - E7
+     - The specification, interface and model still stated T = 8.
+     - medium
+     - Both documents and the model take T per frame; the model decides
+       the details and its tests cover them.
+     - The model's tests; the bench against the model.
+   * - E8
+     - The new flops had no reset value, chain or clock stated.
+     - medium
+     - Each new flop resets to 0 (T = 8) on ``rst_n``, joins the scan chain
+       at the nearest flop of its own clock leaf, and is listed in the ECO's
+       run record with its chain position.
+     - Scan shift simulation on the ECO netlist; four-state check; the
+       ECO's ``frozen`` check with the new flops listed under ``except``.
+   * - E9
+     - Register address 0x0A: the 1.0 bench probes 0x09 and every seventh
+       address after it as unused, and a unit bench writes and reads 0x09.
+       A partial decode would alias 0x0A to 0x2A or 0x3A.
+     - low
+     - 0x0A, decoded on all seven address bits.
+     - Bench run ``train_reg`` (writes to 0x1A, 0x2A, 0x3A, 0x4A leave it
+       alone); the 1.0 unused-address probe, unchanged.
+   * - E10
+     - The interleaver's step a = 127 mod M by two conditional subtractions
+       is wrong for M of 16 to 30 (M = 24 gives 55 for 7).
+     - serious
+     - At T = 16 a frame has at least 32 symbols, so M is 32 or more at
+       both settings (design specification, "Interleaver").
+     - Bench runs ``t16_l24``, ``t16_l28``, ``t16_l31`` and ``t16_l32``
+       against the model; the model's interleaver test over every M.
+   * - E11
+     - The point where T is latched, and a write while a frame waits in
+       the other buffer (``FRAME_LEN`` = 24 latched, then ``TRAIN_LEN`` =
+       16 written).
+     - medium
+     - T is latched beside the length at the frame's first word, and the
+       32-symbol rule is applied to that latched pair.
+     - Bench run ``train_latch`` (a write in each phase of a frame, and
+       while a frame waits); the model's latch tests.
+   * - E12
+     - The load-enable cone of the soft mapper's product register holds the
+       data-symbol test; patching the register's whole cone would bring the
+       multiplier along.
+     - medium
+     - The ECO moves the shared enable nets onto the new test and leaves
+       the multiplier and the data inputs as they are (ECO run record,
+       rectified nets).
+     - ``equiv`` and ``rtl`` on the ECO netlist; the cut proof of the
+       patch; bench runs at T = 16 on the ECO netlist.
+   * - E13
+     - The phase loop's decision and the soft fetch at n = T - 1 and T.
+     - low
+     - Training symbol for n < T, slicer or soft symbol from n = T on.
+     - Bench runs ``t16_l32`` and ``t16_f128`` (four passes) against the
+       model.
+   * - E14
+     - Resets of each domain with T = 16 set.
+     - low
+     - ``rst_n`` sets ``TRAIN_LEN`` to 8; core and ingress reset keep it.
+     - Bench run ``train_reset``.

@@ -164,6 +164,11 @@ written (24 to 31). A frame then gives ceil((L - T - 4) / 8) decoded bytes,
 at most 15 at T = 8 and 14 at T = 16. ``TRAIN_LEN`` is reset by ``rst_n``
 only. In release 1.0 address 0x0A was unused and T was 8.
 
+``FRAME_LEN`` and ``TRAIN_LEN`` are two writes, and a frame that starts
+between them takes a mixed pair. The host therefore writes both while no
+frame arrives: in the gap before a frame, or with the ingress held in reset
+(``CTRL`` bit 1). No register reports the pair that a frame used.
+
 STATUS
 ------
 

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 
 chip_db=${OWN_CHIP_DB:-build/chip/placed.odb}
 lane_db=${OWN_LANE_DB:-build/lane/final.odb}
-build=build/own/scan
+build=${OWN_BUILD:-build/own/scan}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p $build
 

@@ -8,6 +8,10 @@ lane_netlist=${OWN_LANE_NETLIST:-build/lane/final/uruk_lane.v}
 build=${OWN_BUILD:-build/workload}
 threads=${OWN_THREADS:-3}
 seed=${OWN_SEED:-1}
+# The bench, its design file and run; an ECO's patched copies may stand in.
+bench=${OWN_BENCH_DIR:-tb}
+design=${OWN_DESIGN:-designs/uruk_chip.json}
+test=${OWN_TEST:-workload}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p $build
 
@@ -51,8 +55,8 @@ EOF
 models="$build/cells.v $build/physical.v tb/unit/models/sg13g2_slgcp_1.v \
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-rtl=$(python3 -c "import json; print(' '.join(json.load(open('designs/uruk_chip.json'))['files']))") \
-  || fail "no RTL list in designs/uruk_chip.json"
+rtl=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $design) \
+  || fail "no RTL list in $design"
 
 # Build and run
 # The RTL follows through the same bench, models and simulator, so that the
@@ -62,9 +66,9 @@ run() {
   shift
   timeout 3600 verilator --binary --timing -j $threads --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     -Wno-UNOPTFLAT -Wno-MULTIDRIVEN -DFUNCTIONAL --x-initial unique --x-assign unique --output-split 20000 \
-    --Mdir $build/$name --top-module uruk_tb -o bench -Itb tb/uruk_tb.sv "$@" $models \
+    --Mdir $build/$name --top-module uruk_tb -o bench -I$bench $bench/uruk_tb.sv "$@" $models \
     > $build/$name.build.log 2>&1 || fail "Verilator build of the $name, see $build/$name.build.log"
-  timeout 3600 $build/$name/bench +test=workload +period_ns=8.695 +verilator+rand+reset+2 +verilator+seed+$seed \
+  timeout 3600 $build/$name/bench +test=$test +period_ns=8.695 +verilator+rand+reset+2 +verilator+seed+$seed \
     > $build/$name.log 2>&1
   local figure=$(awk '/^FIGURE cycles_per_symbol/ {print $3}' $build/$name.log)
   local result=$(grep "^BENCH" $build/$name.log | tail -n 1)
