@@ -58,7 +58,7 @@ $(LANE)/synth.v: $(LANE)/synth.hash
 	@flock $(LANE)/.lock $(SHELL) -c '[ $@ -nt $< ] && exit 0; \
 	  echo "ORFS synthesis of uruk_lane"; \
 	  /usr/bin/time -f "synth %e s" -a -o $(LANE)/logs/times.txt \
-	  $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/lane/config.mk \
+	  $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/lane/config.mk \
 	  WORK_HOME=$(PROJECT_ROOT)/$(LANE_ORFS) PROJECT_ROOT=$(PROJECT_ROOT) \
 	  LANE_RTL="$(LANE_RTL)" clean_synth synth > $(LANE)/logs/synth.log 2>&1 \
 	  || { tail -n 40 $(LANE)/logs/synth.log; exit 1; }; \
@@ -210,9 +210,12 @@ include flow/eco1/eco1.mk
 include flow/own.mk
 include flow/handoff.mk
 
-# Both levels from a clean checkout to GDS, the whole sign-off of each, then
-# the own checks, which run to the end and fail if any of them fails
+# Both levels of release 1.0 from a clean checkout to GDS, the whole
+# sign-off of each, then the own checks, which run to the end and fail if any
+# of them fails; then ECO 1 on the 1.0 chip's database, with its sign-off and
+# own checks
 .PHONY: signoff
 signoff: SIGNOFF_ARGS = -j 6 --record
 signoff: lane-signoff chip-signoff
 	$(MAKE) -k own
+	$(MAKE) eco1-signoff

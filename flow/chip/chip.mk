@@ -29,7 +29,7 @@ $(CHIP)/synth.hash: $(CHIP_LANE_VIEWS) FORCE
 $(CHIP)/synth.v: $(CHIP)/synth.hash
 	@mkdir -p $(CHIP)/logs $(CHIP)/reports
 	/usr/bin/time -f "synth %e s" -a -o $(CHIP)/logs/times.txt \
-	  $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/chip/config.mk \
+	  $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/chip/config.mk \
 	  WORK_HOME=$(PROJECT_ROOT)/$(CHIP_ORFS) PROJECT_ROOT=$(PROJECT_ROOT) \
 	  CHIP_RTL="$(CHIP_RTL)" LANE_VIEWS=$(abspath $(LANE_VIEWS)) clean_synth synth \
 	  > $(CHIP)/logs/synth.log 2>&1 || { tail -n 40 $(CHIP)/logs/synth.log; exit 1; }

@@ -31,7 +31,7 @@ $(ECO1)/synth.hash: $(ECO1)/rtl.stamp $(CHIP_LANE_VIEWS) FORCE
 $(ECO1)/synth.v: $(ECO1)/synth.hash
 	@mkdir -p $(ECO1)/logs $(ECO1)/reports
 	/usr/bin/time -f "synth %e s" -a -o $(ECO1)/logs/times.txt \
-	  $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/chip/config.mk \
+	  $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/chip/config.mk \
 	  WORK_HOME=$(PROJECT_ROOT)/$(ECO1_ORFS) PROJECT_ROOT=$(PROJECT_ROOT) \
 	  CHIP_RTL="$(ECO1_CHIP_RTL)" LANE_VIEWS=$(abspath $(LANE_VIEWS)) clean_synth synth \
 	  > $(ECO1)/logs/synth.log 2>&1 || { tail -n 40 $(ECO1)/logs/synth.log; exit 1; }
