@@ -205,7 +205,7 @@ figures of the runs are in the ECO's run record.
      - medium
      - One rule: a write of 16 or more stores 16, any other value stores 8
        (interface specification, "Registers").
-     - Bench run ``train_reg`` (writes of 0, 7, 8, 12, 13, 15, 16, 17, 255
+     - Bench run ``t16_spi`` (writes of 0, 7, 8, 12, 13, 15, 16, 17, 255
        read back); the register unit bench.
    * - E2
      - "After reset the chip behaves as 1.0 bit for bit" is false at 0x0A,
@@ -220,7 +220,7 @@ figures of the runs are in the ECO's run record.
      - medium
      - Order free: the frame takes the old or the new value (interface
        specification, "Where requests meet"), as for ``FRAME_LEN`` in 1.0.
-     - Bench run ``train_latch`` (writes before the first word and while
+     - Bench run ``t16_latch`` (writes before the first word and while
        the frame fills). The commit cycle itself is not swept.
    * - E4
      - ``FRAME_LEN`` and ``TRAIN_LEN`` are two writes, so a frame that
@@ -231,7 +231,7 @@ figures of the runs are in the ECO's run record.
        are written while no frame arrives (in the gap before a frame, or
        under ingress reset). The latched pair stays unreadable, a limit
        listed in the README.
-     - Bench run ``train_latch``; the model's latch tests.
+     - Bench run ``t16_latch``; the model's latch tests.
    * - E5
      - The change did not say where the interleaver, decoder and byte count
        take T, nor list the other loads of the 1.0 test n >= 8.
@@ -270,7 +270,7 @@ figures of the runs are in the ECO's run record.
        A partial decode would alias 0x0A to 0x2A or 0x3A.
      - low
      - 0x0A, decoded on all seven address bits.
-     - Bench run ``train_reg`` (writes to 0x1A, 0x2A, 0x3A, 0x4A leave it
+     - Bench run ``t16_spi`` (writes to 0x1A, 0x2A, 0x3A, 0x4A leave it
        alone); the 1.0 unused-address probe, unchanged.
    * - E10
      - The interleaver's step a = 127 mod M by two conditional subtractions
@@ -287,7 +287,7 @@ figures of the runs are in the ECO's run record.
      - medium
      - T is latched beside the length at the frame's first word, and the
        32-symbol rule is applied to that latched pair.
-     - Bench run ``train_latch`` (a write in each phase of a frame, and
+     - Bench run ``t16_latch`` (a write in each phase of a frame, and
        while a frame waits); the model's latch tests.
    * - E12
      - The load-enable cone of the soft mapper's product register holds the
@@ -309,4 +309,4 @@ figures of the runs are in the ECO's run record.
      - Resets of each domain with T = 16 set.
      - low
      - ``rst_n`` sets ``TRAIN_LEN`` to 8; core and ingress reset keep it.
-     - Bench run ``train_reset``.
+     - Bench run ``t16_reset``.

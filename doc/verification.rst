@@ -241,3 +241,64 @@ per ``rst_n``, so no read follows the core reset. Both mutants are therefore
 equivalent for every transfer that the interface specification allows. With
 an SPI clock far above 10 MHz the answer could miss the sixteenth edge and
 they would differ.
+
+ECO 1
+=====
+
+The ECO's bench is the 1.0 bench with ``eco/tb.patch`` applied, in
+``build/eco1/tb``. It reads each case's training length (the sixth line of
+``meta.hex``, 8 where it is absent) and takes D, M, K and the byte count from
+the latched L and T, and the register image that every run checks includes
+``TRAIN_LEN``. Its twelve runs are the workload at T = 8 and eleven runs at
+T = 16, against the T = 16 cases that the model writes into ``eco/cases``:
+
+=============== ==============================================================
+run             what it shows
+=============== ==============================================================
+``workload``    the 1.0 workload (24 symbols at T = 8), 1,580 cycles per
+                symbol and pass
+``t16_l32``     the shortest frame at T = 16, measured as the workload is:
+                1,579 cycles per symbol and pass
+``t16_l24``     ``FRAME_LEN`` = 24 at T = 16: a 384-word frame ends as
+                ``SHORT_FRAME`` and is not processed, the 512-word frame
+                decodes as 32 symbols
+``t16_l28``,    ``FRAME_LEN`` = 28 and 31, taken as 32
+``t16_l31``
+``t16_f128``    128 symbols, four passes, with reads while busy
+``t16_cfo``,    the model's frequency-offset and out-of-range cases at T = 16,
+``t16_clamp``,  and the 24-symbol case with ``TRAIN_LEN`` written 12
+``t8_w24``
+``t16_spi``     ``TRAIN_LEN``: reset value, the write rule over 0 to 255, the
+                full decode of 0x0A against its neighbours and aliases, the
+                1.0 bench's unused-address probes, and each reset
+``t16_latch``   a ``TRAIN_LEN`` write in each phase of a frame, and while a
+                frame latched at T = 8 waits in the other buffer
+``t16_reset``   core, ingress and ``rst_n`` resets with T = 16 set
+=============== ==============================================================
+
+The 1.0 bench as it stands runs beside it in two places: as an extra bench of
+the ECO's sign-off, where its twelve runs count for coverage and mutants on
+the patched RTL, and in ``make eco1-own-bench10``, which runs those twelve
+runs on the ECO's final netlists and on its RTL. A ``TRAIN_LEN`` write in the
+same cycle as a frame's first word is not tested, since the interface leaves
+that order free.
+
+The patched unit benches (``bash build/eco1/tb/unit/run_all.sh`` after
+``make eco1-rtl eco1-tb``) add register 0x0A to the register-file bench, the
+latched T and the 32-symbol rule to the sample-buffer bench, M, D, K and the
+soft fetch at T = 16 to the sequencer bench, and T = 16 model vectors to the
+decision and latency benches.
+
+On the patched RTL the benches reach 99.59% of lines and 98.97% of branches,
+and catch 28 of 30 mutants over all modules and 16 of 20 in control logic
+(sign-off run of the bench with both benches). No drawn mutant lies in the
+new logic; the survivors (5, 15, 93, 95, 96 and 110) are those of the 1.0
+draw above, in the 1.0 RTL that the patch leaves alone. A second draw with
+``--seed 2`` (28 of 30, 15 of 20) did not reach the new logic either. Its
+survivors are all in 1.0 logic and are not answered yet: 9 (lane recursion
+``not_above[6]`` stuck at 1), 26 (``sync_bit`` second stage inverted), 94
+(the decoder's start condition inverted), 97 (``~cs_n_sync`` stuck at 1),
+102 (``seq_start`` never reset), 107 (``frame_ready && !read_active`` stuck
+at 1) and 108 (the lane's ``!pass_init`` stuck at 1). The line numbers of
+the 1.0 survivors move by the patch (``spi_registers.sv`` 326 and 341,
+``phase_loop.sv`` 260 and 400 in the patched copy).

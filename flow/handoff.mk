@@ -2,14 +2,26 @@
 
 HANDOFF := build/handoff
 HANDOFF_WORK := build/handoff_work
+
+# The chip and lane that the views are built from, with their releases and
+# the sign-off runs and configuration that the checks read
+HANDOFF_CHIP := $(CHIP)
+HANDOFF_CHIP_RELEASE := 1.0
+HANDOFF_CHIP_SIGNOFF := $(OWN_CHIP_SIGNOFF)
+HANDOFF_CHIP_CONFIG := signoff/uruk_chip.toml
+HANDOFF_LANE_RELEASE := 1.0
+HANDOFF_LANE_SIGNOFF := $(OWN_LANE_SIGNOFF)
+export HANDOFF_CHIP HANDOFF_CHIP_RELEASE HANDOFF_CHIP_SIGNOFF HANDOFF_CHIP_CONFIG HANDOFF_LANE_RELEASE \
+  HANDOFF_LANE_SIGNOFF
+
 HANDOFF_LEVELS := uruk_lane uruk_chip
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func scan
 
 HANDOFF_DB_uruk_lane := $(LANE)/final.odb
-HANDOFF_DB_uruk_chip := $(CHIP)/final.odb
+HANDOFF_DB_uruk_chip := $(HANDOFF_CHIP)/final.odb
 HANDOFF_EXTRACTION_uruk_lane := $(LANE)/final/uruk_lane.spef
-HANDOFF_EXTRACTION_uruk_chip := $(CHIP)/final/uruk_chip.spef
+HANDOFF_EXTRACTION_uruk_chip := $(HANDOFF_CHIP)/final/uruk_chip.spef
 HANDOFF_SDC_uruk_lane := flow/lane/uruk_lane.sdc
 HANDOFF_SDC_uruk_chip := flow/chip/uruk_chip.sdc
 HANDOFF_SCALE_slow := 1.12
@@ -24,8 +36,10 @@ HANDOFF_VIEWS := $(HANDOFF)/gds/uruk_chip.gds $(HANDOFF)/gds/uruk_lane.gds \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/$(level)_$(mode).sdc)) \
   $(HANDOFF)/clocks/uruk_chip_clocks.txt
 
-.PHONY: handoff handoff-bad
-handoff: $(HANDOFF)/MANIFEST.tsv $(HANDOFF_WORK)/check/passed
+.PHONY: handoff handoff-views handoff-check handoff-bad
+handoff: handoff-views handoff-check
+handoff-views: $(HANDOFF)/MANIFEST.tsv
+handoff-check: $(HANDOFF_WORK)/check/passed
 
 # An OpenROAD session of the hand-off: $(1) script, $(2) log name, $(3) environment
 define handoff_openroad
@@ -35,7 +49,7 @@ define handoff_openroad
 endef
 
 # GDS and the lane's views, as built
-$(HANDOFF)/gds/uruk_chip.gds: $(CHIP)/final.gds
+$(HANDOFF)/gds/uruk_chip.gds: $(HANDOFF_CHIP)/final.gds
 	@mkdir -p $(dir $@)
 	cp $< $@
 
@@ -52,7 +66,7 @@ $(HANDOFF)/lib/uruk_lane_%.lib: $(LANE)/final/uruk_lane_%.lib
 	cp $< $@
 
 # Chip outline and pad pins
-$(HANDOFF)/lef/uruk_chip.lef: $(CHIP)/final.odb flow/handoff/abstract.tcl
+$(HANDOFF)/lef/uruk_chip.lef: $(HANDOFF_DB_uruk_chip) flow/handoff/abstract.tcl
 	$(call handoff_openroad,flow/handoff/abstract.tcl,abstract_uruk_chip,HANDOFF_DB=$< HANDOFF_OUT=$@)
 
 # Netlists, SPEF of each corner and SDC of each mode
@@ -73,18 +87,18 @@ endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
 # Chip timing model, one session a corner
-$(HANDOFF)/lib/uruk_chip_%.lib: $(CHIP)/final.odb $(HANDOFF)/spef/uruk_chip_%.spef $(HANDOFF)/lib/uruk_lane_%.lib \
-  flow/chip/uruk_chip.sdc flow/handoff/timing_model.tcl flow/common/views.tcl flow/chip/setup.tcl
+$(HANDOFF)/lib/uruk_chip_%.lib: $(HANDOFF_DB_uruk_chip) $(HANDOFF)/spef/uruk_chip_%.spef $(HANDOFF)/lib/uruk_lane_%.lib \
+  $(HANDOFF_SDC_uruk_chip) flow/handoff/timing_model.tcl flow/common/views.tcl flow/chip/setup.tcl
 	$(call handoff_openroad,flow/handoff/timing_model.tcl,timing_model_uruk_chip_$*,LANE_VIEWS=$(LANE)/final \
-	  HANDOFF_CORNER=$* HANDOFF_DB=$(CHIP)/final.odb HANDOFF_SPEF=$(HANDOFF)/spef/uruk_chip_$*.spef \
-	  HANDOFF_LANE_LIB=$(HANDOFF)/lib/uruk_lane_$*.lib HANDOFF_SDC=flow/chip/uruk_chip.sdc HANDOFF_OUT=$@)
+	  HANDOFF_CORNER=$* HANDOFF_DB=$(HANDOFF_DB_uruk_chip) HANDOFF_SPEF=$(HANDOFF)/spef/uruk_chip_$*.spef \
+	  HANDOFF_LANE_LIB=$(HANDOFF)/lib/uruk_lane_$*.lib HANDOFF_SDC=$(HANDOFF_SDC_uruk_chip) HANDOFF_OUT=$@)
 
 # Clock report, flat in both modes at slow and fast
-$(HANDOFF)/clocks/uruk_chip_clocks.txt: $(LANE)/final.odb $(CHIP)/final.odb \
+$(HANDOFF)/clocks/uruk_chip_clocks.txt: $(HANDOFF_DB_uruk_lane) $(HANDOFF_DB_uruk_chip) \
   $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/verilog/$(level).v $(HANDOFF)/spef/$(level)_slow.spef \
     $(HANDOFF)/spef/$(level)_fast.spef) \
-  flow/handoff/clocks.sh scripts/own/clocks.tcl scripts/own/flat_design.tcl flow/chip/uruk_chip.sdc \
-  flow/lane/uruk_lane.sdc
+  flow/handoff/clocks.sh scripts/own/clocks.tcl scripts/own/flat_design.tcl $(HANDOFF_SDC_uruk_chip) \
+  $(HANDOFF_SDC_uruk_lane)
 	flow/handoff/clocks.sh $(HANDOFF) $@ $(HANDOFF_WORK)
 
 $(HANDOFF)/MANIFEST.tsv: $(HANDOFF_VIEWS) flow/handoff/manifest.py
@@ -94,10 +108,10 @@ $(HANDOFF)/MANIFEST.tsv: $(HANDOFF_VIEWS) flow/handoff/manifest.py
 # sign-off read, the SPEF against the sign-off runs' own, and the chip timed
 # on the hand-off views against flat timing, which reads the sign-off runs'
 # netlists and parasitics
-HANDOFF_SIGNOFF_INPUTS := $(foreach run,$(OWN_LANE_SIGNOFF) $(OWN_CHIP_SIGNOFF),$(run)/layout/final.v \
+HANDOFF_SIGNOFF_INPUTS := $(foreach run,$(HANDOFF_LANE_SIGNOFF) $(HANDOFF_CHIP_SIGNOFF),$(run)/layout/final.v \
   $(run)/parasitics/slow_1p08V_125C.spef $(run)/parasitics/typ_1p20V_25C.spef $(run)/parasitics/fast_1p32V_m40C.spef)
 
-$(HANDOFF_WORK)/check/passed: $(HANDOFF_VIEWS) $(HANDOFF_SIGNOFF_INPUTS) signoff/uruk_chip.toml \
+$(HANDOFF_WORK)/check/passed: $(HANDOFF_VIEWS) $(HANDOFF_SIGNOFF_INPUTS) $(HANDOFF_CHIP_CONFIG) \
   flow/handoff/check.py flow/handoff/slack.tcl flow/handoff/flat_timing.tcl flow/handoff/hierarchical_timing.tcl \
   scripts/own/flat_timing.sh scripts/own/flat_timing.tcl scripts/own/flat_design.tcl
 	@rm -f $@
@@ -107,3 +121,12 @@ $(HANDOFF_WORK)/check/passed: $(HANDOFF_VIEWS) $(HANDOFF_SIGNOFF_INPUTS) signoff
 # The checks on bad inputs, each of which must fail
 handoff-bad: $(HANDOFF)/MANIFEST.tsv
 	flow/handoff/bad_inputs.sh $(HANDOFF) $(HANDOFF_WORK)/bad
+
+# ECO 1: the chip from the ECO's final database and the lane as released,
+# into folders of their own, checked against the ECO's sign-off run
+HANDOFF_ECO1 := HANDOFF=build/handoff_eco1 HANDOFF_WORK=build/handoff_eco1_work HANDOFF_CHIP=$(ECO1) \
+  HANDOFF_CHIP_RELEASE="ECO 1" HANDOFF_CHIP_SIGNOFF=$(ECO1_SIGNOFF_OUT) HANDOFF_CHIP_CONFIG=signoff/uruk_chip_eco1.toml
+
+.PHONY: handoff-eco1 handoff-eco1-views handoff-eco1-check handoff-eco1-bad
+handoff-eco1 handoff-eco1-views handoff-eco1-check handoff-eco1-bad:
+	$(MAKE) $(subst -eco1,,$@) $(HANDOFF_ECO1)

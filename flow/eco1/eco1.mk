@@ -147,8 +147,9 @@ eco1: eco1-final eco1-formal eco1-frozen
 
 ECO1_SIGNOFF_OUT := build/signoff/uruk_chip_eco1_full
 ECO1_OWN := build/own_eco1
-# The workload at T = 16 on its shortest valid frame, beside the 1.0 workload
-ECO1_WORKLOAD_TESTS := workload workload_t16
+# The workload at T = 8 (24 symbols) and at T = 16 on its shortest valid
+# frame (t16_l32), each on both final netlists and on the RTL
+ECO1_WORKLOAD_TESTS := workload t16_l32
 
 .PHONY: eco1-signoff eco1-own eco1-own-scan eco1-own-area eco1-own-clocks eco1-own-clocks-scan \
   eco1-own-timing eco1-own-layers eco1-own-workload eco1-own-fourstate eco1-own-fill-timing
@@ -158,7 +159,7 @@ eco1-signoff: eco1 eco1-tb lane-signoff
 	$(MAKE) -k eco1-own
 
 eco1-own: eco1-own-scan eco1-own-area eco1-own-clocks eco1-own-clocks-scan eco1-own-timing eco1-own-layers \
-  eco1-own-workload eco1-own-fourstate eco1-formal
+  eco1-own-workload eco1-own-bench10 eco1-own-fourstate eco1-formal eco1-frozen
 
 eco1-own-scan:
 	OWN_CHIP_DB=$(ECO1)/final.odb OWN_LANE_DB=$(OWN_LANE_DB) OWN_BUILD=$(ECO1_OWN)/scan scripts/own/scan_shift.sh
@@ -200,6 +201,16 @@ eco1-own-workload: eco1-rtl eco1-tb
 	  OWN_CHIP_NETLIST=$(ECO1)/final/uruk_chip.v OWN_BENCH_DIR=$(ECO1)/tb OWN_DESIGN=designs/uruk_chip_eco1.json \
 	    OWN_TEST=$$test OWN_BUILD=$(ECO1_OWN)/workload_$$test scripts/own/workload_netlist.sh || exit 1; \
 	done
+
+# The 1.0 bench as it stands, its twelve runs on the ECO's final netlists and
+# on its RTL, at TRAIN_LEN = 8
+.PHONY: eco1-own-bench10
+eco1-own-bench10: eco1-rtl
+	@mkdir -p $(ECO1_OWN)/bench10
+	python3 -c "import json; print(*json.load(open('designs/uruk_chip.json'))['bench']['plusargs'], sep='\n')" \
+	  > $(ECO1_OWN)/bench10/runs.txt
+	OWN_CHIP_NETLIST=$(ECO1)/final/uruk_chip.v OWN_BENCH_DIR=tb OWN_DESIGN=designs/uruk_chip_eco1.json \
+	  OWN_RUNS=$(ECO1_OWN)/bench10/runs.txt OWN_BUILD=$(ECO1_OWN)/bench10 scripts/own/workload_netlist.sh
 
 eco1-own-fourstate: eco1-rtl
 	tb/fourstate_run.sh $(ECO1)/rtl

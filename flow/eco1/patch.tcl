@@ -225,6 +225,20 @@ dict for {name net} $eco_touched {
     }
 }
 global_route -end_incremental
+# The nets of the trunk's non-default rule are routed again too, as in the
+# 1.0 chip's last ECO round: left in place, six of them (clknet_trunk_1,
+# clknet_trunk_3, clknet_trunk_7, clknet_tap_test, clknet_branch_llr_1 and
+# one more) came out of this round's detailed route open at a pin, which
+# sign-off's extraction found.
+set trunk_nets 0
+foreach net [$eco_block getNets] {
+    set wire [$net getWire]
+    if {[$net getNonDefaultRule] ne "NULL" && $wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr trunk_nets
+    }
+}
+puts "ECO: wires of $trunk_nets nets of the trunk's rule taken out"
 set extra_pins [chip_port_pins_out]
 chip_fill_and_route build/eco1/reports/patch_drc.rpt
 chip_port_pins_back $extra_pins

@@ -39,26 +39,47 @@ set report [list [eco1_slacks before]]
 report_checks -path_delay max -scenes slow -group_path_count 5 -digits 3 > build/eco1/reports/repair_${mode}_before.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 >> build/eco1/reports/repair_${mode}_before.txt
 
-# Only the ECO's own cells may change; every start cell keeps its master.
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
     lassign [$inst getLocation] x y
     dict set before [$inst getName] [list [[$inst getMaster] getName] $x $y]
-    if {![string match eco1_* [$inst getName]]} {
-        $inst setDoNotTouch 1
-    }
 }
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] eq "SIGNAL"} {
         [$bterm getNet] setDoNotTouch 1
     }
 }
-
-# The margins leave the 1.0 paths alone: the worst of them had +0.116 ns
-# setup and +0.043 ns hold at sign-off, and the fill's grounded bound takes
-# 0.007 ns setup and 0.001 ns hold.
 global_route -start_incremental
+
+# The patch's new loads take some old nets over the fanout limit of 8, and
+# the synthesis' buffers are not copied. Buffers fix them; a start cell that
+# the repair resized gets its own master back.
+if {$mode eq "func"} {
+    repair_design -slew_margin 10 -cap_margin 10
+    set restored 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name]} {
+            set master [lindex [dict get $before $name] 0]
+            if {[[$inst getMaster] getName] ne $master} {
+                $inst swapMaster [[ord::get_db] findMaster $master]
+                incr restored
+            }
+        }
+    }
+    puts "ECO repair $mode: $restored start cells given their masters back after repair_design"
+}
+
+# In timing repair only the ECO's own cells may change, and every start
+# cell keeps its master. The margins leave the 1.0 paths alone: the worst
+# of them had +0.116 ns setup and +0.043 ns hold at sign-off, and the fill's
+# grounded bound takes 0.007 ns setup and 0.001 ns hold.
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && ![string match eco1_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 if {$mode eq "func"} {
     repair_timing -setup -setup_margin 0.05 -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -max_passes 20
 }
@@ -105,6 +126,13 @@ dict for {name net} $changed {
 }
 global_route -end_incremental
 if {[dict size $changed] > 0} {
+    # The trunk's nets go again with them, as in the patch stage
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {[$net getNonDefaultRule] ne "NULL" && $wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
     set extra_pins [chip_port_pins_out]
     chip_fill_and_route build/eco1/reports/repair_${mode}_drc.rpt
     chip_port_pins_back $extra_pins

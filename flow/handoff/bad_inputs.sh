@@ -19,10 +19,13 @@ bad_copy() {
   echo $copy
 }
 
+# A check that could not run has not caught the bad input.
 caught() {
   local log=$1 pattern=$2 name=$3
-  if grep -q "^FAIL $pattern" $log; then
-    echo "bad input caught: $(grep -m1 "^FAIL $pattern" $log)"
+  local verdict
+  verdict=$(grep -m1 "^FAIL $pattern" $log || true)
+  if [ -n "$verdict" ] && [[ $verdict != *"could not run"* ]]; then
+    echo "bad input caught: $verdict"
   else
     echo "bad input missed: $name, see $log"
     failed=1

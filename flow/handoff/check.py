@@ -22,6 +22,12 @@ ALL_CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_
 # and they agreed within 0.06 ns.
 MARGIN_NS = {"setup": 0.45, "hold": 0.10}
 
+# The chip and the sign-off runs of this hand-off, the 1.0 release's by default
+CHIP = Path(os.environ.get("HANDOFF_CHIP", "build/chip"))
+CHIP_CONFIG = os.environ.get("HANDOFF_CHIP_CONFIG", "signoff/uruk_chip.toml")
+SIGNOFF_RUNS = {"uruk_lane": os.environ.get("HANDOFF_LANE_SIGNOFF", "build/signoff/uruk_lane_full"),
+                "uruk_chip": os.environ.get("HANDOFF_CHIP_SIGNOFF", "build/signoff/uruk_chip_full")}
+
 failures = 0
 
 
@@ -41,11 +47,11 @@ def sha256(path):
 
 
 def identical_to_signoff(handoff):
-    with open("signoff/uruk_chip.toml", "rb") as stream:
+    with open(CHIP_CONFIG, "rb") as stream:
         configuration = tomllib.load(stream)
     lanes = [macro for macro in configuration.get("macro", []) if macro.get("name") == "uruk_lane"]
     if len(lanes) != 1:
-        verdict(False, "handoff_lane_views: signoff/uruk_chip.toml has no single [[macro]] uruk_lane")
+        verdict(False, f"handoff_lane_views: {CHIP_CONFIG} has no single [[macro]] uruk_lane")
         return
     for key, ours in (("lef", handoff / "lef/uruk_lane.lef"), ("gds", handoff / "gds/uruk_lane.gds")):
         theirs = Path(lanes[0].get(key, ""))
@@ -68,9 +74,7 @@ def without_date(path):
 
 
 def spef_as_signed_off(handoff):
-    runs = {"uruk_lane": os.environ.get("OWN_LANE_SIGNOFF", "build/signoff/uruk_lane_full"),
-            "uruk_chip": os.environ.get("OWN_CHIP_SIGNOFF", "build/signoff/uruk_chip_full")}
-    for level, run_folder in runs.items():
+    for level, run_folder in SIGNOFF_RUNS.items():
         for corner, corner_name in ALL_CORNERS.items():
             ours = handoff / f"spef/{level}_{corner}.spef"
             theirs = Path(run_folder) / "parasitics" / f"{corner_name}.spef"
@@ -82,8 +86,10 @@ def spef_as_signed_off(handoff):
                           f"the sign-off run's {theirs}, but for the date")
 
 
+# Flat timing reads the same sign-off runs and the chip's database.
 def run(command, log, extra):
-    environment = dict(os.environ, **extra)
+    environment = dict(os.environ, OWN_LANE_SIGNOFF=SIGNOFF_RUNS["uruk_lane"],
+                       OWN_CHIP_SIGNOFF=SIGNOFF_RUNS["uruk_chip"], OWN_CHIP_DB=str(CHIP / "final.odb"), **extra)
     with open(log, "w") as stream:
         status = subprocess.run(["timeout", "1800"] + command, stdout=stream, stderr=subprocess.STDOUT,
                                 env=environment).returncode

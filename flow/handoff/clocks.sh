@@ -4,6 +4,8 @@ set -euo pipefail
 handoff=$1
 output=$2
 work=$3
+chip=${HANDOFF_CHIP:-build/chip}
+declare -A database=([uruk_lane]=build/lane/final.odb [uruk_chip]=$chip/final.odb)
 
 # The flat clock script reads a sign-off run's layout and parasitics, so the
 # hand-off views are laid out as one for each level.
@@ -11,7 +13,7 @@ for level in uruk_lane uruk_chip; do
   views=$work/views/$level
   mkdir -p $views/layout $views/parasitics
   ln -sf $PWD/$handoff/verilog/$level.v $views/layout/final.v
-  ln -sf $PWD/build/${level#uruk_}/final.odb $views/layout/final.odb
+  ln -sf $PWD/${database[$level]} $views/layout/final.odb
   for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do
     ln -sf $PWD/$handoff/spef/${level}_${corner%%_*}.spef $views/parasitics/$corner.spef
   done
@@ -31,7 +33,7 @@ for mode in func scan; do
     log=$work/clocks/${mode}_$corner.log
     mkdir -p $out
     OWN_LEVEL=uruk_chip OWN_MODE=$mode OWN_CORNER=$corner OWN_OUT=$out OWN_REPORT_ONLY=1 \
-      OWN_CHIP_SIGNOFF=$work/views/uruk_chip OWN_LANE_SIGNOFF=$work/views/uruk_lane \
+      OWN_CHIP_SIGNOFF=$work/views/uruk_chip OWN_LANE_SIGNOFF=$work/views/uruk_lane OWN_CHIP_DB=${database[uruk_chip]} \
       timeout 1800 sta -no_init -no_splash -exit -threads 4 scripts/own/clocks.tcl > $log 2>&1 \
       || { tail -n 20 $log; echo "clocks: $mode $corner could not run, see $log" >&2; exit 1; }
     figures=$(grep -E "^(PASS|FAIL) clock_(insertion|skew|handoff)" $log || true)

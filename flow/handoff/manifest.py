@@ -2,12 +2,15 @@
 """Manifest of the hand-off views: python3 flow/handoff/manifest.py HANDOFF_DIRECTORY"""
 
 import hashlib
+import os
 import subprocess
 import sys
 from pathlib import Path
 
 CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 SCALES = {"slow": "1.12", "typ": "1", "fast": "0.88"}
+RELEASES = {"uruk_lane": os.environ.get("HANDOFF_LANE_RELEASE", "1.0"),
+            "uruk_chip": os.environ.get("HANDOFF_CHIP_RELEASE", "1.0")}
 
 NOTES = {
     ("uruk_chip", "gds"): "sealed and filled, with the lane and kit layouts merged",
@@ -80,11 +83,11 @@ def main():
     if found != expected:
         sys.exit(f"manifest: {root} holds {found}, expected {expected}")
 
-    lines = ["path\tlevel\tkind\tcorner_or_mode\tbytes\tsha256\tcommit\ttree\tnote"]
+    lines = ["path\tlevel\trelease\tkind\tcorner_or_mode\tbytes\tsha256\tcommit\ttree\tnote"]
     for path in files:
         level, kind, corner = kind_of(path)
-        lines.append("\t".join([str(path.relative_to(root)), level, kind, corner, str(path.stat().st_size),
-                                sha256(path), commit, clean, note_of(level, kind, corner)]))
+        lines.append("\t".join([str(path.relative_to(root)), level, RELEASES[level], kind, corner,
+                                str(path.stat().st_size), sha256(path), commit, clean, note_of(level, kind, corner)]))
     output = root / "MANIFEST.tsv"
     scratch = root / "MANIFEST.tsv.part"
     scratch.write_text("\n".join(lines) + "\n")

@@ -2,7 +2,7 @@
 
 set chip_path [expr {[info exists ::env(OWN_CHIP_DB)] ? $::env(OWN_CHIP_DB) : "build/chip/placed.odb"}]
 set lane_path [expr {[info exists ::env(OWN_LANE_DB)] ? $::env(OWN_LANE_DB) : "build/lane/final.odb"}]
-set out build/own/scan
+set out [expr {[info exists ::env(OWN_BUILD)] ? $::env(OWN_BUILD) : "build/own/scan"}]
 file mkdir $out
 
 foreach path [list $chip_path $lane_path] {

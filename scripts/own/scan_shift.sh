@@ -23,7 +23,7 @@ OWN_DB=$chip_db OWN_NETLIST=$build/uruk_chip.v timeout 900 openroad -no_init -ex
   > $build/netlist_chip.log 2>&1 || fail "chip netlist, see $build/netlist_chip.log"
 OWN_DB=$lane_db OWN_NETLIST=$build/uruk_lane.v timeout 900 openroad -no_init -exit scripts/own/netlist.tcl \
   > $build/netlist_lane.log 2>&1 || fail "lane netlist, see $build/netlist_lane.log"
-OWN_CHIP_DB=$chip_db OWN_LANE_DB=$lane_db timeout 900 openroad -no_init -exit scripts/own/scan_chains.tcl \
+OWN_CHIP_DB=$chip_db OWN_LANE_DB=$lane_db OWN_BUILD=$build timeout 900 openroad -no_init -exit scripts/own/scan_chains.tcl \
   > $build/chains.log 2>&1 || { grep "scan chains:" $build/chains.log; fail "chain rules, see $build/chains.log"; }
 grep "^Scan chain" $build/chains.log
 

@@ -12,6 +12,7 @@ seed=${OWN_SEED:-1}
 bench=${OWN_BENCH_DIR:-tb}
 design=${OWN_DESIGN:-designs/uruk_chip.json}
 test=${OWN_TEST:-workload}
+runs=${OWN_RUNS:-}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p $build
 
@@ -68,6 +69,10 @@ run() {
     -Wno-UNOPTFLAT -Wno-MULTIDRIVEN -DFUNCTIONAL --x-initial unique --x-assign unique --output-split 20000 \
     --Mdir $build/$name --top-module uruk_tb -o bench -I$bench $bench/uruk_tb.sv "$@" $models \
     > $build/$name.build.log 2>&1 || fail "Verilator build of the $name, see $build/$name.build.log"
+  if [ -n "$runs" ]; then
+    run_list $name
+    return
+  fi
   timeout 3600 $build/$name/bench +test=$test +period_ns=8.695 +verilator+rand+reset+2 +verilator+seed+$seed \
     > $build/$name.log 2>&1
   local figure=$(awk '/^FIGURE cycles_per_symbol/ {print $3}' $build/$name.log)
@@ -77,6 +82,27 @@ run() {
     "BENCH PASS"*) [ -n "$figure" ] || fail "no figure from the $name, see $build/$name.log" ;;
     *) fail "workload on the $name, see $build/$name.log" ;;
   esac
+}
+
+# OWN_RUNS names a file of the bench's runs, one line of plusargs each, all
+# of which must pass on the build
+run_list() {
+  local name=$1
+  local index=0
+  local plusargs
+  while read -r plusargs; do
+    [ -n "$plusargs" ] || continue
+    index=$((index + 1))
+    local log=$build/$name.run$index.log
+    timeout 3600 $build/$name/bench $plusargs +period_ns=8.695 > $log 2>&1
+    local result=$(grep "^BENCH" $log | tail -n 1)
+    echo "$name: $plusargs: ${result:-no verdict}"
+    case "$result" in
+      "BENCH PASS"*) ;;
+      *) fail "$plusargs on the $name, see $log" ;;
+    esac
+  done < $runs
+  [ $index -gt 0 ] || fail "no run in $runs"
 }
 
 run netlist $chip_netlist $lane_netlist
