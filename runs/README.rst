@@ -32,6 +32,10 @@ lane, release run            GDS, SIGNOFF PASS       99019b0      +0.258   0    
 chip, release run            GDS, SIGNOFF OPEN       99019b0      +0.116   0       +0.043 fast   0        0      631,161 release.rst
 lane, empty build/           GDS, SIGNOFF PASS       12023f0      +0.258   0       +0.045 fast   0        0      339,280 release.rst
 chip, empty build/           GDS, SIGNOFF OPEN       12023f0      +0.116   0       +0.043 fast   0        0      631,161 release.rst
+chip, ECO 1 first patch      partial sign-off        eea13a4      +0.116   0       +0.045 fast   0        opens  632,181 eco1.rst
+chip, ECO 1                  GDS, SIGNOFF OPEN       273e6fd      +0.117   0       +0.047 fast   0        0      632,335 eco1.rst
+lane, 1.0 on ECO commit      GDS (databases)         2423082      \-       \-      \-            0        \-     339,280 eco1.rst
+chip, 1.0 on ECO commit      GDS (databases)         2423082      \-       \-      \-            0        \-     \-      eco1.rst
 ============================ ======================= ============ ======== ======= ============= ======== ====== ======= ============================
 
 ``dens.``: only the kit's density rules failed, before the GDS had fill.

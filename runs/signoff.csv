@@ -13,6 +13,20 @@ uruk_chip,setup_slack_ns,0.116211
 uruk_chip,synth_cells,38835
 uruk_chip,timed_endpoints,22472
 uruk_chip,wire_length_um,2.29139e+06
+uruk_chip_eco1,bench_cycles_per_symbol,1580
+uruk_chip_eco1,cell_area_um2,632335
+uruk_chip_eco1,core_area_um2,4.1291e+06
+uruk_chip_eco1,die_area_um2,7.58584e+06
+uruk_chip_eco1,excepted_endpoints,2368
+uruk_chip_eco1,exceptions,22
+uruk_chip_eco1,hold_slack_ns,0.046858
+uruk_chip_eco1,max_delays_ns,100.39
+uruk_chip_eco1,period_ns,8.695
+uruk_chip_eco1,power_mw,48.9555
+uruk_chip_eco1,setup_slack_ns,0.116906
+uruk_chip_eco1,synth_cells,39326
+uruk_chip_eco1,timed_endpoints,22496
+uruk_chip_eco1,wire_length_um,2.31598e+06
 uruk_lane,bench_cycles_per_symbol,1580
 uruk_lane,cell_area_um2,339280
 uruk_lane,core_area_um2,790091

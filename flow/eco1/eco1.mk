@@ -217,5 +217,5 @@ eco1-own-fourstate: eco1-rtl
 
 # Flat timing with the ECO GDS's metal fill, apart from eco1-own as for 1.0
 eco1-own-fill-timing:
-	OWN_CHIP_DB=$(ECO1)/final.odb OWN_FILL_GDS=$(ECO1)/final.gds OWN_LANE_DB=$(OWN_LANE_DB) \
+	OWN_CHIP_DB=$(ECO1)/final.odb OWN_FILL_GDS=$(ECO1)/final.gds OWN_LANE_DB=$(OWN_LANE_DB) OWN_CHIP_SIGNOFF=$(ECO1_SIGNOFF_OUT) \
 	  OWN_FILL_OUT=$(ECO1_OWN)/fill scripts/own/fill_timing.sh

@@ -18,6 +18,12 @@ SIGNOFF PASS (29 passed) and the chip SIGNOFF FAIL (30 passed; failed:
 reason starts with 'tool:' (see Status). The design is therefore **not
 signed off** as a whole.
 
+**ECO 1** (layout of commit 273e6fd): the register `TRAIN_LEN` (0x0A) lets
+the host choose 8 or 16 training symbols a frame, made as an ECO on the
+release 1.0 chip's database (see "ECO 1" below). Its whole sign-off gives
+SIGNOFF OPEN, open only on the same 'tool:' row as the 1.0 chip. Release 1.1
+is not cut yet: its release run from a clean checkout has not been made.
+
 ## Targets and results
 
 "Sign-off" is the `signoff` command on its own extraction, in both modes at
@@ -183,6 +189,69 @@ Known weaknesses:
 - The design has about 76,600 cells after synthesis (chip 38,875, each lane
   18,844) against the planned 32,000, which moved the die from 2,410 to
   2,754 um.
+
+## ECO 1: training length
+
+`TRAIN_LEN` (0x0A, reset 8) holds 8 or 16: a write of 16 or more stores 16,
+any other value 8. Each frame latches it with `FRAME_LEN` at its first word,
+and at 16 a frame has at least 32 symbols (a `FRAME_LEN` below 32 is taken
+as 32), which keeps the interleaver's M at 32 or more. With `TRAIN_LEN` = 8
+every frame, port and register but 0x0A behaves as in release 1.0. In the
+model's operating-range run on 200 frames of 64 symbols at 12 dB, T = 8 lost
+10, 8, 8 and 7 frames in passes 1 to 4 and T = 16 none
+(`runs/eco1_training.rst`).
+
+The change is a patch of the RTL and the bench in `eco/`, applied to copies
+under `build/eco1`; `rtl/` and `tb/` stay at 1.0, and `make signoff` still
+builds release 1.0 first. `make eco1` synthesizes the patched RTL, finds the
+patch as edits of the 1.0 chip's final netlist (`flow/eco1/cones.py`: the
+changed endpoints' cones, 47 old nets moved onto the new logic, among them
+the soft mapper's product enable), proves the patched netlist equal to the
+new synthesis at every endpoint (`make eco1-formal`), and places and routes
+the edits on the 1.0 `final.odb` among locked cells. `make eco1-signoff`
+runs the ECO's whole sign-off (`signoff/uruk_chip_eco1.toml`, with its
+`[frozen]` table and goals) with `--record` and every own check on its
+layout. The run record is `runs/eco1.rst`.
+
+| target | limit | ECO 1 | run |
+|---|---|---|---|
+| ECO sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF OPEN, 30 passed; open: `routing` (its 'tool:' row) | ECO sign-off |
+| cells added, removed | tens to a few hundred | 249 and 132 (4 flops, 1 diode and 21 repair buffers among the added); 704 nets routed again | ECO sign-off `frozen` figures |
+| start cells moved, resized | none | 0 and 0 | ECO sign-off `frozen` figures |
+| frozen: ports, pins, pin order, outline, placement, clock tree | unchanged but the listed cells | pass, 7 of 7 | ECO sign-off |
+| `equiv` with the patched synthesis, `rtl` with the patched RTL | pass | pass, pass (14 of 15,869 points on random cycles) | ECO sign-off |
+| setup, slow | 0 or more, with the fill's effect as margin | +0.117 ns | ECO sign-off; fill: FILL |
+| hold, fast | 0 or more | +0.047 ns | ECO sign-off |
+| clock insertion and skew, function and scan shift | 3.5 ns, 0.6 ns | 3.053 ns and 0.542 ns in both | `make eco1-own-clocks`, `eco1-own-clocks-scan` |
+| SRAM useful skew | at most 0.1 ns | largest 0.072 ns | `make eco1-own-clocks` |
+| hold buffers | under 8% | 1.14% | `make eco1-own-area` |
+| core utilization, flat | 53% | 52.997% (shown as 53.0%) | `make eco1-own-area` |
+| static IR drop | at most 2% | 0.22% | ECO sign-off `ir` |
+| cycles per symbol and pass, workload at T = 8 and at T = 16 (32 symbols) | at most 1,600 | 1,580 and 1,579 on RTL, WORKLOAD | bench; `make eco1-own-workload` |
+| 1.0 bench, twelve runs at T = 8 | every run passes | pass on the ECO's RTL and both final netlists | `make eco1-own-bench10` |
+| ECO bench, workload and eleven runs at T = 16 | every run passes, bit-exact | 12 of 12, `gatesim` 24 of 24 | ECO sign-off |
+| coverage, lines and branches | 90% | 99.5% and 98.5% by the ECO bench alone | ECO sign-off |
+| mutants, all modules and control | 26 of 30, 14 of 20 | 28 of 30 and 16 of 20 with the 1.0 bench beside; the ECO bench alone 20 of 30 and 14 of 20, which binds at a release | ECO sign-off |
+| scan shift through both chains | pattern out after the chain length | pass, 4,601 and 4,586 flops, 5,115 cycles | `make eco1-own-scan` |
+| stricter antenna deck on the GDS | nothing marked | nothing marked (one gate at 201.5 on 1.0, cleared by a diode) | run once, `runs/eco1.rst` |
+
+Open for ECO 1 and release 1.1:
+
+- Release 1.1 is not cut: the release run from a clean checkout (`make
+  signoff` with the ECO, then `signoff run --release` on the lane and on
+  the ECO configuration) has not been made.
+- `make signoff` on the ECO's commit rebuilt the lane's final database byte
+  for byte, but not the chip's: from the chip's `eco_func` stage on the
+  rebuild differs from release 1.0 (`runs/eco1.rst`), for the cause given
+  under "Targets and results". The ECO was made on the release's own
+  database.
+- `routing:top_layer`, the 1.0 chip's 'tool:' row, stands for the ECO too.
+- At a release only the design's own bench counts for mutants, and the ECO
+  bench alone catches 20 of 30 over all modules (bar 26): the 1.0 bench's
+  tests run beside it as an extra bench, since the design check allows
+  twelve runs and the ECO bench has twelve. A release run of the ECO
+  configuration would fail `mutants` until the ECO bench runs the 1.0 tests
+  within its own twelve runs.
 
 ## Hand-off views
 
