@@ -88,7 +88,8 @@ hold 4,601 and 4,586 flops (4,599 and 4,584 at 1.0).
 In the same round a diode (``sg13g2_antennanp``) went beside ``A_DIN[8]`` of
 ``u_decoder.u_forward_low``, whose gate the stricter antenna deck of the
 kit's notes for this flow marked at a cumulative ratio of 201.5 against 200
-on the 1.0 GDS.
+on the 1.0 GDS. That deck, run once on the ECO's GDS (KLayout, 4 threads,
+20 minutes), marks nothing.
 
 Results
 -------
@@ -107,6 +108,7 @@ clock insertion, skew (function)    3.043, 0.535 ns       3.053, 0.542 ns
 clock insertion, skew (scan shift)  3.043, 0.535 ns       3.053, 0.542 ns
 SRAM useful skew, largest           0.074 ns              0.072 ns
 static IR drop                      0.22%                 0.22%
+fill's bound: setup, hold           -0.007, +0.001 ns     -0.007, +0.002 ns
 scan chains                         4,599 and 4,584       4,601 and 4,586
 =================================== ===================== =====================
 
@@ -170,6 +172,17 @@ database, and ``eco_func`` was the first to differ, with 5 clock trim cells
 at ``u_interleaver.u_memory1`` where the release has 4, for the cause in
 ``rebuild_repeat.rst``. So the claim that ``make signoff`` gives 1.0's final
 databases byte for byte holds for the lane and not for the chip.
+
+Hand-off views and the own checks
+---------------------------------
+
+``make handoff-eco1`` built the ECO chip's 25 views into
+``build/handoff_eco1`` (the lane's as they are) and passed its 20 checks
+against the ECO's sign-off run: on the views the chip's setup and hold in
+function agree with flat timing to +0.000 ns over all paths, and read
++0.350 ns more setup slack into the lanes, within the check's 0.45 ns, as at
+1.0. ``make eco1-frozen`` failed, as it must, on a copy of the ``[frozen]``
+table with one removed cell left out.
 
 What was not run
 ----------------

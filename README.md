@@ -150,8 +150,9 @@ Known weaknesses:
   the release GDS, marks one SRAM input gate (`A_DIN[8]` of
   `u_decoder.u_forward_low`) at a cumulative ratio of 201.5 against 200,
   within the 220 those notes let stand. The kit's own deck marks nothing,
-  and `signoff`'s `antenna` check passes. Neither deck runs in `make own`
-  or CI.
+  and `signoff`'s `antenna` check passes. ECO 1 puts a diode on that net,
+  and the stricter deck marks nothing on the ECO's GDS. Neither deck runs in
+  `make own` or CI.
 - `rtl` compares functional mode only, with `scan_en`, `test_mode` and the
   lanes' `scan_in` held at 0: the test-mode logic (clock muxes, reset
   bypass, the `spi_cs_n` mask) rests on the bench's `test_mode` run, the scan
@@ -184,8 +185,13 @@ Known weaknesses:
   and 4.98 mW for each lane's bank (check 2.68 mW), 53.64 mW in all on the
   workload (integration notes, "SRAM access power").
 - Algorithm limits found in the model: 8 training symbols lose 3 to 4 of 40
-  benign frames of 64 symbols; `P_INIT` and `LAMBDA` ranges were narrowed for
-  that reason (design specification, "Operating range").
+  benign frames of 64 symbols (ECO 1's `TRAIN_LEN` = 16 lost none);
+  `P_INIT` and `LAMBDA` ranges were narrowed for that reason (design
+  specification, "Operating range"). In a side run of the model outside the
+  project's runs, two-path frames at 30 dB failed after the first pass (six
+  of six frames of 128 symbols at T = 8 and at T = 16, and of 64 symbols at
+  T = 8), where 20 and 25 dB decoded; this is in the 1.0 arithmetic, not
+  looked into further, and no run in `runs/` records it.
 - The design has about 76,600 cells after synthesis (chip 38,875, each lane
   18,844) against the planned 32,000, which moved the die from 2,410 to
   2,754 um.
@@ -220,7 +226,7 @@ layout. The run record is `runs/eco1.rst`.
 | start cells moved, resized | none | 0 and 0 | ECO sign-off `frozen` figures |
 | frozen: ports, pins, pin order, outline, placement, clock tree | unchanged but the listed cells | pass, 7 of 7 | ECO sign-off |
 | `equiv` with the patched synthesis, `rtl` with the patched RTL | pass | pass, pass (14 of 15,869 points on random cycles) | ECO sign-off |
-| setup, slow | 0 or more, with the fill's effect as margin | +0.117 ns | ECO sign-off; fill: FILL |
+| setup, slow | 0 or more, with the fill's effect as margin | +0.117 ns; the fill's grounded bound -0.007 ns setup, +0.002 ns hold, skew +0.006 ns (largest -0.202 ns at a lane endpoint, as at 1.0) | ECO sign-off; `make eco1-own-fill-timing` |
 | hold, fast | 0 or more | +0.047 ns | ECO sign-off |
 | clock insertion and skew, function and scan shift | 3.5 ns, 0.6 ns | 3.053 ns and 0.542 ns in both | `make eco1-own-clocks`, `eco1-own-clocks-scan` |
 | SRAM useful skew | at most 0.1 ns | largest 0.072 ns | `make eco1-own-clocks` |
@@ -234,6 +240,7 @@ layout. The run record is `runs/eco1.rst`.
 | mutants, all modules and control | 26 of 30, 14 of 20 | 28 of 30 and 16 of 20 with the 1.0 bench beside; the ECO bench alone 20 of 30 and 14 of 20, which binds at a release | ECO sign-off |
 | scan shift through both chains | pattern out after the chain length | pass, 4,601 and 4,586 flops, 5,115 cycles | `make eco1-own-scan` |
 | stricter antenna deck on the GDS | nothing marked | nothing marked (one gate at 201.5 on 1.0, cleared by a diode) | run once, `runs/eco1.rst` |
+| hand-off views of the ECO chip | built and checked | 25 views, 20 of 20 checks pass (setup and hold on the views within +0.000 ns of flat, +0.350 ns into the lanes) | `make handoff-eco1` |
 
 Open for ECO 1 and release 1.1:
 
