@@ -182,7 +182,12 @@ against the ECO's sign-off run: on the views the chip's setup and hold in
 function agree with flat timing to +0.000 ns over all paths, and read
 +0.350 ns more setup slack into the lanes, within the check's 0.45 ns, as at
 1.0. ``make eco1-frozen`` failed, as it must, on a copy of the ``[frozen]``
-table with one removed cell left out.
+table with one removed cell left out, and ``workload_netlist.sh`` with a list
+of runs (``OWN_RUNS``, which ``make eco1-own-bench10`` uses) failed on the
+1.0 chip's final netlist with the ECO bench's ``t16_spi`` run ("register 0a
+reads 00, expected 08"). ``make handoff-eco1-bad`` caught its three bad
+inputs (a tampered lane LEF, the slow lane Liberty at fast, the nominal SPEF
+at slow).
 
 What was not run
 ----------------
