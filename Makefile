@@ -218,4 +218,4 @@ include flow/handoff.mk
 signoff: SIGNOFF_ARGS = -j 6 --record
 signoff: lane-signoff chip-signoff
 	$(MAKE) -k own
-	$(MAKE) eco1-signoff
+	$(MAKE) eco1-signoff-after-lane

@@ -153,9 +153,15 @@ ECO1_WORKLOAD_TESTS := workload t16_l32
 
 .PHONY: eco1-signoff eco1-own eco1-own-scan eco1-own-area eco1-own-clocks eco1-own-clocks-scan \
   eco1-own-timing eco1-own-layers eco1-own-workload eco1-own-fourstate eco1-own-fill-timing
+# make signoff has run the lane's sign-off already and calls the second
+# target; alone, the first runs the lane's too, which the levels check reads.
+.PHONY: eco1-signoff-after-lane
 eco1-signoff: SIGNOFF_ARGS = -j 6 --record
-eco1-signoff: eco1 eco1-tb lane-signoff
-	signoff run signoff/uruk_chip_eco1.toml $(SIGNOFF_ARGS) --out $(ECO1_SIGNOFF_OUT)
+eco1-signoff: lane-signoff
+	$(MAKE) eco1-signoff-after-lane
+
+eco1-signoff-after-lane: eco1 eco1-tb
+	signoff run signoff/uruk_chip_eco1.toml -j 6 --record --out $(ECO1_SIGNOFF_OUT)
 	$(MAKE) -k eco1-own
 
 eco1-own: eco1-own-scan eco1-own-area eco1-own-clocks eco1-own-clocks-scan eco1-own-timing eco1-own-layers \
