@@ -74,17 +74,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=t16_l32",
-      "+test=t16_l24",
-      "+test=t16_l28",
-      "+test=t16_l31",
+      "+test=frame128",
       "+test=t16_f128",
-      "+test=t16_cfo",
-      "+test=t16_clamp",
-      "+test=t8_w24",
-      "+test=t16_spi",
-      "+test=t16_latch",
-      "+test=t16_reset"
+      "+test=cfo",
+      "+test=t16_reset,t16_l28,test_mode",
+      "+test=spi,swap",
+      "+test=reset_ingress,reset_chip,t16_l31",
+      "+test=t16_latch,t16_l24",
+      "+test=reset_core,t16_l32,rst_spi",
+      "+test=t16_cfo,t16_clamp",
+      "+test=fifo,t8_w24,t16_spi",
+      "+test=reset_all +seed=5 +verilator+rand+reset+2 +verilator+seed+5"
     ]
   },
   "spec": "doc/specification.rst",

@@ -248,15 +248,14 @@ ECO 1
 The ECO's bench is the 1.0 bench with ``eco/tb.patch`` applied, in
 ``build/eco1/tb``. It reads each case's training length (the sixth line of
 ``meta.hex``, 8 where it is absent) and takes D, M, K and the byte count from
-the latched L and T, and the register image that every run checks includes
-``TRAIN_LEN``. Its twelve runs are the workload at T = 8 and eleven runs at
-T = 16, against the T = 16 cases that the model writes into ``eco/cases``:
+the latched L and T, and the register image that every test checks includes
+``TRAIN_LEN``. It holds the twelve tests of the 1.0 bench, which run at
+T = 8 as the table under Bench runs gives them, and eleven tests at T = 16
+against the cases that the model writes into ``eco/cases``:
 
 =============== ==============================================================
-run             what it shows
+test            what it shows
 =============== ==============================================================
-``workload``    the 1.0 workload (24 symbols at T = 8), 1,580 cycles per
-                symbol and pass
 ``t16_l32``     the shortest frame at T = 16, measured as the workload is:
                 1,579 cycles per symbol and pass
 ``t16_l24``     ``FRAME_LEN`` = 24 at T = 16: a 384-word frame ends as
@@ -276,12 +275,46 @@ run             what it shows
 ``t16_reset``   core, ingress and ``rst_n`` resets with T = 16 set
 =============== ==============================================================
 
-The 1.0 bench as it stands runs beside it in two places: as an extra bench of
-the ECO's sign-off, where its twelve runs count for coverage and mutants on
-the patched RTL, and in ``make eco1-own-bench10``, which runs those twelve
-runs on the ECO's final netlists and on its RTL. A ``TRAIN_LEN`` write in the
-same cycle as a frame's first word is not tested, since the interface leaves
-that order free.
+Sign-off allows twelve runs, so one run can execute a list of tests in order
+(``+test=spi,swap``). Before each test after the first, the bench lets a
+stream under way end, stops both clocks, and returns the pins and its own
+state to their values at time zero. It then reseeds ``$urandom`` with the
+run's seed, and the test's power-up starts the clocks at their offsets and
+applies ``rst_n``, so the test sees the same stimulus and checks as in a run
+of its own. Only the state that ``rst_n`` leaves alone, such as the SRAM
+contents, carries over. The watchdog allows 50 ms from the start of each
+test. A failing test prints its own ``BENCH FAIL`` line and the list goes on,
+unless a time-out or the error limit ends the run, and the run passes only
+when every test in it has passed.
+
+The workload stays a run of its own, since its run gives the cycles per
+symbol, and so does ``reset_all``, since ``+verilator+rand+reset+2`` and the
+seed apply to the whole run. The other tests are grouped so that no run is
+much longer than ``frame128``, the longest run of the 1.0 bench, and the two
+128-symbol tests and ``cfo`` stay apart:
+
+==== =================================================================
+run  tests
+==== =================================================================
+1    ``workload``
+2    ``frame128``
+3    ``t16_f128``
+4    ``cfo``
+5    ``t16_reset``, ``t16_l28``, ``test_mode``
+6    ``spi``, ``swap``
+7    ``reset_ingress``, ``reset_chip``, ``t16_l31``
+8    ``t16_latch``, ``t16_l24``
+9    ``reset_core``, ``t16_l32``, ``rst_spi``
+10   ``t16_cfo``, ``t16_clamp``
+11   ``fifo``, ``t8_w24``, ``t16_spi``
+12   ``reset_all`` with ``+seed=5 +verilator+rand+reset+2
+     +verilator+seed+5``
+==== =================================================================
+
+The 1.0 bench as it stands also runs in ``make eco1-own-bench10``, which
+runs its twelve runs on the ECO's final netlists and on its RTL. A
+``TRAIN_LEN`` write in the same cycle as a frame's first word is not tested,
+since the interface leaves that order free.
 
 The patched unit benches (``bash build/eco1/tb/unit/run_all.sh`` after
 ``make eco1-rtl eco1-tb``) add register 0x0A to the register-file bench, the

@@ -105,15 +105,6 @@ name = ["u_pads.u_north_07_spi_miso/pad", "u_pads.u_north_10_irq/pad", "u_pads.u
         "u_pads.u_north_12_frame_start/pad", "u_pads.u_east_11_scan_out_0/pad", "u_pads.u_east_12_scan_out_1/pad"]
 reason = "the output pads drive the 10 pF board load that the specification gives, beyond their max_capacitance of 2.1 pF but inside their characterized tables (up to 15 pF)"
 
-# The 1.0 bench as it stands, on the ECO's RTL: its twelve runs at
-# TRAIN_LEN = 8, for coverage and mutants beside the ECO's own bench, which
-# has the workload and the runs at T = 16
-[[extra_bench]]
-top = "uruk_tb"
-files = ["tb/uruk_tb.sv"]
-inc = ["tb"]
-plusargs = ["+test=workload", "+test=frame128", "+test=cfo", "+test=spi", "+test=rst_spi", "+test=reset_core", "+test=reset_ingress", "+test=reset_chip", "+test=reset_all +seed=5 +verilator+rand+reset+2 +verilator+seed+5", "+test=fifo", "+test=swap", "+test=test_mode"]
-
 # The ECO's own targets
 
 # The change needs tens to a few hundred cells: the new flops, the moved
