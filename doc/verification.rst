@@ -288,7 +288,8 @@ unless a time-out or the error limit ends the run, and the run passes only
 when every test in it has passed.
 
 The workload stays a run of its own, since its run gives the cycles per
-symbol, and so does ``reset_all``, since ``+verilator+rand+reset+2`` and the
+symbol (1,580 per symbol and pass in the sign-off run of the grouped bench on
+the patched RTL), and so does ``reset_all``, since ``+verilator+rand+reset+2`` and the
 seed apply to the whole run. The other tests are grouped so that no run is
 much longer than ``frame128``, the longest run of the 1.0 bench, and the two
 128-symbol tests and ``cfo`` stay apart:
@@ -322,12 +323,13 @@ latched T and the 32-symbol rule to the sample-buffer bench, M, D, K and the
 soft fetch at T = 16 to the sequencer bench, and T = 16 model vectors to the
 decision and latency benches.
 
-On the patched RTL the benches reach 99.59% of lines and 98.97% of branches,
-and catch 28 of 30 mutants over all modules and 16 of 20 in control logic
-(sign-off run of the bench with both benches). No drawn mutant lies in the
-new logic; the survivors (5, 15, 93, 95, 96 and 110) are those of the 1.0
+On the patched RTL the ECO bench alone reaches 99.59% of lines and 98.97%
+of branches (its sign-off run of commit def8885) and catches 28 of 30
+mutants over all modules and 16 of 20 in control logic (the CI run of that
+commit). No drawn mutant lies in the new logic; the survivors (5, 15, 93, 95, 96 and 110) are those of the 1.0
 draw above, in the 1.0 RTL that the patch leaves alone. A second draw with
-``--seed 2`` (28 of 30, 15 of 20) did not reach the new logic either. Its
+``--seed 2``, made with the earlier grouping of the ECO bench (28 of 30, 15
+of 20), did not reach the new logic either. Its
 survivors are all in 1.0 logic and are not answered yet: 9 (lane recursion
 ``not_above[6]`` stuck at 1), 26 (``sync_bit`` second stage inverted), 94
 (the decoder's start condition inverted), 97 (``~cs_n_sync`` stuck at 1),

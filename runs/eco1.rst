@@ -7,22 +7,23 @@ interface specification, "Registers"). It is made on the release 1.0 chip's
 final database and never rebuilds the chip from synthesis or placement; the
 lane is unchanged. ``make eco1`` runs its stages in ``build/eco1``:
 
-==================== ==============================================================
-stage                what it does
-==================== ==============================================================
-``rtl``, ``tb``      copies of ``rtl/`` and ``tb/`` with ``eco/rtl.patch`` and
-                     ``eco/tb.patch`` applied
-``synth``            the 1.0 chip's ORFS synthesis, on the patched RTL
-``cones``            ``flow/eco1/cones.py``: the patch as edits of the 1.0 final
-                     netlist, checked by simulation at every endpoint
-``formal``           ``flow/eco1/cut_proof.sh``: the patched netlist against the
-                     new synthesis, registers and macros cut, by ABC's ``cec``
-``patch``            the edits on the 1.0 ``final.odb``, new cells placed among
-                     locked ones, the changed nets routed again
-``repair_func``,     fanout by ``repair_design``, then setup and hold by the ECO's
-``repair_scan``      own cells only, in function and in scan shift
-``final``, ``stream`` the final database, netlist, SPEF and GDS, as for 1.0
-==================== ==============================================================
+======================== ==========================================================
+stage                    what it does
+======================== ==========================================================
+``rtl``, ``tb``          copies of ``rtl/`` and ``tb/`` with ``eco/rtl.patch`` and
+                         ``eco/tb.patch`` applied
+``synth``                the 1.0 chip's ORFS synthesis, on the patched RTL
+``cones``                ``flow/eco1/cones.py``: the patch as edits of the 1.0
+                         final netlist, checked by simulation at every endpoint
+``formal``               ``flow/eco1/cut_proof.sh``: the patched netlist against
+                         the new synthesis, registers and macros cut, by ABC's
+                         ``cec``
+``patch``                the edits on the 1.0 ``final.odb``, new cells placed
+                         among locked ones, the changed nets routed again
+``repair_func``,         fanout by ``repair_design``, then setup and hold by the
+``repair_scan``          ECO's own cells only, in function and in scan shift
+``final``, ``stream``    the final database, netlist, SPEF and GDS, as for 1.0
+======================== ==========================================================
 
 The start is the release's own database: ``build/chip/final.odb`` of this
 run has the SHA-256 ``a72f3117...ae13ad91`` that ``release_stage_hashes.txt``
@@ -152,13 +153,17 @@ stage runs ``repair_design`` first; the second run passed every group but
 Mutants and the release bar
 ---------------------------
 
-The mutants check passes on both benches together, but it notes that the
-ECO's own bench alone catches 66.7% over all modules and 70.0% in control
-logic, and only the design's own bench counts at a release, where the bar is
-85%. The 1.0 bench's runs stand in the sign-off as an extra bench because the
-design check allows twelve runs and the ECO bench holds twelve already. A
-release run of this configuration would therefore fail ``mutants`` until the
-ECO bench runs the 1.0 tests itself within its twelve runs.
+The mutants check of the whole sign-off passed with the 1.0 bench beside
+the ECO's as an extra bench, but noted that the ECO's own bench alone caught
+66.7% over all modules and 70.0% in control logic, and only the design's own
+bench counts at a release, where the bar is 85%. The design check allows
+twelve runs, so the ECO bench now runs a list of tests in one run, each from
+the state of time zero, and holds the 1.0 bench's twelve tests and the eleven
+at T = 16 in twelve runs. On it alone (commit def8885): bench 12 of 12,
+coverage 99.59% of lines and 98.97% of branches, and mutants 28 of 30 and 16
+of 20 in the CI run of that commit, with the 1.0 draw's survivors 5, 15, 93,
+95, 96 and 110. ``gatesim`` was not run again on this grouping; the sign-off
+above ran it on the earlier one, which held every T = 16 test.
 
 1.0 on the ECO's commit
 -----------------------

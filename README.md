@@ -235,9 +235,9 @@ layout. The run record is `runs/eco1.rst`.
 | static IR drop | at most 2% | 0.22% | ECO sign-off `ir` |
 | cycles per symbol and pass, workload at T = 8 and at T = 16 (32 symbols) | at most 1,600 | 1,580 and 1,579 on RTL, WORKLOAD | bench; `make eco1-own-workload` |
 | 1.0 bench, twelve runs at T = 8 | every run passes | pass on the ECO's RTL and both final netlists | `make eco1-own-bench10` |
-| ECO bench, workload and eleven runs at T = 16 | every run passes, bit-exact | 12 of 12, `gatesim` 24 of 24 | ECO sign-off |
-| coverage, lines and branches | 90% | 99.5% and 98.5% by the ECO bench alone | ECO sign-off |
-| mutants, all modules and control | 26 of 30, 14 of 20 | 28 of 30 and 16 of 20 with the 1.0 bench beside; the ECO bench alone 20 of 30 and 14 of 20, which binds at a release | ECO sign-off |
+| ECO bench: the 1.0 bench's twelve tests and eleven at T = 16, in twelve runs | every run passes, bit-exact | 12 of 12 (run `eco1_fold_bench`, commit def8885); `gatesim` 24 of 24 in the ECO sign-off, whose bench then held the workload and the eleven T = 16 tests, not rerun on the twelve-run grouping | ECO bench; ECO sign-off |
+| coverage, lines and branches | 90% | 99.59% and 98.97% by the ECO bench alone | ECO bench run `eco1_fold_bench` |
+| mutants, all modules and control | 26 of 30, 14 of 20 | 28 of 30 and 16 of 20 by the ECO bench alone (survivors 5, 15, 93, 95, 96 and 110, the 1.0 draw's, argued in the verification plan) | CI run of commit def8885 |
 | scan shift through both chains | pattern out after the chain length | pass, 4,601 and 4,586 flops, 5,115 cycles | `make eco1-own-scan` |
 | stricter antenna deck on the GDS | nothing marked | nothing marked (one gate at 201.5 on 1.0, cleared by a diode) | run once, `runs/eco1.rst` |
 | hand-off views of the ECO chip | built and checked | 25 views, 20 of 20 checks pass (setup and hold on the views within +0.000 ns of flat, +0.350 ns into the lanes) | `make handoff-eco1` |
@@ -253,12 +253,11 @@ Open for ECO 1 and release 1.1:
   under "Targets and results". The ECO was made on the release's own
   database.
 - `routing:top_layer`, the 1.0 chip's 'tool:' row, stands for the ECO too.
-- At a release only the design's own bench counts for mutants, and the ECO
-  bench alone catches 20 of 30 over all modules (bar 26): the 1.0 bench's
-  tests run beside it as an extra bench, since the design check allows
-  twelve runs and the ECO bench has twelve. A release run of the ECO
-  configuration would fail `mutants` until the ECO bench runs the 1.0 tests
-  within its own twelve runs.
+- The ECO's whole sign-off ran with its earlier bench (the workload and
+  the eleven T = 16 tests, with the 1.0 bench beside it as an extra bench,
+  where the ECO bench alone caught 20 of 30 mutants). The ECO bench now holds
+  all 23 tests in its twelve runs (bench, coverage and mutants pass on it,
+  above); `gatesim` was not rerun on that grouping.
 
 ## Hand-off views
 
@@ -332,8 +331,8 @@ The second and third run the mutants of the chip and of ECO 1, each on four
 cores. The fourth builds the lane to placement and its abstract, places the
 chip on that abstract, and runs `signoff run --early` on each placed
 database and the floorplan check. Each step's log is in `build/ci`. A clean
-run of commit 108ce4b took about 20 minutes (14 steps passed), ECO 1's
-mutants being the longest step at 1,157 s.
+run of commit def8885 took about 21 minutes (14 steps passed), ECO 1's
+mutants being the longest step at 1,198 s.
 
 CI does not route the lane. `make signoff` does, and `make own-lane-pins`
 then holds the routed lane's pins to the abstract's.
