@@ -233,7 +233,7 @@ layout. The run record is `runs/eco1.rst`.
 | hold buffers | under 8% | 1.14% | `make eco1-own-area` |
 | core utilization, flat | 53% | 52.997% (shown as 53.0%) | `make eco1-own-area` |
 | static IR drop | at most 2% | 0.22% | ECO sign-off `ir` |
-| cycles per symbol and pass, workload at T = 8 and at T = 16 (32 symbols) | at most 1,600 | 1,580 and 1,579 on RTL, WORKLOAD | bench; `make eco1-own-workload` |
+| cycles per symbol and pass, workload at T = 8 and at T = 16 (32 symbols) | at most 1,600 | 1,580 and 1,579 on RTL; 1,580 and 1,579 on the ECO chip's and the lane's final netlists together | bench; `make eco1-own-workload` |
 | 1.0 bench, twelve runs at T = 8 | every run passes | pass on the ECO's RTL and both final netlists | `make eco1-own-bench10` |
 | ECO bench: the 1.0 bench's twelve tests and eleven at T = 16, in twelve runs | every run passes, bit-exact | 12 of 12 (run `eco1_fold_bench`, commit def8885); `gatesim` 24 of 24 in the ECO sign-off, whose bench then held the workload and the eleven T = 16 tests, not rerun on the twelve-run grouping | ECO bench; ECO sign-off |
 | coverage, lines and branches | 90% | 99.59% and 98.97% by the ECO bench alone | ECO bench run `eco1_fold_bench` |
@@ -331,8 +331,9 @@ The second and third run the mutants of the chip and of ECO 1, each on four
 cores. The fourth builds the lane to placement and its abstract, places the
 chip on that abstract, and runs `signoff run --early` on each placed
 database and the floorplan check. Each step's log is in `build/ci`. A clean
-run of commit def8885 took about 21 minutes (14 steps passed), ECO 1's
-mutants being the longest step at 1,198 s.
+run of commit def8885 took about 25 minutes (14 steps passed), over the
+20-minute aim: ECO 1's mutants took 1,198 s, and the first group 1,470 s,
+of which ECO 1's bench and coverage 842 s.
 
 CI does not route the lane. `make signoff` does, and `make own-lane-pins`
 then holds the routed lane's pins to the abstract's.
