@@ -148,7 +148,7 @@ $(CHIP)/routed.odb: $(CHIP)/routed.hash
 # ECO on the routed chip: slew, load and hold on extracted parasitics, in
 # function and then in scan shift, each with its own incremental route
 $(CHIP)/eco_func.hash: $(CHIP)/routed.odb FORCE
-	@$(STAGE_HASH) $@ flow/chip/eco.tcl flow/chip/trunk.tcl flow/chip/extract.tcl $(CHIP_ROUTED_COMMON) $(CHIP)/routed.odb
+	@$(STAGE_HASH) $@ flow/chip/eco.tcl flow/chip/trunk.tcl flow/chip/eco_func_order.txt flow/chip/extract.tcl $(CHIP_ROUTED_COMMON) $(CHIP)/routed.odb
 
 $(CHIP)/eco_func.odb: $(CHIP)/eco_func.hash
 	$(call openroad_stage,chip,flow/chip/eco.tcl,eco_func,$(CHIP_ROUTED_ENV) CHIP_ECO_MODE=func,8)
