@@ -287,6 +287,18 @@ test. A failing test prints its own ``BENCH FAIL`` line and the list goes on,
 unless a time-out or the error limit ends the run, and the run passes only
 when every test in it has passed.
 
+Each test's task runs in an ``initial`` block of its own, which the main
+process starts by the test's name and waits for. Verilator copies a task into
+every process that calls it, and with one process calling all 23 tests the
+bench's test sequence became one C++ function of 18.8 MB (7.7 MB in the 1.0
+bench), which took about 5.6 minutes to compile with ``-O1`` on this machine
+and was compiled again for every mutant. With a process a test, the same
+build compiled in 64 s, and each of the twelve runs printed the same lines
+as before, but for the ``$finish`` line's source line and the run times (the
+runs took up to 1.8 times as long, 2.2 s for the workload against 1.5 s). An
+unknown test name still fails the run (``+test=nosuch`` gave ``unknown run
+nosuch`` and ``BENCH FAIL``).
+
 The workload stays a run of its own, since its run gives the cycles per
 symbol (1,580 per symbol and pass in the sign-off run of the grouped bench on
 the patched RTL), and so does ``reset_all``, since ``+verilator+rand+reset+2`` and the
