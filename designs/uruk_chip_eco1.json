@@ -77,13 +77,13 @@
       "+test=frame128",
       "+test=t16_f128",
       "+test=cfo",
-      "+test=t16_reset,t16_l28,test_mode",
+      "+test=t16_reset,t16_l28,test_mode,test_mode_cs",
       "+test=spi,swap",
       "+test=reset_ingress,reset_chip,t16_l31",
       "+test=t16_latch,t16_l24",
       "+test=reset_core,t16_l32,rst_spi",
       "+test=t16_cfo,t16_clamp",
-      "+test=fifo,t8_w24,t16_spi",
+      "+test=fifo,t8_w24,t16_spi,t16_noisy",
       "+test=reset_all +seed=5 +verilator+rand+reset+2 +verilator+seed+5"
     ]
   },

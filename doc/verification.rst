@@ -250,7 +250,7 @@ The ECO's bench is the 1.0 bench with ``eco/tb.patch`` applied, in
 ``meta.hex``, 8 where it is absent) and takes D, M, K and the byte count from
 the latched L and T, and the register image that every test checks includes
 ``TRAIN_LEN``. It holds the twelve tests of the 1.0 bench, which run at
-T = 8 as the table under Bench runs gives them, and eleven tests at T = 16
+T = 8 as the table under Bench runs gives them, and thirteen more, most at T = 16,
 against the cases that the model writes into ``eco/cases``:
 
 =============== ==============================================================
@@ -273,6 +273,10 @@ test            what it shows
 ``t16_latch``   a ``TRAIN_LEN`` write in each phase of a frame, and while a
                 frame latched at T = 8 waits in the other buffer
 ``t16_reset``   core, ingress and ``rst_n`` resets with T = 16 set
+``t16_noisy``   a 32-symbol frame at T = 16 and 6 dB with ``LLR_SCALE`` = 32,
+                where the decoder's state metrics stay close together
+``test_mode_cs`` in ``test_mode``, a read shifted with ``spi_cs_n`` high all
+                along is not taken and returns 0
 =============== ==============================================================
 
 Sign-off allows twelve runs, so one run can execute a list of tests in order
@@ -313,13 +317,13 @@ run  tests
 2    ``frame128``
 3    ``t16_f128``
 4    ``cfo``
-5    ``t16_reset``, ``t16_l28``, ``test_mode``
+5    ``t16_reset``, ``t16_l28``, ``test_mode``, ``test_mode_cs``
 6    ``spi``, ``swap``
 7    ``reset_ingress``, ``reset_chip``, ``t16_l31``
 8    ``t16_latch``, ``t16_l24``
 9    ``reset_core``, ``t16_l32``, ``rst_spi``
 10   ``t16_cfo``, ``t16_clamp``
-11   ``fifo``, ``t8_w24``, ``t16_spi``
+11   ``fifo``, ``t8_w24``, ``t16_spi``, ``t16_noisy``
 12   ``reset_all`` with ``+seed=5 +verilator+rand+reset+2
      +verilator+seed+5``
 ==== =================================================================
@@ -339,13 +343,233 @@ On the patched RTL the ECO bench alone reaches 99.59% of lines and 98.97%
 of branches (its sign-off run of commit def8885) and catches 28 of 30
 mutants over all modules and 16 of 20 in control logic (the CI run of that
 commit). No drawn mutant lies in the new logic; the survivors (5, 15, 93, 95, 96 and 110) are those of the 1.0
-draw above, in the 1.0 RTL that the patch leaves alone. A second draw with
-``--seed 2``, made with the earlier grouping of the ECO bench (28 of 30, 15
-of 20), did not reach the new logic either. Its
-survivors are all in 1.0 logic and are not answered yet: 9 (lane recursion
-``not_above[6]`` stuck at 1), 26 (``sync_bit`` second stage inverted), 94
-(the decoder's start condition inverted), 97 (``~cs_n_sync`` stuck at 1),
-102 (``seq_start`` never reset), 107 (``frame_ready && !read_active`` stuck
-at 1) and 108 (the lane's ``!pass_init`` stuck at 1). The line numbers of
+draw above, in the 1.0 RTL that the patch leaves alone. The line numbers of
 the 1.0 survivors move by the patch (``spi_registers.sv`` 326 and 341,
-``phase_loop.sv`` 260 and 400 in the patched copy).
+``phase_loop.sv`` 260 and 400 in the patched copy). With the two tests
+added for the second draw below, the same draw gives the same figures and
+survivors (sign-off run ``--only lock,design,bench,coverage,mutants`` of the
+bench of this section: 28 of 30, 16 of 20, coverage 99.59% and 98.97%).
+
+Second draw on ECO 1
+--------------------
+
+The draw with ``--seed 2`` on the patched RTL (28 of 30 over all modules, 15
+of 20 in control logic) left seven survivors, all in the 1.0 logic. We made
+each of them by hand in a copy of the patched RTL and built the ECO bench on
+it with the sign-off's Verilator options. Every one of them passed the twelve
+runs. Two change what the pins show and are now caught by two new tests, four
+are equivalent, and one differs only in ``TAP_*`` after ``rst_n``, where the
+register map gives no value. Line numbers are those of the patched copy. The
+probes, event digests and miters named below ran on scratch copies of the RTL
+and are not kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 46 42
+
+   * - survivor
+     - change
+     - answer
+   * - 9, all
+     - ``dec_recursion.sv:88``: state 0 is taken as the smallest metric of
+       class 0 even where state 12 is smaller
+     - caught by ``t16_noisy``, see `Class minimum of the decoder`_
+   * - 26, all
+     - ``sync_bit.sv:14``: bit 0 of the read pointer, as the FIFO's write
+       side sees it, inverted
+     - equivalent at the specified clocks and reset lengths, see `Full flag
+       of the sample FIFO`_
+   * - 94, control
+     - ``map_decoder.sv:105``: ``steps`` loaded in every idle cycle but that
+       of an accepted start
+     - equivalent, see `Step count of the decoder`_
+   * - 97, control
+     - ``spi_registers.sv:149``: ``start_seen`` set by ``spi_cs_n`` high
+       rather than by its fall
+     - caught by ``test_mode_cs``, see `Transfer start in test mode`_
+   * - 102, control
+     - ``sequencer.sv:231``: ``seq_start`` keeps its value through ``rst_n``
+     - differs only in ``TAP_*`` after ``rst_n``, see `Lane start through
+       rst_n`_
+   * - 107, control
+     - ``sequencer.sv:158``: ``last_pass`` loaded in every ``Idle`` cycle
+     - equivalent, see `Pass count`_
+   * - 108, control
+     - ``uruk_lane.sv:785``: the bank is read in the update pass of a frame's
+       first symbol
+     - equivalent, see `Bank reads of the first update`_
+
+The two new tests (``t16_noisy`` and ``test_mode_cs`` in the test table
+above) join runs 5 and 11, so the bench keeps its twelve runs, and run 11
+takes 8 ms of simulated time instead of 6 ms. With them the same draw
+catches 29 of 30 mutants over all modules (one more proved equivalent by the
+check itself) and 16 of 20 in control logic, and leaves 26, 94, 102, 107 and
+108 (sign-off run ``--only mutants --seed 2`` on the bench of this section).
+
+Class minimum of the decoder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The recursion keeps the smallest new metric of each class, and the next step
+subtracts it, less the class's branch magnitude, as its floor. Member 0 of
+class 0 is index 0 and member 6 is index 12 (states 0 and 12 forward, in
+bit-reversed order backward). Where index 12 holds the strictly smallest
+metric of the class and index 0 the smallest of the others, the mutant
+selects both, and ``least[0]`` becomes the OR of their two metrics, which is
+above the minimum. If class 0 then gives the floor, the floor is too high,
+the best state normalizes below zero and its metric wraps to near 255.
+
+In the twelve runs this selection happened twice in about 5,500 steps (a
+probe in a copy of the RTL), both times with the best state in class 1, so
+the floor did not change. We ran the model with the RTL's class minima and
+floor over every case in ``tests/cases`` and ``eco/cases``, and no step
+changed its floor. At 6 dB with ``LLR_SCALE`` = 32 the metrics stay close
+together and the wrong floor is common. The new case ``t16_noisy`` (seed
+3224, decoded without a bit error by the model) gets a wrong floor in 19
+steps, and its bytes, taps and both LLR memories change. On the mutant the
+test fails with 13 errors, among them::
+
+    error at 1044993.6 ns: t16_noisy: BYTE1 reads 08, model 0e
+    error at 1460543.6 ns: t16_noisy: 32 of 32 taps differ from the model
+
+Full flag of the sample FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``wr_full`` compares the write pointer with the read pointer seen through the
+synchronizers, and it only gates the push. The Gray code with bit 0 inverted
+is that of the read pointer with its bit 0 inverted, so the mutant reports
+full at 9 words when the read pointer is even and at 7 when it is odd,
+instead of at 8. It differs only where the write side sees 7 or more words.
+
+The read side pops a word one cycle after it sees it, and ``clk`` runs more
+than ten times faster than ``smp_clk``, so in function the write side sees at
+most three words: its own push and two ``smp_clk`` cycles of synchronizer
+delay. In ``test_mode`` both sides run on ``clk`` and it sees at most five.
+More words are seen only during an ingress reset, because ``ingress_clear``
+holds the read pointer at 0 while the write side pushes for two or three more
+``smp_clk`` cycles, until ``smp_ingress_clear`` arrives. Those words are never
+read. The clear lasts at least one SPI transfer (1,650 ns, 16 ``smp_clk``
+cycles), so the write clear sets both pointers to 0 while the read side is
+still held, and the next word is written over word 0 before it can be read.
+``rst_n`` clears both sides at once and releases ``clk`` first.
+
+We proved this on a miter of the FIFO and the mutant (SymbiYosys, ``abc
+pdr``, multiclock) with one data bit, since the bits are independent. In the
+miter ``clk`` toggles at every step and ``rd_en`` is 1. ``smp_clk`` has a
+period of at least two ``clk`` cycles and may stop, so the proof covers the
+specified ratio of more than ten. ``ingress_clear`` is a ``clk`` flop that
+keeps each value for at least four rising edges of ``smp_clk``, the
+specification's minimum, and reaches the write side through its synchronizer.
+The miter asserts that ``rd_valid`` and, with it, ``rd_data`` are equal, and
+it passed. With three edges it fails, and with a clear of a single cycle a
+bounded check fails at step 17. A cover shows ``wr_full`` differing between
+the two while their outputs agree. ``test_mode`` and ``rst_n`` are covered by
+the hand argument above. In the twelve runs the words read from the FIFO are
+the same as the RTL's in every cycle. Only the pushes differ, in runs 7 and
+12, which reset the ingress in the middle of a frame.
+
+Step count of the decoder
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``steps`` is read in ``FORWARD`` and ``PAUSE`` (the last forward address and
+the first backward one), and by the byte buffer with ``out_valid`` (the
+information-bit bound and the top byte). The mutant loads ``dec_steps`` in
+every ``IDLE`` cycle, except in that of an accepted start, where it keeps the
+value loaded in the cycle before. ``dec_steps`` is ``frame_len`` less T,
+which the sequencer changes only in its ``Length`` state. ``Length`` is
+reached through ``Idle``, at least three cycles after ``dec_done``, which
+comes after the decoder's last output and with ``busy`` low. ``dec_start`` is
+a single-cycle pulse from ``Finish``, thousands of cycles after ``Length``,
+and the core clear resets it. At an accepted start the mutant therefore holds
+the ``dec_steps`` of the cycle before, which is the same value, and
+``dec_steps`` does not change while the decoder works.
+
+The decoder part is proved and the sequencer part is a hand argument. The
+proof (SymbiYosys, ``abc pdr``, multiclock) runs on ``map_decoder`` with a
+register beside ``steps`` that loads as the mutant does, with the branch
+metrics, the recursion, the metric SRAMs and the byte buffer as free outputs,
+and with latches for the clock gates. It assumes that ``dec_steps`` is stable
+while ``busy`` or ``out_valid`` is high, and that at ``dec_start`` it equals
+the value of the cycle before, which had no clear, no reset and no
+``dec_start``. It asserts that the two registers are equal wherever ``steps``
+is read, and it passed. A cover reaches ``dec_done`` of a whole run at step
+33, and without the assumption at ``dec_start`` the assertion fails at step
+5. In the twelve runs the decoder's reads, writes, byte-buffer sizes and
+``steps`` where it is read are the same as on the RTL.
+
+Transfer start in test mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In function the shift logic is held in reset while ``spi_cs_n`` is high, so a
+request toggle flips only in a transfer, at least eight ``spi_sclk`` edges
+after ``spi_cs_n`` fell, when both designs have set ``start_seen``. A transfer
+that was running when ``rst_n`` rose is ignored by both: its toggles flip
+before ``spi_cs_n`` rises, and they pass the same two synchronizer stages as
+``spi_cs_n``, which then needs ``cs_n_last`` and ``start_seen`` as well, so
+the mutant sets ``start_seen`` at least one cycle after the last of them. In
+``test_mode`` ``spi_cs_n`` does not reset the shift logic, and a transfer
+shifted with ``spi_cs_n`` high all along is taken by the mutant, which sets
+``start_seen`` once it has seen ``spi_cs_n`` high, but not by the RTL, which
+waits for a fall. The interface specification ("SPI protocol") has the
+register file take a request only from a transfer whose start it saw after its
+reset, and such a read returns 0. ``test_mode_cs`` reads ``ID`` and
+``FRAME_LEN`` with ``spi_cs_n`` high all along and expects 0, and reads ``ID``
+with ``spi_cs_n`` falling after edge 3.
+On the mutant it fails with::
+
+    error at 1304.4 ns: spi_miso high while spi_cs_n is high
+    error at 1357.6 ns: test_mode: register 00 reads 5a on clk, expected 00
+    error at 2592.4 ns: test_mode: register 02 reads 80 on clk, expected 00
+
+Lane start through rst_n
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``seq_start`` is a single-cycle pulse that starts a u pass in both lanes. The
+mutant keeps it through ``rst_n``, so it differs only if ``rst_n`` falls in a
+cycle where it is 1, or at power-up with the flop at 1. Then both lanes start
+a u pass one cycle after release, without ``seq_init``, on the x and P that
+were there before. The reciprocal answers with a gain, and an update pass
+writes P and w. With ``+verilator+rand+reset+1``, which powers the flop up at
+1, a probe saw ``seq_start`` and ``seq_update`` in the sequencer's ``Idle``
+state at 422 ns and 5,022 ns of the workload run.
+
+Only ``TAP_*`` shows w outside a frame, and the register map gives it no reset
+value. The value at the end of the last frame does not apply either, since
+the frame was cut by ``rst_n`` or there was none. The next frame starts at
+least 1,024 ``smp_clk`` cycles (102 us) after release, long after the pass and
+its 1,048-cycle hold. Its first symbol clears w and takes P from ``P_INIT``,
+and ``frame_begin`` and ``pass_start`` restart the phase loop. All twelve runs
+pass on the mutant with ``+verilator+rand+reset+1``, although the first test
+of each run goes through this pass, and every frame matches the model bit for
+bit. That the next frame is always unaffected rests on this hand argument and
+on those runs.
+
+Pass count
+~~~~~~~~~~
+
+``last_pass`` is read only in ``Finish`` and ``Decode``. The mutant loads it
+in every ``Idle`` cycle, and the RTL only in the ``Idle`` cycle that takes a
+frame, where both load the same value. Every later state of the frame is
+entered from that cycle, so each read sees the value loaded there in both.
+``rst_n`` resets it in both, and the core clear leaves it and returns to
+``Idle``. A miter of the two sequencers with every output asserted equal
+passed (SymbiYosys, ``abc pdr``, 561 s). With ``last_pass`` loaded in every
+state instead, the miter fails at step 8. In the twelve runs the sequencer's
+state, pass, decoder and lane controls are the same as on the RTL in every
+cycle.
+
+Bank reads of the first update
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the update pass of a frame's first symbol (``pass_init`` high) P is taken
+from ``P_INIT``, so the RTL does not read the bank. The mutant reads it. The reads only advance
+``read_count``, which restarts with the next ``seq_update``, and they fall in
+the same cycles as in every other update pass, where reads and writes
+alternate, so no write loses its address to a read. The data read is never
+used. The update pass takes ``p_re`` and ``p_im`` from ``P_INIT`` while
+``pass_init`` is high, and that lasts until the next u pass starts, no earlier
+than U + 1,048, by which every word of the pass has been written (unit
+interfaces, "Lane"). That u pass issues its own reads before it uses
+``bank_rdata``. In the twelve runs every bank write, weight write and lane
+output is the same as on the RTL in every cycle. The argument is by hand,
+backed by those runs.
+

@@ -98,6 +98,13 @@ TRAINING_CASES = {
         writes=(24, 4, 4, 4, 8, 16, 2, 12), seed=2401,
         paths=TWO_PATHS, level=0.6, snr_db=12.0, offset=0.0,
     ),
+    # 6 dB and the LLR_SCALE of noisy: the decoder's metrics stay close
+    # together, so the smallest metric of each state class often changes
+    # members and sets the normalization
+    "t16_noisy": dict(
+        writes=(32, 2, 4, 4, 8, 32, 2, 16), seed=3224,
+        paths=TWO_PATHS, level=0.6, snr_db=6.0, offset=0.0,
+    ),
 }
 
 

@@ -1,0 +1,15 @@
+b3
+0e
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00

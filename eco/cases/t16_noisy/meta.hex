@@ -1,0 +1,6 @@
+20
+2
+20
+c
+2
+10
