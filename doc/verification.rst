@@ -360,8 +360,9 @@ it with the sign-off's Verilator options. Every one of them passed the twelve
 runs. Two change what the pins show and are now caught by two new tests, four
 are equivalent, and one differs only in ``TAP_*`` after ``rst_n``, where the
 register map gives no value. Line numbers are those of the patched copy. The
-probes, event digests and miters named below ran on scratch copies of the RTL
-and are not kept in the repository.
+probes and event digests named below ran on scratch copies of the RTL and are
+not kept in the repository. The proofs are, and ``make eco1-proofs`` runs them
+again (see the end of this section).
 
 .. list-table::
    :header-rows: 1
@@ -573,3 +574,64 @@ interfaces, "Lane"). That u pass issues its own reads before it uses
 output is the same as on the RTL in every cycle. The argument is by hand,
 backed by those runs.
 
+Proofs of the equivalent survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco1-proofs`` runs the SymbiYosys proofs of survivors 26, 94 and 107
+again from ``eco/proofs``, each with one variant that must fail, which shows
+that the assumption it removes is needed. The gold and mutant copies of
+``ingress_fifo``, ``map_decoder`` and ``sequencer`` are made at run time from
+the patched RTL by exact text edits, and a task stops with an error if the RTL
+no longer holds the text of one of its edits exactly once. The target fails
+unless every task gives the verdict in the table, and it is not part of CI.
+In the run on the patched RTL every task gave its verdict, in 16 minutes
+altogether:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 52 8 10
+
+   * - task
+     - survivor
+     - what it shows
+     - verdict
+     - time (s)
+   * - ``fifo_full``
+     - 26
+     - with ``ingress_clear`` held for at least four ``smp_clk`` edges, the
+       FIFO and the mutant (one data bit) give the same ``rd_valid`` and
+       ``rd_data``
+     - PASS
+     - 164
+   * - ``fifo_full_three_edges``
+     - 26
+     - with three edges the outputs differ
+     - FAIL
+     - 4
+   * - ``decoder_steps``
+     - 94
+     - the mutant's ``steps`` equals the RTL's wherever it is read, under the
+       sequencer's rules for ``dec_steps`` and ``dec_start``
+     - PASS
+     - 8
+   * - ``decoder_steps_free``
+     - 94
+     - if ``dec_steps`` may change in the cycle of ``dec_start``, they differ
+       at step 5
+     - FAIL
+     - 1
+   * - ``pass_count``
+     - 107
+     - a miter of the two sequencers has every output equal
+     - PASS
+     - 783
+   * - ``pass_count_every``
+     - 107
+     - with ``last_pass`` loaded in every state, the miter fails at step 8
+     - FAIL
+     - 2
+
+The times are wall-clock seconds of that run on a machine shared with other
+jobs, which is why ``pass_count`` took longer than the 561 s given above. The
+covers of ``wr_full`` and ``dec_done`` and the bounded check with a
+single-cycle clear are not part of the target.

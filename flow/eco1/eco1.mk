@@ -9,7 +9,7 @@ ECO1_ORFS_RESULTS := $(ECO1_ORFS)/results/ihp-sg13g2/uruk_chip/base
 ECO1_RTL_FILES := $(sort $(wildcard rtl/*.sv))
 ECO1_CHIP_RTL = $(addprefix $(PROJECT_ROOT)/$(ECO1)/,$(filter-out rtl/uruk_lane.sv rtl/lane_%.sv,$(ECO1_RTL_FILES)))
 
-.PHONY: eco1-rtl eco1-synth
+.PHONY: eco1-rtl eco1-synth eco1-proofs
 eco1-rtl: $(ECO1)/rtl.stamp
 eco1-synth: $(ECO1)/synth.v
 
@@ -23,6 +23,11 @@ $(ECO1)/rtl.stamp: $(ECO1)/rtl.hash
 	cp -r rtl $(ECO1)/rtl
 	patch -s -d $(ECO1) -p1 --no-backup-if-mismatch < eco/rtl.patch
 	touch $@
+
+# Equivalence proofs of the mutant survivors on the patched RTL, each with a
+# variant that must fail. They take about 15 minutes and stay out of CI.
+eco1-proofs: eco1-rtl
+	bash eco/proofs/run.sh $(ECO1)/rtl $(ECO1)/proofs
 
 # Synthesis of the patched RTL, as the 1.0 chip's
 $(ECO1)/synth.hash: $(ECO1)/rtl.stamp $(CHIP_LANE_VIEWS) FORCE
