@@ -36,6 +36,9 @@ chip, ECO 1 first patch      partial sign-off        eea13a4      +0.116   0    
 chip, ECO 1                  GDS, SIGNOFF OPEN       273e6fd      +0.117   0       +0.047 fast   0        0      632,335 eco1.rst
 lane, 1.0 on ECO commit      GDS (databases)         2423082      \-       \-      \-            0        \-     339,280 eco1.rst
 chip, 1.0 on ECO commit      GDS (databases)         2423082      \-       \-      \-            0        \-     \-      eco1.rst
+lane, release 1.1 run        GDS, SIGNOFF PASS       6f73a98      +0.258   0       +0.045 fast   0        0      339,280 release_1_1.rst
+chip, release 1.1 run        GDS, SIGNOFF OPEN       6f73a98      +0.116   0       +0.043 fast   0        0      631,161 release_1_1.rst
+chip, ECO 1 release 1.1 run  GDS, SIGNOFF OPEN       6f73a98      +0.117   0       +0.047 fast   0        0      632,335 release_1_1.rst
 ============================ ======================= ============ ======== ======= ============= ======== ====== ======= ============================
 
 ``dens.``: only the kit's density rules failed, before the GDS had fill.

@@ -27,10 +27,13 @@ stage                    what it does
 
 The start is the release's own database: ``build/chip/final.odb`` of this
 run has the SHA-256 ``a72f3117...ae13ad91`` that ``release_stage_hashes.txt``
-gives for the release. A rebuild of 1.0 can give another one from the
-``eco_func`` stage on (``rebuild_repeat.rst``); the ECO's stages then take
-that database as it is, and its ``[frozen]`` table, which names the cells
-that the patch removes, is checked against the patch by ``make eco1-frozen``.
+gives for the release. So does the release 1.1 run from a clean checkout
+of commit 6f73a98 (``release_1_1.rst``), whose ECO stages gave this run's
+databases and GDS again. Before that commit a rebuild of 1.0 could give
+another chip database from the ``eco_func`` stage on (``rebuild_repeat.rst``);
+the ECO's stages take the database as it is, and its ``[frozen]`` table,
+which names the cells that the patch removes, is checked against the patch
+by ``make eco1-frozen``.
 
 How the patch is found
 ----------------------
@@ -162,8 +165,9 @@ the state of time zero, and holds the 1.0 bench's twelve tests and the eleven
 at T = 16 in twelve runs. On it alone (commit def8885): bench 12 of 12,
 coverage 99.59% of lines and 98.97% of branches, and mutants 28 of 30 and 16
 of 20 in the CI run of that commit, with the 1.0 draw's survivors 5, 15, 93,
-95, 96 and 110. ``gatesim`` was not run again on this grouping; the sign-off
-above ran it on the earlier one, which held every T = 16 test.
+95, 96 and 110. ``gatesim`` passed 24 of 24 on this grouping in the
+release 1.1 run (``release_1_1.rst``); the sign-off above ran it on the
+earlier one, which held every T = 16 test.
 
 1.0 on the ECO's commit
 -----------------------
@@ -176,7 +180,11 @@ the release's (``e03658fe...``). The chip's did not (``59093534...`` against
 database, and ``eco_func`` was the first to differ, with 5 clock trim cells
 at ``u_interleaver.u_memory1`` where the release has 4, for the cause in
 ``rebuild_repeat.rst``. So the claim that ``make signoff`` gives 1.0's final
-databases byte for byte holds for the lane and not for the chip.
+databases byte for byte held for the lane and not for the chip at that
+commit. With ``eco_func``'s order fixed (commit 9d1a050), the release 1.1
+run from a clean checkout of commit 6f73a98 gave both levels' final
+databases and the chip's GDS of release 1.0 byte for byte
+(``release_1_1.rst``).
 
 Hand-off views and the own checks
 ---------------------------------
@@ -197,8 +205,6 @@ at slow).
 What was not run
 ----------------
 
-* ``signoff run --release`` on the ECO configuration, and the clean-checkout
-  release run of release 1.1.
 * The ECO's patch and stages on a rebuilt 1.0 database other than the
   release's.
 * A cycle sweep of a ``TRAIN_LEN`` write against a frame's first word, whose
