@@ -38,6 +38,9 @@ HANDOFF_VIEWS := $(HANDOFF)/gds/uruk_chip.gds $(HANDOFF)/gds/uruk_lane.gds \
 
 .PHONY: handoff handoff-views handoff-check handoff-bad
 handoff: handoff-views handoff-check
+ifeq ($(HANDOFF_CHIP_RELEASE),1.0)
+	$(MAKE) handoff-eco1
+endif
 handoff-views: $(HANDOFF)/MANIFEST.tsv
 handoff-check: $(HANDOFF_WORK)/check/passed
 

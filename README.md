@@ -273,7 +273,9 @@ Open for ECO 1 and release 1.1:
 ## Hand-off views
 
 `make handoff` writes the views of both levels into `build/handoff/` from
-their final databases and then checks them by use. A second run does nothing
+their final databases and then checks them by use. It then makes those of
+the ECO 1 chip (`make handoff-eco1`, into `build/handoff_eco1/`, with the
+lane as released). A second run does nothing
 unless a database or a script has changed.
 
 | folder | `uruk_lane` | `uruk_chip` |
@@ -362,8 +364,8 @@ then holds the routed lane's pins to the abstract's.
     make eco1                       # ECO 1 on the 1.0 chip's final database: patch, proof, GDS
     make eco1-signoff               # ECO 1's whole sign-off recorded and its own checks
     make eco1-proofs                # proofs of the mutant survivors argued equivalent, about 15 minutes
-    make handoff                    # hand-off views and their checks, after make signoff
-    make handoff-eco1               # the same for the ECO 1 chip
+    make handoff                    # hand-off views and their checks, 1.0 and then ECO 1, after make signoff
+    make handoff-eco1               # the ECO 1 chip's alone
     make own-fill-timing            # the fill's effect on timing, after make signoff
     make eco1-own-fill-timing       # the same on the ECO 1 layout
     make own-bad                    # each own check on a bad input
