@@ -203,6 +203,7 @@ lane-signoff: lane-final
 
 include flow/chip/chip.mk
 include flow/eco1/eco1.mk
+include flow/eco2/eco2.mk
 
 # ---------------------------------------------------------------------------
 # The project's own checks

@@ -1,12 +1,11 @@
-"""Command line of the model: python3 -m model {cases,run,check,range} ..."""
+"""Command line of the model: python3 -m model {cases,run,check,range,sweep,diagnose} ..."""
 
 import argparse
 import multiprocessing
 import os
-import random
 import sys
 
-from .uruk import cases, channel, frame, transmitter
+from .uruk import cases, frame, operating_range
 from .uruk.registers import Config
 from .uruk.receiver import run_frame
 
@@ -55,41 +54,83 @@ def command_check(args):
     return 1 if failed else 0
 
 
-def range_frame(job):
-    """Bits per pass of one random frame against the bits sent.
-
-    The channel and its noise come from their own generator, so every
-    training length sees the same channel, and the data from another.
-    """
-    seed, index, length, training = job
-    channel_rng = random.Random("channel %d %d" % (seed, index))
-    data_rng = random.Random("data %d %d" % (seed, index))
-    config = Config(frame_len=length, passes=4, lambda_setting=4, pll_k1=4,
-                    pll_k2=8, llr_scale=16, p_init=2, train_len=training)
-    info = transmitter.information_bits(data_rng, frame.sizes(length, training)[2])
-    symbols = transmitter.symbols(info, length, training)
-    responses = channel.impulse_responses(channel_rng, cases.TWO_PATHS, 0.6)
-    samples = channel.receive(channel_rng, symbols, responses, 12.0)
-    result = run_frame(samples, config)
-    return [sum(a != b for a, b in zip(run["bits"], info)) for run in result["runs"]]
+def hold_of(args):
+    return args.release == "1.2"
 
 
 def command_range(args):
-    """Frames lost per pass at each training length, on the two-path channel at 12 dB."""
-    jobs = [(args.seed, index, args.length, training)
-            for training in args.training for index in range(args.frames)]
+    """Frames lost per pass at each point of the given settings."""
+    points = [operating_range.Point(args.channel, snr, args.length, training,
+                                    args.passes, args.lambda_setting, args.p_init,
+                                    hold_of(args))
+              for snr in args.snr for training in args.training]
     with multiprocessing.Pool(args.jobs) as pool:
-        errors = pool.map(range_frame, jobs)
-    print("L=%d frames=%d seed=%d, register reset values, two paths, level 0.6, 12 dB" % (
-        args.length, args.frames, args.seed))
-    for training in args.training:
-        rows = [errors[k] for k, job in enumerate(jobs) if job[3] == training]
-        lost = [sum(1 for row in rows if row[p]) for p in range(len(rows[0]))]
-        frames_lost = [k for k, row in enumerate(rows) if row[-1]]
-        print("T=%-2d K=%d lost per pass %s, lost after the last pass: %s" % (
-            training, frame.sizes(args.length, training)[2],
-            " ".join(str(v) for v in lost),
-            " ".join(str(k) for k in frames_lost) or "none"))
+        lost = operating_range.frames_lost(pool, points, args.seed, args.frames)
+    print("release %s arithmetic, frames %d to %d of seed %d, LLR_SCALE 16, PLL_K1 4, PLL_K2 8" % (
+        args.release, 0, args.frames - 1, args.seed))
+    for point, row in zip(points, lost):
+        print("%s  lost per pass %s" % (point.label(), " ".join("%2d" % v for v in row)))
+
+
+def command_sweep(args):
+    """The recorded sweep, one line per point."""
+    points = operating_range.sweep_points(hold_of(args))
+    with multiprocessing.Pool(args.jobs) as pool:
+        lost = operating_range.frames_lost(pool, points, args.seed, args.frames)
+    print("# release %s arithmetic, %d frames a point (frames 0 to %d of seed %d), "
+          "level 0.6, LLR_SCALE 16, PLL_K1 4, PLL_K2 8" % (
+              args.release, args.frames, args.frames - 1, args.seed))
+    print("# channel snr_db L T passes LAMBDA P_INIT: frames lost in each pass")
+    for point, row in zip(points, lost):
+        print("%s %g %d %d %d %d %d: %s" % (
+            point.channel_name, point.snr_db, point.length, point.training,
+            point.passes, point.lambda_setting, point.p_init,
+            " ".join(str(v) for v in row)))
+
+
+def command_diagnose(args):
+    """P and the saturations of one frame, symbol by symbol."""
+    point = operating_range.Point(args.channel, args.snr[0], args.length,
+                                  args.training[0], args.passes, args.lambda_setting,
+                                  args.p_init, hold_of(args))
+    watch, result, wrong = operating_range.diagnose(point, args.seed, args.frame)
+    print("release %s arithmetic, frame %d of seed %d: %s" % (
+        args.release, args.frame, args.seed, point.label()))
+    print("bits wrong per pass %s of %d" % (" ".join(map(str, wrong)), result["sizes"][2]))
+    print("symbol pass   n  largest diagonal (row)  smallest eigenvalue  largest eigenvalue  "
+          "largest word  held")
+    for row in watch.rows:
+        if row["symbol"] % args.every and row["symbol"] not in watch.first.values():
+            continue
+        print("%6d %4d %3d  %16.3f (%2d)  %19.5f  %18.3f  %12d  %4s" % (
+            row["symbol"], row["pass_index"] + 1, row["n"], row["diagonal"],
+            row["diagonal_row"], row["eigen_min"], row["eigen_max"], row["largest"],
+            "yes" if row["held"] else ""))
+    print("first saturation, as symbols since P was set:")
+    for kind, symbol in sorted(watch.first.items(), key=lambda item: item[1]):
+        print("  %-20s symbol %d (pass %d, n %d)" % (
+            kind, symbol, symbol // point.length + 1, symbol % point.length))
+    print("saturations per pass:")
+    kinds = sorted({kind for _, kind in watch.saturations})
+    for pass_index in range(point.passes):
+        print("  pass %d: %s" % (pass_index + 1, ", ".join(
+            "%s %d" % (kind, watch.saturations.get((pass_index, kind), 0)) for kind in kinds)
+            or "none"))
+
+
+def add_point_arguments(p, many):
+    p.add_argument("--release", choices=("1.1", "1.2"), default="1.2",
+                   help="1.1: the update always divides by lambda")
+    p.add_argument("--channel", choices=sorted(operating_range.CHANNELS), default="two")
+    p.add_argument("--snr", type=float, nargs="+" if many else 1, default=[12.0])
+    p.add_argument("--length", type=int, default=64)
+    p.add_argument("--training", type=int, nargs="+" if many else 1,
+                   default=list(frame.TRAINING_LENGTHS) if many else [8],
+                   choices=frame.TRAINING_LENGTHS)
+    p.add_argument("--passes", type=int, default=4)
+    p.add_argument("--lambda", dest="lambda_setting", type=int, default=4)
+    p.add_argument("--p-init", type=int, default=2)
+    p.add_argument("--seed", type=int, default=1)
 
 
 def main(argv=None):
@@ -103,14 +144,24 @@ def main(argv=None):
     p.add_argument("--out")
     p.set_defaults(run=command_cases)
 
-    p = sub.add_parser("range", help="frames lost per pass at each training length")
+    p = sub.add_parser("range", help="frames lost per pass at each SNR and training length")
+    add_point_arguments(p, True)
     p.add_argument("--frames", type=int, default=40)
-    p.add_argument("--length", type=int, default=64)
-    p.add_argument("--seed", type=int, default=1)
-    p.add_argument("--training", type=int, nargs="+", default=[8, 16],
-                   choices=frame.TRAINING_LENGTHS)
     p.add_argument("--jobs", type=int, default=1)
     p.set_defaults(run=command_range)
+
+    p = sub.add_parser("sweep", help="the operating-range sweep, one line per point")
+    p.add_argument("--release", choices=("1.1", "1.2"), default="1.2")
+    p.add_argument("--frames", type=int, default=20)
+    p.add_argument("--seed", type=int, default=1)
+    p.add_argument("--jobs", type=int, default=1)
+    p.set_defaults(run=command_sweep)
+
+    p = sub.add_parser("diagnose", help="P and the saturations of one frame, per symbol")
+    add_point_arguments(p, False)
+    p.add_argument("--frame", type=int, default=0)
+    p.add_argument("--every", type=int, default=8, help="print every n-th symbol")
+    p.set_defaults(run=command_diagnose)
 
     for name, handler in (("run", command_run), ("check", command_check)):
         p = sub.add_parser(name)

@@ -6,6 +6,11 @@ TAPS = 32
 P_BITS = 20
 P_FRACTION = 14
 
+# A P word outside +-3 2^17 (+-24) sets the lane's range flag, and the next
+# symbol's update pass then runs with 1 / lambda = 1.
+P_LARGE = 3 << 17
+INV_LAMBDA_ONE = 1 << 15
+
 
 def row_range(lane, lanes):
     """Rows of lane `lane` when the 32 rows are split evenly over `lanes`."""
@@ -62,6 +67,11 @@ def update_row(p_re, p_im, u_i, u, r, inv_lambda):
     return new_re, new_im
 
 
+def large(row_re, row_im):
+    """True when a word of the row lies outside -P_LARGE .. P_LARGE - 1."""
+    return any(not -P_LARGE <= value < P_LARGE for value in row_re + row_im)
+
+
 def gain(r, u_i):
     """g_i = sat18(rnd(r u_i, 13))."""
     return (sat(rnd(r * u_i[0], 13), 18), sat(rnd(r * u_i[1], 13), 18))
@@ -93,7 +103,11 @@ class Lane:
         ]
 
     def update_pass(self, u, r, inv_lambda):
+        """Write the new rows and return the range flag of the pass."""
+        flag = False
         for local, i in enumerate(self.rows):
             self.p_re[local], self.p_im[local] = update_row(
                 self.p_re[local], self.p_im[local], u[i], u, r, inv_lambda
             )
+            flag = flag or large(self.p_re[local], self.p_im[local])
+        return flag

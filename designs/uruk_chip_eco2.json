@@ -1,0 +1,114 @@
+{
+  "top": "uruk_chip",
+  "files": [
+    "build/eco2/rtl/clock_gate.sv",
+    "build/eco2/rtl/clock_mux.sv",
+    "build/eco2/rtl/clock_reset.sv",
+    "build/eco2/rtl/dec_branch.sv",
+    "build/eco2/rtl/dec_byte_buffer.sv",
+    "build/eco2/rtl/dec_halve.sv",
+    "build/eco2/rtl/dec_least4.sv",
+    "build/eco2/rtl/dec_output.sv",
+    "build/eco2/rtl/dec_recursion.sv",
+    "build/eco2/rtl/ingress.sv",
+    "build/eco2/rtl/ingress_fifo.sv",
+    "build/eco2/rtl/interleaver.sv",
+    "build/eco2/rtl/interleaver_stream.sv",
+    "build/eco2/rtl/lane_booth_rows.sv",
+    "build/eco2/rtl/lane_cmac.sv",
+    "build/eco2/rtl/lane_row_file.sv",
+    "build/eco2/rtl/lane_scaler.sv",
+    "build/eco2/rtl/map_decoder.sv",
+    "build/eco2/rtl/pad_ring.sv",
+    "build/eco2/rtl/phase_loop.sv",
+    "build/eco2/rtl/reciprocal.sv",
+    "build/eco2/rtl/regressor.sv",
+    "build/eco2/rtl/sample_buffer.sv",
+    "build/eco2/rtl/sequencer.sv",
+    "build/eco2/rtl/soft_mapper.sv",
+    "build/eco2/rtl/spi_port.sv",
+    "build/eco2/rtl/spi_registers.sv",
+    "build/eco2/rtl/sram_256x64.sv",
+    "build/eco2/rtl/sram_512x16.sv",
+    "build/eco2/rtl/sram_512x64.sv",
+    "build/eco2/rtl/sync_bit.sv",
+    "build/eco2/rtl/uruk_chip.sv",
+    "build/eco2/rtl/uruk_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "smp_clk",
+      "period_ns": 100,
+      "target_ns": 100
+    },
+    {
+      "port": "spi_sclk",
+      "period_ns": 100,
+      "target_ns": 100
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "uruk_tb",
+    "files": [
+      "build/eco2/tb/uruk_tb.sv"
+    ],
+    "inc": [
+      "build/eco2/tb"
+    ],
+    "data": [
+      "tests/cases",
+      "tb/cases",
+      "eco/cases",
+      "eco/eco2/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=frame128",
+      "+test=t16_f128",
+      "+test=cfo",
+      "+test=t16_reset,t16_l28,test_mode,test_mode_cs",
+      "+test=spi,swap",
+      "+test=reset_ingress,reset_chip,t16_l31",
+      "+test=t16_latch,t16_l24",
+      "+test=reset_core,t16_l32,rst_spi",
+      "+test=t16_cfo,t16_clamp",
+      "+test=fifo,t8_w24,t16_spi,t16_noisy",
+      "+test=reset_all +seed=5 +verilator+rand+reset+2 +verilator+seed+5"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/__main__.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x16_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "uruk_lane"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/chip/config.mk",
+    "sdc": [
+      "flow/chip/uruk_chip.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_symbol",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
