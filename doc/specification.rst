@@ -245,15 +245,15 @@ For each symbol the lanes run, in order:
    - t' = sat21(rnd(t, 10)), in P units;
    - s = rnd(r t', 15), each part;
    - v = P_ij - s;
-   - P_ij = sat20(rnd(v inv_lambda, 15)), each part, with inv_lambda = 2^15
-     under the range hold (see `Range hold`_).
+   - P_ij = sat20(rnd(v inv_lambda, 15)), each part.
 
    For every own row, g_i = sat18(rnd(r u_i, 13)) and
    w_i = sat16(w_i + rnd(g_i conj(e), 12)).
 
 In the first symbol of a frame's first pass the u pass does not read the bank:
 it uses P = 2^PINIT I (the ``P_INIT`` register, 0 to 2) and w = 0, and the
-update pass writes every word. P and w carry over from pass to pass.
+update pass writes every word. P and w carry over from pass to pass. A
+restart (see `P restart`_) runs a symbol the same way but keeps w.
 
 RLS update and Hermitian symmetry
 ---------------------------------
@@ -266,35 +266,48 @@ conj(P_ij), and the diagonal stays real. Rounding g_i = r u_i first and then
 multiplying by conj(u_j) would break this, because lane i and lane j round
 different products. The model checks the symmetry after every symbol.
 
-Range hold
-----------
+P restart
+---------
 
 At high SNR some directions of x carry little more than the noise, and P
 grows along them by 1 / lambda a symbol towards (1 - lambda) / sigma^2. At
 30 dB on the two-path channel that is above the +-32 of a P word. In release
 1.1 such a word saturated, P stopped being positive definite and the frame was
-lost a few symbols later (see `Operating range`_). From release 1.2 the
-update stops forgetting while P is large:
+lost a few symbols later (see `Operating range`_). From release 1.2 the lanes
+restart P before that happens:
 
 - Each lane raises its range flag ``p_large`` when a word that its update
   pass writes has a part outside -3 2^17 to 3 2^17 - 1 (+-24), which is when
   bits 19:17 of that part read 011 or 100. The flag is cleared when an update
-  pass starts, at the first symbol of a frame and by the core reset, and keeps
-  its value between update passes.
-- When the reciprocal unit registers r for a symbol, it also registers the OR
-  of both lanes' flags, which then still describe the previous symbol's update
-  pass. If it is set, the lanes get 1 / lambda = 1 (0x8000) in place of
-  inv_lambda for this symbol's update pass. The decision is cleared at frame
-  start and by the core reset, and carries from the last symbol of one pass
-  to the first of the next, as P does.
+  pass starts, when a u pass starts in P-init mode (the first symbol of a
+  frame, or a restart) and by the core reset. It keeps its value between
+  update passes.
+- When the reciprocal unit takes the denominator Dn of symbol n, it also
+  registers the restart decision: the OR of both lanes' flags, which then
+  still describe the update pass of symbol n - 1, or Dn below the clamp of
+  2^22 (0.5). A positive definite P never gives such a denominator, since
+  Dn = lambda + x^H P x.
+- If the decision is set, symbol n + 1 runs as the first symbol of a frame
+  does, with P = 2^P_INIT I in its u pass and every word written by its
+  update pass, but w is kept. Its u pass still issues the bank read of word
+  0, whose data it does not use. The sequencer signals it to both lanes on
+  ``seq_restart`` with ``seq_start``. The decision is cleared at frame start
+  and by the core reset, and carries from the last symbol of one pass to the
+  first of the next, as P does.
 
-Both lanes see one value over a whole update pass, so words (i, j) and (j, i)
-are scaled alike and P stays exactly Hermitian. With 1 / lambda = 1 the
-update P - r u u^H only lowers the diagonal, and a word that crossed the bound
-can grow by at most one factor 1 / lambda (1.067 at ``LAMBDA`` = 16) before
-the hold acts, to about 419,000 against the saturation at 524,287. None of
-the bench cases of releases 1.0 and 1.1 reaches the bound (the largest word,
-in ``lam16``, is 341,339), so they give the same results as in release 1.1.
+One register decides for both lanes and for a whole symbol, so both lanes
+restart together and P stays exactly Hermitian. Between the word that
+crosses the bound and the restart lie one more update (symbol n) and the
+restarted one, so while P stays positive definite a diagonal word reaches at
+most 24 (1 / lambda)^2, 27.3 at ``LAMBDA`` = 16, below the saturation at 32.
+An indefinite P can take any word to its limit in one update, and the
+denominator test then restarts it at the next symbol. The weights w keep
+their values, so decisions stay good across a restart, and the next symbols
+adapt P again from 2^P_INIT I as after training.
+
+None of the bench cases of releases 1.0 and 1.1 reaches the bound or the
+clamp (the largest word, in ``lam16``, is 341,339 of 393,216), so they give
+the same results as in release 1.1.
 
 Reciprocal
 ----------
@@ -312,8 +325,7 @@ of 2^-23, where lambda_q = 2^23 - 2^15 LAMBDA. It is exact integer arithmetic:
 The result is within 2^-13 of 1 / D, relative, plus half an LSB, for every
 mantissa at exponents 7 to 27.
 
-At frame start the same unit computes inv_lambda = recip(lambda_q). The
-update pass receives inv_lambda, or 1 under the range hold.
+At frame start the same unit computes inv_lambda = recip(lambda_q).
 
 Phase loop and decision
 -----------------------

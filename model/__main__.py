@@ -54,7 +54,7 @@ def command_check(args):
     return 1 if failed else 0
 
 
-def hold_of(args):
+def restart_of(args):
     return args.release == "1.2"
 
 
@@ -62,7 +62,7 @@ def command_range(args):
     """Frames lost per pass at each point of the given settings."""
     points = [operating_range.Point(args.channel, snr, args.length, training,
                                     args.passes, args.lambda_setting, args.p_init,
-                                    hold_of(args))
+                                    restart_of(args))
               for snr in args.snr for training in args.training]
     with multiprocessing.Pool(args.jobs) as pool:
         lost = operating_range.frames_lost(pool, points, args.seed, args.frames)
@@ -74,7 +74,7 @@ def command_range(args):
 
 def command_sweep(args):
     """The recorded sweep, one line per point."""
-    points = operating_range.sweep_points(hold_of(args))
+    points = operating_range.sweep_points(restart_of(args))
     with multiprocessing.Pool(args.jobs) as pool:
         lost = operating_range.frames_lost(pool, points, args.seed, args.frames)
     print("# release %s arithmetic, %d frames a point (frames 0 to %d of seed %d), "
@@ -92,20 +92,20 @@ def command_diagnose(args):
     """P and the saturations of one frame, symbol by symbol."""
     point = operating_range.Point(args.channel, args.snr[0], args.length,
                                   args.training[0], args.passes, args.lambda_setting,
-                                  args.p_init, hold_of(args))
+                                  args.p_init, restart_of(args))
     watch, result, wrong = operating_range.diagnose(point, args.seed, args.frame)
     print("release %s arithmetic, frame %d of seed %d: %s" % (
         args.release, args.frame, args.seed, point.label()))
     print("bits wrong per pass %s of %d" % (" ".join(map(str, wrong)), result["sizes"][2]))
     print("symbol pass   n  largest diagonal (row)  smallest eigenvalue  largest eigenvalue  "
-          "largest word  held")
+          "largest word  restart")
     for row in watch.rows:
         if row["symbol"] % args.every and row["symbol"] not in watch.first.values():
             continue
-        print("%6d %4d %3d  %16.3f (%2d)  %19.5f  %18.3f  %12d  %4s" % (
+        print("%6d %4d %3d  %16.3f (%2d)  %19.5f  %18.3f  %12d  %7s" % (
             row["symbol"], row["pass_index"] + 1, row["n"], row["diagonal"],
             row["diagonal_row"], row["eigen_min"], row["eigen_max"], row["largest"],
-            "yes" if row["held"] else ""))
+            "yes" if row["restarted"] else ""))
     print("first saturation, as symbols since P was set:")
     for kind, symbol in sorted(watch.first.items(), key=lambda item: item[1]):
         print("  %-20s symbol %d (pass %d, n %d)" % (
@@ -120,7 +120,7 @@ def command_diagnose(args):
 
 def add_point_arguments(p, many):
     p.add_argument("--release", choices=("1.1", "1.2"), default="1.2",
-                   help="1.1: the update always divides by lambda")
+                   help="1.1: P is never restarted")
     p.add_argument("--channel", choices=sorted(operating_range.CHANNELS), default="two")
     p.add_argument("--snr", type=float, nargs="+" if many else 1, default=[12.0])
     p.add_argument("--length", type=int, default=64)

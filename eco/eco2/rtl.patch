@@ -1,17 +1,17 @@
-diff -ru a/rtl/reciprocal.sv b/rtl/reciprocal.sv
+diff -ru a/rtl/reciprocal.sv c/rtl/reciprocal.sv
 --- a/rtl/reciprocal.sv
-+++ b/rtl/reciprocal.sv
++++ c/rtl/reciprocal.sv
 @@ -2,7 +2,8 @@
  // frame start. The lanes' partial sums are registered at the input and summed
  // with lambda, then a five-stage exact integer pipeline normalizes the sum, looks
  // up the seed, forms one Newton step and rounds the result back to scale. Both
 -// results leave through output registers placed next to the lane ports.
-+// results leave through output registers placed next to the lane ports, and 1 / lambda
-+// is forced to 1 for an update pass that follows a lane's range flag.
++// results leave through output registers placed next to the lane ports. With each
++// denominator the unit also decides whether the lanes restart P at the next symbol.
  module reciprocal (
    input  logic             clk,
    input  logic             rst_n,
-@@ -11,9 +12,10 @@
+@@ -11,9 +12,11 @@
    input  logic             inv_start,
    input  logic [1:0]       part_valid,
    input  logic [1:0][33:0] part_xhu,
@@ -19,52 +19,106 @@ diff -ru a/rtl/reciprocal.sv b/rtl/reciprocal.sv
    output logic             r_valid,
    output logic [15:0]      gain_r,
 -  output logic [15:0]      gain_inv_lambda
-+  output logic [15:0]      update_scale
++  output logic [15:0]      gain_inv_lambda,
++  output logic             p_restart
  );
  
    // Newton step tables
-@@ -311,6 +313,8 @@
+@@ -145,9 +148,12 @@
+   // Stage 1: normalization
+   logic [34:0] clamped;
+   logic [4:0]  exponent;
++  logic        denominator_low;
++
++  assign denominator_low = signed'({denominator, 7'd0}) < 36'sd4194304;
+ 
+   always_comb begin
+-    if (signed'({denominator, 7'd0}) < 36'sd4194304)
++    if (denominator_low)
+       clamped = 35'd4194304;
+     else
+       clamped = {denominator[34:7], 7'd0};
+@@ -310,6 +316,19 @@
+     if (step_valid)
        result <= rounded[16:1];
  
-   // Output registers
-+  logic [15:0] gain_inv_lambda;
-+
-   always_ff @(posedge clk or negedge rst_n) begin
-     if (!rst_n) begin
-       gain_r <= '0;
-@@ -323,4 +327,20 @@
-     end
-   end
- 
-+  // Range hold: when a lane flagged a large P word in the last update pass, the next one
-+  // runs with 1 / lambda = 1. The decision is taken with r, ahead of the update pass, so
-+  // that both lanes see one value over the whole pass.
-+  logic lambda_hold;
-+
++  // Restart decision
++  // A lane's range flag, still that of the last update pass, or a denominator below the
++  // clamp, which only a P that is no longer positive definite gives, restarts P at the next
++  // symbol. Both lanes take the decision from one register.
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n)
-+      lambda_hold <= 1'b0;
++      p_restart <= 1'b0;
 +    else if (clear || inv_start)
-+      lambda_hold <= 1'b0;
-+    else if (r_valid)
-+      lambda_hold <= |p_large;
++      p_restart <= 1'b0;
++    else if (sum_valid && !sum_inverse)
++      p_restart <= |p_large || denominator_low;
 +  end
 +
-+  assign update_scale = lambda_hold ? 16'h8000 : gain_inv_lambda;
-+
- endmodule
-diff -ru a/rtl/uruk_chip.sv b/rtl/uruk_chip.sv
+   // Output registers
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+diff -ru a/rtl/sequencer.sv c/rtl/sequencer.sv
+--- a/rtl/sequencer.sv
++++ c/rtl/sequencer.sv
+@@ -39,11 +39,13 @@
+   output logic             bc_u_start,
+   output logic             inv_start,
+   input  logic             r_valid,
++  input  logic             p_restart,
+   input  logic             phase_valid,
+   output logic             soft_fetch,
+   output logic             seq_clear,
+   output logic             seq_start,
+   output logic             seq_init,
++  output logic             seq_restart,
+   output logic [2:0]       seq_p_init,
+   output logic             seq_update,
+   output logic             seq_tap_read,
+@@ -233,6 +235,7 @@
+       seq_clear <= 1'b0;
+       seq_start <= 1'b0;
+       seq_init <= 1'b0;
++      seq_restart <= 1'b0;
+       seq_update <= 1'b0;
+       gain_valid <= 1'b0;
+       hold <= '0;
+@@ -240,6 +243,7 @@
+       seq_clear <= clear;
+       seq_start <= bc_x_start && !clear;
+       seq_init <= bc_x_start && pass_first && sym_index == 7'd0 && !clear;
++      seq_restart <= bc_x_start && p_restart && !clear;
+       gain_valid <= r_valid && !clear;
+       seq_update <= gain_valid && !clear;
+       if (clear)
+diff -ru a/rtl/uruk_chip.sv c/rtl/uruk_chip.sv
 --- a/rtl/uruk_chip.sv
-+++ b/rtl/uruk_chip.sv
-@@ -137,6 +137,7 @@
-   logic        gain_valid;
-   logic [15:0] gain_r;
-   logic [15:0] gain_inv_lambda;
++++ c/rtl/uruk_chip.sv
+@@ -127,6 +127,9 @@
+   logic        seq_clear;
+   logic        seq_start;
+   logic        seq_init;
++  logic        seq_restart;
++  logic        p_restart;
 +  logic [LANES-1:0] p_large;
-   logic [13:0] err_re;
-   logic [13:0] err_im;
-   logic [LANES-1:0]        part_valid;
-@@ -410,9 +411,10 @@
+   logic [2:0]  seq_p_init;
+   logic        seq_update;
+   logic        seq_tap_read;
+@@ -342,11 +345,13 @@
+     .bc_u_start    (bc_u_start),
+     .inv_start     (inv_start),
+     .r_valid       (r_valid),
++    .p_restart     (p_restart),
+     .phase_valid   (phase_valid),
+     .soft_fetch    (soft_fetch),
+     .seq_clear     (seq_clear),
+     .seq_start     (seq_start),
+     .seq_init      (seq_init),
++    .seq_restart   (seq_restart),
+     .seq_p_init    (seq_p_init),
+     .seq_update    (seq_update),
+     .seq_tap_read  (seq_tap_read),
+@@ -410,9 +415,11 @@
      .inv_start       (inv_start),
      .part_valid      (part_valid),
      .part_xhu        (part_xhu),
@@ -72,11 +126,20 @@ diff -ru a/rtl/uruk_chip.sv b/rtl/uruk_chip.sv
      .r_valid         (r_valid),
      .gain_r          (gain_r),
 -    .gain_inv_lambda (gain_inv_lambda)
-+    .update_scale    (gain_inv_lambda)
++    .gain_inv_lambda (gain_inv_lambda),
++    .p_restart       (p_restart)
    );
  
    phase_loop u_phase_loop (
-@@ -537,7 +539,8 @@
+@@ -517,6 +524,7 @@
+       .seq_clear       (seq_clear),
+       .seq_start       (seq_start),
+       .seq_init        (seq_init),
++      .seq_restart     (seq_restart),
+       .seq_p_init      (seq_p_init),
+       .seq_update      (seq_update),
+       .seq_row_base    (5'(16 * lane)),
+@@ -537,7 +545,8 @@
        .uo_valid        (uo_valid[lane]),
        .uo_tap          (uo_tap[lane]),
        .uo_re           (uo_re[lane]),
@@ -86,10 +149,29 @@ diff -ru a/rtl/uruk_chip.sv b/rtl/uruk_chip.sv
      );
    end
  
-diff -ru a/rtl/uruk_lane.sv b/rtl/uruk_lane.sv
+diff -ru a/rtl/uruk_lane.sv c/rtl/uruk_lane.sv
 --- a/rtl/uruk_lane.sv
-+++ b/rtl/uruk_lane.sv
-@@ -34,7 +34,8 @@
++++ c/rtl/uruk_lane.sv
+@@ -3,7 +3,9 @@
+ // The u pass reads one word per cycle and accumulates u_i = sum of P_ij x_j, while the scaler
+ // forms the partial filter output and x^H u in its free cycles. The update pass reads and
+ // writes on alternate cycles, P_ij = (P_ij - r u_i conj(u_j)) / lambda, and the CMAC's write
+-// cycles compute the gains and the weight updates.
++// cycles compute the gains and the weight updates. A restart runs a symbol as the first of a
++// frame, with P = 2^P_INIT I, but keeps w, and the range flag tells the top when a written word
++// of P grows large.
+ module uruk_lane (
+   input  logic        clk,
+   input  logic        rst_n,
+@@ -14,6 +16,7 @@
+   input  logic        seq_clear,
+   input  logic        seq_start,
+   input  logic        seq_init,
++  input  logic        seq_restart,
+   input  logic [2:0]  seq_p_init,
+   input  logic        seq_update,
+   input  logic [4:0]  seq_row_base,
+@@ -34,7 +37,8 @@
    output logic        uo_valid,
    output logic        uo_tap,
    output logic [15:0] uo_re,
@@ -99,12 +181,53 @@ diff -ru a/rtl/uruk_lane.sv b/rtl/uruk_lane.sv
  );
  
    typedef enum logic [2:0] {
-@@ -815,6 +816,22 @@
+@@ -96,6 +100,7 @@
+   logic              clear;
+   logic              start;
+   logic              start_init;
++  logic              start_restart;
+   logic [2:0]        start_p_init;
+   logic              update;
+   logic [4:0]        row_base;
+@@ -111,6 +116,7 @@
+       clear <= 1'b0;
+       start <= 1'b0;
+       start_init <= 1'b0;
++      start_restart <= 1'b0;
+       start_p_init <= '0;
+       update <= 1'b0;
+       row_base <= '0;
+@@ -121,6 +127,7 @@
+       clear <= seq_clear;
+       start <= seq_start;
+       start_init <= seq_init;
++      start_restart <= seq_restart;
+       start_p_init <= seq_p_init;
+       update <= seq_update;
+       row_base <= seq_row_base;
+@@ -193,7 +200,7 @@
+ 
+   assign u_front = (start | u_busy) & ~clear;
+   assign u_word = start ? 9'd0 : u_next;
+-  assign u_init = start ? start_init : pass_init;
++  assign u_init = start ? start_init || start_restart : pass_init;
+   assign u_diagonal = row_base + 5'(u_word[8:5]);
+   assign u_on_diagonal = u_word[4:0] == u_diagonal;
+ 
+@@ -209,7 +216,7 @@
+     end else if (start) begin
+       u_busy <= 1'b1;
+       u_next <= 9'd1;
+-      pass_init <= start_init;
++      pass_init <= start_init || start_restart;
+       pass_p_init <= start_p_init;
+     end else if (u_busy) begin
+       u_next <= u_next + 9'd1;
+@@ -815,6 +822,21 @@
      end
    end
  
-+  // Range flag: some P word written in this update pass lies outside +-3 2^17. The top
-+  // holds 1 / lambda at 1 for the next update pass when a lane's flag is set.
++  // Range flag: some P word written in this update pass lies outside +-3 2^17
 +  logic p_word_large;
 +
 +  assign p_word_large = (bank_wdata[19] != bank_wdata[18] && bank_wdata[18] == bank_wdata[17])
@@ -113,7 +236,7 @@ diff -ru a/rtl/uruk_lane.sv b/rtl/uruk_lane.sv
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n)
 +      p_large <= 1'b0;
-+    else if (clear || update || start_init)
++    else if (clear || update || start_init || start_restart)
 +      p_large <= 1'b0;
 +    else if (bank_write && p_word_large)
 +      p_large <= 1'b1;

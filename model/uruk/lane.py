@@ -6,10 +6,9 @@ TAPS = 32
 P_BITS = 20
 P_FRACTION = 14
 
-# A P word outside +-3 2^17 (+-24) sets the lane's range flag, and the next
-# symbol's update pass then runs with 1 / lambda = 1.
+# A P word outside +-3 2^17 (+-24) sets the lane's range flag, which
+# restarts P a symbol later.
 P_LARGE = 3 << 17
-INV_LAMBDA_ONE = 1 << 15
 
 
 def row_range(lane, lanes):

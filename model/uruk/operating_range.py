@@ -23,7 +23,7 @@ class Point:
     """One operating point: channel, SNR, frame shape and the settings."""
 
     def __init__(self, channel_name="two", snr_db=12.0, length=64, training=8,
-                 passes=4, lambda_setting=4, p_init=2, range_hold=True):
+                 passes=4, lambda_setting=4, p_init=2, range_restart=True):
         self.channel_name = channel_name
         self.snr_db = snr_db
         self.length = length
@@ -31,7 +31,7 @@ class Point:
         self.passes = passes
         self.lambda_setting = lambda_setting
         self.p_init = p_init
-        self.range_hold = range_hold
+        self.range_restart = range_restart
 
     def config(self):
         return Config(frame_len=self.length, passes=self.passes,
@@ -66,7 +66,7 @@ def bits_wrong(job):
     """Bits wrong in each pass of one frame."""
     point, seed, index = job
     samples, info = frame_input(point, seed, index)
-    result = run_frame(samples, point.config(), range_hold=point.range_hold)
+    result = run_frame(samples, point.config(), range_restart=point.range_restart)
     return [sum(a != b for a, b in zip(run["bits"], info)) for run in result["runs"]]
 
 
@@ -81,7 +81,7 @@ def frames_lost(pool, points, seed, frames):
     return lost
 
 
-def sweep_points(range_hold):
+def sweep_points(range_restart):
     """The recorded sweep: SNR over both channels, lengths, training lengths
     and pass counts at the reset settings, then the LAMBDA and P_INIT range at
     high SNR."""
@@ -92,7 +92,7 @@ def sweep_points(range_hold):
                 for passes in (4, 8):
                     for snr in SWEEP_SNR:
                         points.append(Point(channel_name, snr, length, training,
-                                            passes, 4, 2, range_hold))
+                                            passes, 4, 2, range_restart))
     for channel_name in CHANNELS:
         for length in (64, 128):
             for training in frame.TRAINING_LENGTHS:
@@ -100,7 +100,7 @@ def sweep_points(range_hold):
                     for lambda_setting in SWEEP_LAMBDA:
                         for p_init in SWEEP_P_INIT:
                             points.append(Point(channel_name, snr, length, training,
-                                                8, lambda_setting, p_init, range_hold))
+                                                8, lambda_setting, p_init, range_restart))
     return points
 
 
@@ -120,7 +120,7 @@ class Watch:
         self.saturations[key] = self.saturations.get(key, 0) + 1
         self.first.setdefault(kind, symbol)
 
-    def __call__(self, pass_index, n, p, held):
+    def __call__(self, pass_index, n, p, restarted):
         import numpy
 
         re, im = p
@@ -133,7 +133,7 @@ class Watch:
                               diagonal_row=int(diagonal.argmax()),
                               eigen_min=float(eigen.min()),
                               eigen_max=float(eigen.max()),
-                              largest=largest, held=held))
+                              largest=largest, restarted=restarted))
         self.symbol += 1
 
 
@@ -161,7 +161,7 @@ def diagnose(point, seed, index):
     lane.sat = counted
     try:
         result = run_frame(samples, point.config(), trace=True,
-                           range_hold=point.range_hold, observe=watch)
+                           range_restart=point.range_restart, observe=watch)
     finally:
         lane.sat = plain
     for symbol, entry in enumerate(result["symbols"]):

@@ -2,7 +2,7 @@
 
 from . import decoder, frame, lane, phase_loop, soft_mapper
 from .interleaver import permutation
-from .reciprocal import lambda_q, recip
+from .reciprocal import CLAMP, lambda_q, recip
 from .regressor import build_x
 
 LLR_POSITIONS = 256
@@ -10,14 +10,14 @@ LANES = 2
 
 
 def run_frame(samples, config, lanes=LANES, trace=False, keep_p=False,
-              check_hermitian=None, range_hold=True, observe=None):
+              check_hermitian=None, range_restart=True, observe=None):
     """Process one frame of samples[h][t] with the settings in `config`.
 
     Returns the decoded bytes, the final taps, both LLR memories and, with
     `trace`, one dict per pass and symbol plus the decoder run of each pass.
     `check_hermitian` is called with P (re, im rows) after every symbol.
-    `range_hold` False gives release 1.1, whose update always divides by
-    lambda. `observe` is called with (pass, n, P, hold) after every symbol.
+    `range_restart` False gives release 1.1, which never restarts P.
+    `observe` is called with (pass, n, P, restarted) after every symbol.
     The frame has the L and T that a buffer latches from `config`.
     """
     training = config.train_len
@@ -33,7 +33,8 @@ def run_frame(samples, config, lanes=LANES, trace=False, keep_p=False,
         unit.initialize(config.p_init)
     w = [(0, 0)] * lane.TAPS
     freq = 0
-    hold = False
+    flagged = False
+    restart = False
 
     llr0 = [0] * LLR_POSITIONS
     llr1 = [0] * LLR_POSITIONS
@@ -52,6 +53,14 @@ def run_frame(samples, config, lanes=LANES, trace=False, keep_p=False,
             x_re = [value[0] for value in x]
             x_im = [value[1] for value in x]
 
+            # a restart sets P = 2^P_INIT I again and keeps w; it clears the
+            # lanes' range flags, as the frame start does
+            restarted = restart
+            if restart:
+                for unit in units:
+                    unit.initialize(config.p_init)
+                flagged = False
+
             # u pass and partial sums
             u = []
             for unit in units:
@@ -60,9 +69,12 @@ def run_frame(samples, config, lanes=LANES, trace=False, keep_p=False,
             y_parts = [part[0] for part in parts]
             xhu_parts = [part[1] for part in parts]
 
-            # gain
+            # gain, and the restart decision for the next symbol: a range
+            # flag from the last update pass, or a denominator below the
+            # reciprocal's clamp, which only an indefinite P gives
             dn = lam + sum(xhu_parts)
             r = recip(dn)
+            restart = range_restart and (flagged or dn < CLAMP)
 
             # derotation and decision
             y = phase_loop.filter_output(y_parts)
@@ -94,25 +106,22 @@ def run_frame(samples, config, lanes=LANES, trace=False, keep_p=False,
             )
             error_energy += (d[0] - z[0]) ** 2 + (d[1] - z[1]) ** 2
 
-            # update pass, with 1 / lambda = 1 after a pass that left a
-            # word of P beyond the range flag's bound in any lane
-            scale = lane.INV_LAMBDA_ONE if hold else inv_lambda
-            flags = [unit.update_pass(u, r, scale) for unit in units]
-            held = hold
-            hold = range_hold and any(flags)
+            # update pass
+            flags = [unit.update_pass(u, r, inv_lambda) for unit in units]
+            flagged = any(flags)
             g = [lane.gain(r, u[i]) for i in range(lane.TAPS)]
             w = [lane.weight_update(w[i], g[i], e) for i in range(lane.TAPS)]
 
             if check_hermitian is not None:
                 check_hermitian(full_p(units), pass_index, n)
             if observe is not None:
-                observe(pass_index, n, full_p(units), held)
+                observe(pass_index, n, full_p(units), restarted)
 
             if trace:
                 entry = {
                     "pass": pass_index, "n": n, "x": x, "u": u,
                     "y_part": y_parts, "xhu_part": xhu_parts, "dn": dn,
-                    "r": r, "inv_lambda": scale, "y": y, "z": z,
+                    "r": r, "inv_lambda": inv_lambda, "y": y, "z": z,
                     "cos": cos, "sin": sin, "theta": theta, "freq": freq,
                     "d": d, "fb": d, "fb_llr": fb_llr, "e": e, "pd": pd,
                     "llr": llr, "g": g, "w": w,

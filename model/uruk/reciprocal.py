@@ -1,6 +1,8 @@
 """Shared reciprocal unit: r = 1 / D in 2^-15 for D in 2^-23."""
 
 R_MAX = 65535
+# denominators below 0.5 are taken as 0.5
+CLAMP = 1 << 22
 
 
 def lambda_q(lambda_setting):
@@ -19,7 +21,7 @@ SEEDS = tuple(seed(i) for i in range(64))
 
 def recip(denominator):
     """r = recip(Dn) exactly as the hardware computes it."""
-    clamped = max(denominator, 1 << 22)
+    clamped = max(denominator, CLAMP)
     exponent = max(clamped.bit_length() - 16, 7)
     mantissa = clamped >> exponent
     y0 = SEEDS[(mantissa >> 9) % 64]

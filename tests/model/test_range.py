@@ -1,4 +1,4 @@
-"""Range hold: frames that the release 1.1 update loses at high SNR."""
+"""P restart: frames that the release 1.1 update loses at high SNR."""
 
 import unittest
 
@@ -16,8 +16,8 @@ def bits_wrong(point, index=0):
 class HighSnr(unittest.TestCase):
     """Frame 0 of seed 1 on the two-path channel, with the reset settings.
 
-    Expected: with the range hold every pass decodes without a bit wrong. The
-    release 1.1 update (range_hold False) loses the 30 dB frame in passes 3
+    Expected: with the P restart every pass decodes without a bit wrong. The
+    release 1.1 update (range_restart False) loses the 30 dB frame in passes 3
     and 4, so the first test fails on the 1.1 model.
     """
 
@@ -25,7 +25,7 @@ class HighSnr(unittest.TestCase):
         self.assertEqual(bits_wrong(Point("two", 30.0, 64, 8, 4)), [0, 0, 0, 0])
 
     def test_release_1_1_loses_the_30_db_frame(self):
-        wrong = bits_wrong(Point("two", 30.0, 64, 8, 4, range_hold=False))
+        wrong = bits_wrong(Point("two", 30.0, 64, 8, 4, range_restart=False))
         self.assertEqual(wrong[:2], [0, 0])
         self.assertGreater(min(wrong[2:]), 0)
 
@@ -34,40 +34,58 @@ class HighSnr(unittest.TestCase):
         self.assertEqual(bits_wrong(point), [0, 0, 0, 0])
 
 
-class Hold(unittest.TestCase):
+class Restart(unittest.TestCase):
 
-    def run_40_db(self):
-        point = Point("two", 40.0, 64, 8, 4)
+    def run_40_db(self, lambda_setting=4):
+        point = Point("two", 40.0, 64, 8, 4, lambda_setting=lambda_setting)
         samples, _ = operating_range.frame_input(point, 1, 0)
-        held = []
+        restarted = []
         largest = []
         check = HermitianCheck()
 
-        def observe(pass_index, n, p, hold):
+        def observe(pass_index, n, p, restart):
             check(p, pass_index, n)
-            held.append(hold)
+            restarted.append(restart)
             largest.append(max(abs(v) for row in p[0] + p[1] for v in row))
 
-        receiver.run_frame(samples, point.config(), observe=observe)
-        return held, largest, check
+        result = receiver.run_frame(samples, point.config(), observe=observe, trace=True)
+        return restarted, largest, check, result
 
-    def test_hold_keeps_p_hermitian_and_in_range(self):
-        held, largest, check = self.run_40_db()
+    def test_restart_keeps_p_hermitian_and_in_range(self):
+        restarted, largest, check, _ = self.run_40_db(16)
         self.assertEqual(check.failures, [])
-        self.assertGreater(sum(held), 0)
+        self.assertGreater(sum(restarted), 1)
         self.assertLess(max(largest), (1 << (lane.P_BITS - 1)) - 1)
 
-    def test_hold_follows_the_flag_of_the_previous_symbol(self):
-        held, largest, _ = self.run_40_db()
-        self.assertFalse(held[0])
-        for n in range(1, len(held)):
-            self.assertEqual(held[n], largest[n - 1] >= lane.P_LARGE, n)
+    def test_restart_follows_the_flag_two_symbols_late(self):
+        restarted, largest, _, result = self.run_40_db(16)
+        self.assertFalse(restarted[0] or restarted[1])
+        for n in range(2, len(restarted)):
+            flag = largest[n - 2] >= lane.P_LARGE and not restarted[n - 1]
+            clamp = result["symbols"][n - 1]["dn"] < (1 << 22)
+            self.assertEqual(restarted[n], flag or clamp, n)
 
-    def test_bench_case_closest_to_the_bound_never_holds(self):
-        config, samples = cases.load(case_dir("lam16"))
-        held = []
-        receiver.run_frame(samples, config, observe=lambda p, n, P, hold: held.append(hold))
-        self.assertEqual(sum(held), 0)
+    def test_restart_keeps_the_weights(self):
+        restarted, _, _, result = self.run_40_db(16)
+        n = restarted.index(True)
+        before = result["symbols"][n - 1]["w"]
+        self.assertNotEqual(before, [(0, 0)] * lane.TAPS)
+        # the restarted symbol starts from the weights of the symbol before
+        self.assertEqual(result["symbols"][n]["y"], receiver_output(result["symbols"][n], before))
+
+    def test_bench_cases_never_restart(self):
+        for name in ("lam16", "w24", "clamp"):
+            config, samples = cases.load(case_dir(name))
+            restarted = []
+            receiver.run_frame(samples, config, observe=lambda p, n, P, r: restarted.append(r))
+            self.assertEqual(sum(restarted), 0, name)
+
+
+def receiver_output(entry, w):
+    """y of a symbol from its x and the given weights, as the lanes sum it."""
+    from model.uruk import phase_loop
+    parts = [lane.partials(range(k * 16, (k + 1) * 16), w, entry["x"], entry["u"])[0] for k in range(2)]
+    return phase_loop.filter_output(parts)
 
 
 if __name__ == "__main__":

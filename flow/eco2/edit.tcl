@@ -1,0 +1,329 @@
+# Database edits of ECO 2's patch stages, at both levels: the procedures
+# that cones.py's edits call, the new port pin and the downsizing that pays
+# for the added area
+
+set eco_block [ord::get_db_block]
+set eco_db [ord::get_db]
+set eco_new_insts {}
+set eco_new_names [dict create]
+set eco_touched [dict create]
+set eco_scan_stitches {}
+set eco_removed {}
+set eco_resized {}
+set eco_removed_area 0.0
+set eco_new_ports {}
+
+proc eco_net {name} {
+    set net [$::eco_block findNet $name]
+    if {$net eq "NULL"} {
+        error "ECO: no net $name"
+    }
+    return $net
+}
+
+proc eco_inst {name} {
+    set inst [$::eco_block findInst $name]
+    if {$inst eq "NULL"} {
+        error "ECO: no instance $name"
+    }
+    return $inst
+}
+
+proc eco_touch {net} {
+    if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set ::eco_touched [$net getName] $net
+    }
+}
+
+proc eco_attach {inst pin net} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "ECO: [$inst getName] has no pin $pin"
+    }
+    eco_touch [$iterm getNet]
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    $iterm connect $net
+    eco_touch $net
+}
+
+proc eco_net_create {name} {
+    if {[$::eco_block findNet $name] ne "NULL"} {
+        error "ECO: net $name exists already"
+    }
+    set net [odb::dbNet_create $::eco_block $name]
+    $net setSigType SIGNAL
+}
+
+proc eco_place {inst x y} {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend ::eco_new_insts $inst
+    dict set ::eco_new_names [$inst getName] 1
+}
+
+proc eco_inst_create {name master x y pins} {
+    set inst [odb::dbInst_create $::eco_block [$::eco_db findMaster $master] $name]
+    foreach {pin net} $pins {
+        eco_attach $inst $pin [eco_net $net]
+    }
+    eco_place $inst $x $y
+}
+
+# An added register is stitched into the chain just ahead of the nearest
+# flop on its own clock leaf, so that the shift hop stays on one leaf.
+proc eco_register_create {name master x y pins} {
+    set inst [odb::dbInst_create $::eco_block [$::eco_db findMaster $master] $name]
+    foreach {pin net} $pins {
+        eco_attach $inst $pin [eco_net $net]
+    }
+    eco_place $inst $x $y
+    set clock [[$inst findITerm CLK] getNet]
+    set best ""
+    set best_distance 0
+    foreach iterm [$clock getITerms] {
+        set other [$iterm getInst]
+        if {$other eq $inst || ![string match sg13g2_sdfrbpq* [[$other getMaster] getName]]} {
+            continue
+        }
+        if {[string match *sync* [$other getName]] || [dict exists $::eco_new_names [$other getName]]} {
+            continue
+        }
+        lassign [$other getLocation] ox oy
+        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $other
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "ECO: no scan flop on the clock net [$clock getName] of $name"
+    }
+    set scan_in [[$best findITerm SCD] getNet]
+    set scan_enable [[$best findITerm SCE] getNet]
+    eco_attach $inst SCD $scan_in
+    eco_attach $inst SCE $scan_enable
+    eco_attach $best SCD [[$inst findITerm Q] getNet]
+    puts "ECO: $name on [$clock getName], in the chain ahead of [$best getName]"
+    lappend ::eco_scan_stitches [list $name [$best getName]]
+}
+
+proc eco_net_move {old new} {
+    set from [eco_net $old]
+    set to [eco_net $new]
+    foreach iterm [$from getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        eco_attach $inst $pin $to
+    }
+}
+
+proc eco_pin_connect {inst pin net} {
+    eco_attach [eco_inst $inst] $pin [eco_net $net]
+}
+
+proc eco_inst_remove {name} {
+    set inst [eco_inst $name]
+    foreach iterm [$inst getITerms] {
+        eco_touch [$iterm getNet]
+    }
+    lappend ::eco_removed $name
+    set ::eco_removed_area [expr {$::eco_removed_area + [eco_master_area [$inst getMaster]]}]
+    odb::dbInst_destroy $inst
+}
+
+# A new port on the net of its name. Its pin is placed by the stage
+# (eco_port_pin), since cones.py knows nothing of the block's edges.
+proc eco_port_create {name direction} {
+    set net [eco_net $name]
+    set bterm [odb::dbBTerm_create $net $name]
+    $bterm setIoType $direction
+    $bterm setSigType SIGNAL
+    lappend ::eco_new_ports $name
+    eco_touch $net
+}
+
+# Pin of a new port on the west edge, Metal3, on the free track nearest to
+# the pin of `beside` that keeps `gap` tracks to every other pin there, as
+# the block's own pins were placed
+proc eco_port_pin {name beside gap} {
+    set tech [ord::get_db_tech]
+    set layer [$tech findLayer Metal3]
+    set grid [$::eco_block findTrackGrid $layer]
+    set tracks [$grid getGridY]
+    set taken {}
+    set reference ""
+    foreach bterm [$::eco_block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[$box xMin] == [[$::eco_block getDieArea] xMin]} {
+                    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                    lappend taken $y
+                    if {[$bterm getName] eq $beside} {
+                        set reference $y
+                        set width [expr {[$box yMax] - [$box yMin]}]
+                        set length [expr {[$box xMax] - [$box xMin]}]
+                    }
+                }
+            }
+        }
+    }
+    if {$reference eq ""} {
+        error "ECO: no west pin $beside"
+    }
+    set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+    set best ""
+    foreach y $tracks {
+        set free 1
+        foreach other $taken {
+            if {abs($other - $y) < $gap * $pitch} {
+                set free 0
+                break
+            }
+        }
+        if {$free && ($best eq "" || abs($y - $reference) < abs($best - $reference))} {
+            set best $y
+        }
+    }
+    if {$best eq "" || abs($best - $reference) > 50 * $pitch} {
+        error "ECO: no free west track for $name near $beside"
+    }
+    set x [[$::eco_block getDieArea] xMin]
+    set bpin [odb::dbBPin_create [$::eco_block findBTerm $name]]
+    odb::dbBox_create $bpin $layer $x [expr {$best - $width / 2}] [expr {$x + $length}] [expr {$best + $width / 2}]
+    $bpin setPlacementStatus PLACED
+    puts "ECO: pin $name on Metal3 at y [ord::dbu_to_microns $best] um, beside $beside at\
+        [ord::dbu_to_microns $reference] um"
+}
+
+# Slew and capacitance misses; a downsized cell does not change a fanout,
+# and OpenSTA's fanout count crashes where no limit is set.
+proc eco_limit_count {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+# Area recovery
+# Start cells with setup slack to spare are downsized in place, one drive
+# step, until the area that the ECO added is paid back. Clock cells, ties,
+# diodes and the ECO's own cells are left alone, and a swap that breaks a
+# slew or capacitance limit is taken back.
+proc eco_smaller_master {master} {
+    if {![regexp {^(sg13g2_\w+?)_(\d+)$} [$master getName] -> family drive]} {
+        return ""
+    }
+    set best ""
+    foreach candidate [[$master getLib] getMasters] {
+        if {[regexp "^${family}_(\\d+)\$" [$candidate getName] -> other] && $other < $drive} {
+            if {$best eq "" || $other > $best_drive} {
+                set best $candidate
+                set best_drive $other
+            }
+        }
+    }
+    if {$best eq ""} {
+        return ""
+    }
+    foreach mterm [$master getMTerms] {
+        if {[$best findMTerm [$mterm getName]] eq "NULL"} {
+            return ""
+        }
+    }
+    return $best
+}
+
+proc eco_master_area {master} {
+    return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+
+proc eco_downsize {needed min_slack} {
+    set candidates {}
+    foreach inst [$::eco_block getInsts] {
+        set master [$inst getMaster]
+        if {[dict exists $::eco_new_names [$inst getName]] || [$inst isDoNotTouch]} {
+            continue
+        }
+        if {![regexp {^sg13g2_(inv|buf|nand|nor|and|or|xor|xnor|xnand|a2|a21|a22|o2|o21|o22|mux)} \
+                [$master getName]]} {
+            continue
+        }
+        set smaller [eco_smaller_master $master]
+        if {$smaller eq ""} {
+            continue
+        }
+        set clock_cell 0
+        set slack 1e9
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+                continue
+            }
+            if {[$net getSigType] eq "CLOCK" || [string match clknet* [$net getName]]} {
+                set clock_cell 1
+            }
+            foreach load [$net getITerms] {
+                if {[[$load getMTerm] getName] in {CLK GATE}} {
+                    set clock_cell 1
+                }
+            }
+            set pin_slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+            if {$pin_slack eq "" || $pin_slack eq "INF"} {
+                set pin_slack 1e9
+            }
+            set slack [expr {min($slack, $pin_slack)}]
+        }
+        if {$clock_cell || $slack < $min_slack || $slack > 1e8} {
+            continue
+        }
+        set saving [expr {[eco_master_area $master] - [eco_master_area $smaller]}]
+        if {$saving <= 0} {
+            continue
+        }
+        lappend candidates [list $saving [$inst getName] $slack]
+    }
+    set candidates [lsort -index 1 $candidates]
+    set candidates [lsort -real -decreasing -index 0 $candidates]
+    puts "ECO: [llength $candidates] cells could be downsized with $min_slack ns of setup slack"
+    set ::eco_limit_violations [eco_limit_count]
+
+    set recovered 0.0
+    foreach candidate $candidates {
+        if {$recovered >= $needed} {
+            break
+        }
+        lassign $candidate saving name slack
+        set inst [eco_inst $name]
+        set master [$inst getMaster]
+        set smaller [eco_smaller_master $master]
+        set was [$master getName]
+        replace_cell [get_cells $name] [$smaller getName]
+        set broken [eco_limit_count]
+        if {$broken > $::eco_limit_violations} {
+            replace_cell [get_cells $name] $was
+            continue
+        }
+        set recovered [expr {$recovered + $saving}]
+        lappend ::eco_resized [list $name $was [$smaller getName] $saving $slack]
+        foreach iterm [$inst getITerms] {
+            eco_touch [$iterm getNet]
+        }
+    }
+    puts [format "ECO: %d cells downsized, %.2f um2 recovered of %.2f" \
+        [llength $::eco_resized] $recovered $needed]
+    if {$recovered < $needed} {
+        error "ECO: downsizing recovered [format %.2f $recovered] um2 of [format %.2f $needed]"
+    }
+    return $recovered
+}
+
+# Area of the ECO's new cells less that of the removed ones
+proc eco_added_area {} {
+    set area 0.0
+    foreach inst $::eco_new_insts {
+        set area [expr {$area + [eco_master_area [$inst getMaster]]}]
+    }
+    return [expr {$area - $::eco_removed_area}]
+}
