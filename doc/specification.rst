@@ -286,7 +286,8 @@ restart P before that happens:
   registers the restart decision: the OR of both lanes' flags, which then
   still describe the update pass of symbol n - 1, or Dn below the clamp of
   2^22 (0.5). A positive definite P never gives such a denominator, since
-  Dn = lambda + x^H P x.
+  Dn = lambda + x^H P x. Such a Dn is taken as 2^34 (see `Reciprocal`_),
+  so r is 16 (2^-11) and symbol n moves w and P very little.
 - If the decision is set, symbol n + 1 runs as the first symbol of a frame
   does, with P = 2^P_INIT I in its u pass and every word written by its
   update pass, but w is kept. Its u pass still issues the bank read of word
@@ -297,13 +298,16 @@ restart P before that happens:
 
 One register decides for both lanes and for a whole symbol, so both lanes
 restart together and P stays exactly Hermitian. Between the word that
-crosses the bound and the restart lie one more update (symbol n) and the
-restarted one, so while P stays positive definite a diagonal word reaches at
-most 24 (1 / lambda)^2, 27.3 at ``LAMBDA`` = 16, below the saturation at 32.
-An indefinite P can take any word to its limit in one update, and the
-denominator test then restarts it at the next symbol. The weights w keep
-their values, so decisions stay good across a restart, and the next symbols
-adapt P again from 2^P_INIT I as after training.
+crosses the bound and the restart lies one more update (symbol n), so while
+P stays positive definite a diagonal word reaches at most 24 (1 / lambda)^2,
+27.3 at ``LAMBDA`` = 16, below the saturation at 32. P can also turn
+indefinite while every word is small, when u = P x saturates at +-8 a few
+symbols after a restart at a large ``LAMBDA``. The denominator then falls
+below the clamp some symbols later, and the small r of that symbol keeps w
+from the jump that r = 2 would give before the restart. The weights w keep
+their values across a restart, so decisions stay good, and the next symbols
+adapt P again from 2^P_INIT I, with the ``P_INIT`` latched at frame start,
+as after training.
 
 None of the bench cases of releases 1.0 and 1.1 reaches the bound or the
 clamp (the largest word, in ``lam16``, is 341,339 of 393,216), so they give
@@ -315,7 +319,7 @@ Reciprocal
 The reciprocal unit computes r = recip(Dn) for Dn = lambda_q + x^H u in units
 of 2^-23, where lambda_q = 2^23 - 2^15 LAMBDA. It is exact integer arithmetic:
 
-1. Dc = max(Dn, 2^22).
+1. Dc = Dn for Dn >= 2^22, else 2^34 (release 1.1: 2^22).
 2. e = bitlength(Dc) - 16 (at least 7) and m = Dc >> e, so 2^15 <= m < 2^16.
 3. i = (m >> 9) mod 64 and y0 = (2^31 + c / 2) / c with c = 2^15 + 512 i + 256
    (integer division).

@@ -1,4 +1,4 @@
-"""Command line of the model: python3 -m model {cases,run,check,range,sweep,diagnose} ..."""
+"""Command line of the model: python3 -m model {cases,run,check,range,sweep,summary,diagnose} ..."""
 
 import argparse
 import multiprocessing
@@ -118,6 +118,12 @@ def command_diagnose(args):
             or "none"))
 
 
+def command_summary(args):
+    """Tables and targets of a recorded sweep."""
+    points = operating_range.read_sweep(args.record)
+    print("\n".join(operating_range.summary(points, args.frames)))
+
+
 def add_point_arguments(p, many):
     p.add_argument("--release", choices=("1.1", "1.2"), default="1.2",
                    help="1.1: P is never restarted")
@@ -156,6 +162,11 @@ def main(argv=None):
     p.add_argument("--seed", type=int, default=1)
     p.add_argument("--jobs", type=int, default=1)
     p.set_defaults(run=command_sweep)
+
+    p = sub.add_parser("summary", help="tables and targets of a recorded sweep")
+    p.add_argument("record")
+    p.add_argument("--frames", type=int, default=20)
+    p.set_defaults(run=command_summary)
 
     p = sub.add_parser("diagnose", help="P and the saturations of one frame, per symbol")
     add_point_arguments(p, False)

@@ -69,3 +69,25 @@ reason = "the flow swaps every flop for its scan twin and stitches the chain fro
 what = "unread_input"
 names = ["test_mode"]
 reason = "the lane port list carries test_mode for the top, but the lane has no test-mode logic: its clock gates open on scan_en and it has no synchronizer to bypass"
+
+# The ECO's own targets
+
+# The change needs tens of cells: two flops, the flag's compare and the
+# restart's P-init select.
+[[goal]]
+figure = "cells_added"
+max = 100
+
+[[goal]]
+figure = "cells_removed"
+max = 100
+
+# Start cells stay where they are; some keep their place with a smaller
+# master, to pay back the added area (149 downsized for 254 um2 added).
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 200

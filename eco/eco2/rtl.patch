@@ -24,21 +24,26 @@ diff -ru a/rtl/reciprocal.sv c/rtl/reciprocal.sv
  );
  
    // Newton step tables
-@@ -145,9 +148,12 @@
+@@ -145,10 +148,16 @@
    // Stage 1: normalization
    logic [34:0] clamped;
    logic [4:0]  exponent;
 +  logic        denominator_low;
-+
-+  assign denominator_low = signed'({denominator, 7'd0}) < 36'sd4194304;
  
++  assign denominator_low = signed'({denominator, 7'd0}) < 36'sd4194304;
++
++  // A denominator below the clamp means that P is no longer positive definite. It is
++  // taken as 2^34, so that r is 16 (2^-11) and the symbol moves w and P very little
++  // before the restart that it also triggers.
    always_comb begin
 -    if (signed'({denominator, 7'd0}) < 36'sd4194304)
+-      clamped = 35'd4194304;
 +    if (denominator_low)
-       clamped = 35'd4194304;
++      clamped = 35'h4_0000_0000;
      else
        clamped = {denominator[34:7], 7'd0};
-@@ -310,6 +316,19 @@
+     exponent = 5'd7;
+@@ -310,6 +319,19 @@
      if (step_valid)
        result <= rounded[16:1];
  

@@ -218,3 +218,120 @@ eco2-chip-final: $(ECO2_CHIP)/final.gds
 
 .PHONY: eco2
 eco2: eco2-lane-final eco2-lane-formal eco2-chip-final eco2-chip-formal
+
+# The committed [frozen] tables must be these patches'
+ECO2_LANE_FROZEN_ARGS := "p_large:new output port, the range flag" "seq_restart:new input port, the restart of P" \
+  "part_valid:keeps its pin; p_large now sits next to it" "seq_clear:keeps its pin; seq_restart now sits next to it"
+.PHONY: eco2-frozen
+eco2-frozen: $(ECO2_LANE)/edits.tcl $(ECO2_CHIP)/edits.tcl flow/eco2/frozen.py
+	@mkdir -p $(ECO2)/reports
+	python3 flow/eco2/frozen.py uruk_lane $(LANE)/final.odb $(ECO2_LANE)/reports/cones.txt $(ECO2_LANE_FROZEN_ARGS) \
+	  > $(ECO2)/reports/uruk_lane_eco2.frozen.toml
+	python3 flow/eco2/frozen.py uruk_chip $(ECO2_START) $(ECO2_CHIP)/reports/cones.txt > $(ECO2)/reports/uruk_chip_eco2.frozen.toml
+	@for level in uruk_lane uruk_chip; do \
+	  cmp -s $(ECO2)/reports/$${level}_eco2.frozen.toml signoff/$${level}_eco2.frozen.toml \
+	  || { diff $(ECO2)/reports/$${level}_eco2.frozen.toml signoff/$${level}_eco2.frozen.toml | head -20; \
+	       echo "eco2-frozen: signoff/$${level}_eco2.frozen.toml is not this patch's; write it again with flow/eco2/frozen.py"; \
+	       exit 1; }; done
+
+# ---------------------------------------------------------------------------
+# The ECO's whole sign-off of both levels with --record, then every own
+# check on its layout
+
+ECO2_LANE_SIGNOFF_OUT := build/signoff/uruk_lane_eco2_full
+ECO2_CHIP_SIGNOFF_OUT := build/signoff/uruk_chip_eco2_full
+ECO2_OWN := build/own_eco2
+ECO2_OWN_ENV := OWN_LANE_DB=$(ECO2_LANE)/final.odb OWN_LANE_SIGNOFF=$(ECO2_LANE_SIGNOFF_OUT) \
+  OWN_CHIP_SIGNOFF=$(ECO2_CHIP_SIGNOFF_OUT)
+ECO2_WORKLOAD_TESTS := workload t16_l32
+
+.PHONY: eco2-signoff eco2-own eco2-own-scan eco2-own-area eco2-own-area-lane eco2-own-clocks eco2-own-clocks-scan \
+  eco2-own-timing eco2-own-timing-lane eco2-own-layers eco2-own-workload eco2-own-bench10 eco2-own-bench-eco1 \
+  eco2-own-fourstate eco2-own-fill-timing
+eco2-signoff: eco2 eco2-tb
+	signoff run signoff/uruk_lane_eco2.toml -j 6 --record --out $(ECO2_LANE_SIGNOFF_OUT)
+	signoff run signoff/uruk_chip_eco2.toml -j 6 --record --out $(ECO2_CHIP_SIGNOFF_OUT)
+	$(MAKE) -k eco2-own
+
+eco2-own: eco2-own-scan eco2-own-area eco2-own-area-lane eco2-own-clocks eco2-own-clocks-scan eco2-own-timing \
+  eco2-own-timing-lane eco2-own-layers eco2-own-workload eco2-own-bench10 eco2-own-bench-eco1 eco2-own-fourstate \
+  eco2-lane-formal eco2-chip-formal eco2-frozen
+
+eco2-own-scan:
+	OWN_CHIP_DB=$(ECO2_CHIP)/final.odb OWN_LANE_DB=$(ECO2_LANE)/final.odb OWN_BUILD=$(ECO2_OWN)/scan \
+	  scripts/own/scan_shift.sh
+
+eco2-own-area:
+	@mkdir -p $(ECO2_OWN)/area
+	OWN_DB=$(ECO2_CHIP)/final.odb OWN_LANE_DB=$(ECO2_LANE)/final.odb $(OWN_OPENROAD) scripts/own/area.tcl \
+	  > $(ECO2_OWN)/area/uruk_chip.log 2>&1 || { $(call own_failed,$(ECO2_OWN)/area/uruk_chip.log,area eco2); }
+	@grep -E "^(PASS|FAIL|NOTE)" $(ECO2_OWN)/area/uruk_chip.log
+
+eco2-own-area-lane:
+	@mkdir -p $(ECO2_OWN)/area
+	OWN_DB=$(ECO2_LANE)/final.odb $(OWN_OPENROAD) scripts/own/area.tcl \
+	  > $(ECO2_OWN)/area/uruk_lane.log 2>&1 || { $(call own_failed,$(ECO2_OWN)/area/uruk_lane.log,area eco2 lane); }
+	@grep -E "^(PASS|FAIL|NOTE)" $(ECO2_OWN)/area/uruk_lane.log
+
+eco2-own-clocks:
+	@mkdir -p $(ECO2_OWN)/clocks
+	OWN_LEVEL=uruk_chip OWN_CHIP_DB=$(ECO2_CHIP)/final.odb $(ECO2_OWN_ENV) OWN_OUT=$(ECO2_OWN)/clocks \
+	  $(OWN_STA) scripts/own/clocks.tcl > $(ECO2_OWN)/clocks/uruk_chip.log 2>&1 \
+	  || { $(call own_failed,$(ECO2_OWN)/clocks/uruk_chip.log,clocks eco2); }
+	@grep -E "^(PASS|FAIL)" $(ECO2_OWN)/clocks/uruk_chip.log
+	@cat $(ECO2_OWN)/clocks/uruk_chip_handoff.txt
+
+eco2-own-clocks-scan:
+	@mkdir -p $(ECO2_OWN)/clocks_scan
+	OWN_LEVEL=uruk_chip OWN_MODE=scan OWN_CHIP_DB=$(ECO2_CHIP)/final.odb $(ECO2_OWN_ENV) \
+	  OWN_OUT=$(ECO2_OWN)/clocks_scan $(OWN_STA) scripts/own/clocks.tcl > $(ECO2_OWN)/clocks_scan/uruk_chip.log 2>&1 \
+	  || { $(call own_failed,$(ECO2_OWN)/clocks_scan/uruk_chip.log,clocks eco2 scan); }
+	@grep -E "^(PASS|FAIL)" $(ECO2_OWN)/clocks_scan/uruk_chip.log
+	@cat $(ECO2_OWN)/clocks_scan/uruk_chip_handoff.txt
+
+eco2-own-timing:
+	OWN_CHIP_DB=$(ECO2_CHIP)/final.odb $(ECO2_OWN_ENV) OWN_OUT=$(ECO2_OWN)/timing scripts/own/flat_timing.sh uruk_chip
+
+eco2-own-timing-lane:
+	$(ECO2_OWN_ENV) OWN_OUT=$(ECO2_OWN)/timing scripts/own/flat_timing.sh uruk_lane
+
+eco2-own-layers:
+	@mkdir -p $(ECO2_OWN)/layers
+	for level in chip lane; do \
+	  OWN_DB=$(ECO2)/$$level/final.odb $(OWN_TIMEOUT) openroad -no_init -exit -threads 1 scripts/own/layers.tcl \
+	    > $(ECO2_OWN)/layers/uruk_$$level.log 2>&1 || { $(call own_failed,$(ECO2_OWN)/layers/uruk_$$level.log,layers eco2 $$level); }; \
+	  grep -E "^(PASS|FAIL|NOTE)" $(ECO2_OWN)/layers/uruk_$$level.log; \
+	done
+
+eco2-own-workload: eco2-rtl eco2-tb
+	for test in $(ECO2_WORKLOAD_TESTS); do \
+	  OWN_CHIP_NETLIST=$(ECO2_CHIP)/final/uruk_chip.v OWN_LANE_NETLIST=$(ECO2_LANE)/final/uruk_lane.v \
+	    OWN_BENCH_DIR=$(ECO2)/tb OWN_DESIGN=designs/uruk_chip_eco2.json \
+	    OWN_TEST=$$test OWN_BUILD=$(ECO2_OWN)/workload_$$test scripts/own/workload_netlist.sh || exit 1; \
+	done
+
+# The 1.0 bench and ECO 1's bench as they stand, their twelve runs each on
+# ECO 2's final netlists and on its RTL
+eco2-own-bench10: eco2-rtl
+	@mkdir -p $(ECO2_OWN)/bench10
+	python3 -c "import json; print(*json.load(open('designs/uruk_chip.json'))['bench']['plusargs'], sep='\n')" \
+	  > $(ECO2_OWN)/bench10/runs.txt
+	OWN_CHIP_NETLIST=$(ECO2_CHIP)/final/uruk_chip.v OWN_LANE_NETLIST=$(ECO2_LANE)/final/uruk_lane.v \
+	  OWN_BENCH_DIR=tb OWN_DESIGN=designs/uruk_chip_eco2.json \
+	  OWN_RUNS=$(ECO2_OWN)/bench10/runs.txt OWN_BUILD=$(ECO2_OWN)/bench10 scripts/own/workload_netlist.sh
+
+eco2-own-bench-eco1: eco2-rtl eco1-tb
+	@mkdir -p $(ECO2_OWN)/bench_eco1
+	python3 -c "import json; print(*json.load(open('designs/uruk_chip_eco1.json'))['bench']['plusargs'], sep='\n')" \
+	  > $(ECO2_OWN)/bench_eco1/runs.txt
+	OWN_CHIP_NETLIST=$(ECO2_CHIP)/final/uruk_chip.v OWN_LANE_NETLIST=$(ECO2_LANE)/final/uruk_lane.v \
+	  OWN_BENCH_DIR=$(ECO1)/tb OWN_DESIGN=designs/uruk_chip_eco2.json \
+	  OWN_RUNS=$(ECO2_OWN)/bench_eco1/runs.txt OWN_BUILD=$(ECO2_OWN)/bench_eco1 scripts/own/workload_netlist.sh
+
+eco2-own-fourstate: eco2-rtl
+	tb/fourstate_run.sh $(ECO2)/rtl
+
+# Flat timing with the ECO GDS's metal fill, apart from eco2-own as for 1.0
+eco2-own-fill-timing:
+	OWN_CHIP_DB=$(ECO2_CHIP)/final.odb OWN_FILL_GDS=$(ECO2_CHIP)/final.gds OWN_LANE_DB=$(ECO2_LANE)/final.odb \
+	  OWN_CHIP_SIGNOFF=$(ECO2_CHIP_SIGNOFF_OUT) OWN_FILL_OUT=$(ECO2_OWN)/fill scripts/own/fill_timing.sh

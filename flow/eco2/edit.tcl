@@ -327,3 +327,36 @@ proc eco_added_area {} {
     }
     return [expr {$area - $::eco_removed_area}]
 }
+
+# Port buffer and diode of a new port, as the block's own ports have them:
+# a buffer at the pin between the port and the logic, and for an input a
+# diode beside it.
+proc eco_port_buffer {name master diode} {
+    set bterm [$::eco_block findBTerm $name]
+    set port_net [$bterm getNet]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {[$box xMax] + 2000}]
+    set y [$box yMin]
+    set inner [odb::dbNet_create $::eco_block ${name}_eco2_inner]
+    $inner setSigType SIGNAL
+    foreach iterm [$port_net getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    set buffer [odb::dbInst_create $::eco_block [$::eco_db findMaster $master] ${name}_eco2_buffer]
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm X] connect $inner
+        set cell [odb::dbInst_create $::eco_block [$::eco_db findMaster $diode] port_diode_$name]
+        [$cell findITerm A] connect $port_net
+        eco_place $cell $x $y
+    } else {
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm X] connect $port_net
+    }
+    eco_place $buffer $x $y
+    eco_touch $port_net
+    eco_touch $inner
+}

@@ -35,7 +35,33 @@ set pin_neighbours {p_large part_valid seq_restart seq_init}
 foreach port $eco_new_ports {
     eco_port_pin $port [dict get $pin_neighbours $port] 2
 }
+foreach port $eco_new_ports {
+    eco_port_buffer $port sg13g2_buf_2 sg13g2_antennanp
+}
 global_connect
+
+# The new loads take a few old nets over the fanout limit of 8, and the
+# synthesis' buffers are not copied, so buffers fix them. A start cell that
+# the repair resized gets its own master back.
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+set restored 0
+foreach inst [$eco_block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+        set master [lindex [dict get $before $name] 0]
+        if {[[$inst getMaster] getName] ne $master} {
+            $inst swapMaster [$eco_db findMaster $master]
+            incr restored
+        }
+    } elseif {![dict exists $eco_new_names $name]} {
+        eco_place $inst {*}[$inst getLocation]
+        foreach iterm [$inst getITerms] {
+            eco_touch [$iterm getNet]
+        }
+    }
+}
+puts "ECO: $restored start cells given their masters back after repair_design"
 puts "ECO: [llength $eco_new_insts] cells added, [llength $eco_removed] removed"
 
 # Nets that lost every pin go

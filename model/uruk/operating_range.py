@@ -169,3 +169,51 @@ def diagnose(point, seed, index):
             watch.count("denominator below 0", symbol)
     wrong = [sum(a != b for a, b in zip(run["bits"], info)) for run in result["runs"]]
     return watch, result, wrong
+
+
+def read_sweep(path):
+    """Points of a sweep record: (channel, snr, L, T, passes, LAMBDA, P_INIT) -> lost per pass."""
+    points = {}
+    for line in open(path):
+        if line.startswith("#") or not line.strip():
+            continue
+        head, lost = line.split(":")
+        channel, snr, length, training, passes, lambda_setting, p_init = head.split()
+        key = (channel, float(snr), int(length), int(training), int(passes), int(lambda_setting), int(p_init))
+        points[key] = [int(v) for v in lost.split()]
+    if not points:
+        raise ValueError(f"{path}: no sweep points")
+    return points
+
+
+def summary(points, frames):
+    """The sweep's tables and the release 1.2 targets, as lines of text."""
+    lines = []
+    shapes = sorted({(k[0], k[2], k[3], k[4]) for k in points if (k[5], k[6]) == (4, 2)})
+    snrs = sorted({k[1] for k in points if (k[5], k[6]) == (4, 2)})
+    lines.append("Reset settings (LAMBDA 4, P_INIT 2): frames lost of %d in the first and the last pass" % frames)
+    lines.append("channel L   T  passes " + " ".join("%7g" % snr for snr in snrs))
+    for channel, length, training, passes in shapes:
+        cells = []
+        for snr in snrs:
+            lost = points.get((channel, snr, length, training, passes, 4, 2))
+            cells.append("%3d/%-3d" % (lost[0], lost[-1]) if lost else "    -  ")
+        lines.append("%-7s %-3d %-2d %-6d %s" % (channel, length, training, passes, " ".join(cells)))
+
+    high = [(k, v) for k, v in points.items() if (k[5], k[6]) == (4, 2) and k[1] >= 20 and any(v)]
+    worse = [(k, v) for k, v in points.items() if v[-1] > v[0]]
+    settings = [(k, v) for k, v in points.items() if (k[5], k[6]) != (4, 2) and any(v)]
+    lines.append("")
+    lines.append("Target: no frame lost in any pass at 20 dB and above (reset settings): %s" % (
+        "met" if not high else "missed at %d points" % len(high)))
+    for key, lost in sorted(high):
+        lines.append("  %s: %s" % (key, " ".join(map(str, lost))))
+    lines.append("Target: the last pass loses no more frames than the first, at every point: %s" % (
+        "met" if not worse else "missed at %d points" % len(worse)))
+    for key, lost in sorted(worse):
+        lines.append("  %s: %s" % (key, " ".join(map(str, lost))))
+    lines.append("Target: at 30 and 40 dB, LAMBDA 2, 4, 8, 16 and P_INIT 0, 2 lose no frame in any pass: %s" % (
+        "met" if not settings else "missed at %d points" % len(settings)))
+    for key, lost in sorted(settings):
+        lines.append("  %s: %s" % (key, " ".join(map(str, lost))))
+    return lines

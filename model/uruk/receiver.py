@@ -10,13 +10,15 @@ LANES = 2
 
 
 def run_frame(samples, config, lanes=LANES, trace=False, keep_p=False,
-              check_hermitian=None, range_restart=True, observe=None):
+              check_hermitian=None, range_restart=False, observe=None):
     """Process one frame of samples[h][t] with the settings in `config`.
 
     Returns the decoded bytes, the final taps, both LLR memories and, with
     `trace`, one dict per pass and symbol plus the decoder run of each pass.
     `check_hermitian` is called with P (re, im rows) after every symbol.
-    `range_restart` False gives release 1.1, which never restarts P.
+    `range_restart` gives release 1.2's P restart. The default is release
+    1.1, which never restarts P, since the unit benches of releases 1.0 and
+    1.1 call the model with its defaults.
     `observe` is called with (pass, n, P, restarted) after every symbol.
     The frame has the L and T that a buffer latches from `config`.
     """
@@ -73,7 +75,7 @@ def run_frame(samples, config, lanes=LANES, trace=False, keep_p=False,
             # flag from the last update pass, or a denominator below the
             # reciprocal's clamp, which only an indefinite P gives
             dn = lam + sum(xhu_parts)
-            r = recip(dn)
+            r = recip(dn, range_restart)
             restart = range_restart and (flagged or dn < CLAMP)
 
             # derotation and decision

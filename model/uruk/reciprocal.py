@@ -19,9 +19,20 @@ def seed(index):
 SEEDS = tuple(seed(i) for i in range(64))
 
 
-def recip(denominator):
-    """r = recip(Dn) exactly as the hardware computes it."""
-    clamped = max(denominator, CLAMP)
+# release 1.2 takes a denominator below the clamp as this, so that r = 16
+LOW_AS = 1 << 34
+
+
+def recip(denominator, restart=False):
+    """r = recip(Dn) exactly as the hardware computes it.
+
+    With `restart` (release 1.2) a denominator below the clamp is taken as
+    2^34; release 1.1 takes it as the clamp itself.
+    """
+    if restart and denominator < CLAMP:
+        clamped = LOW_AS
+    else:
+        clamped = max(denominator, CLAMP)
     exponent = max(clamped.bit_length() - 16, 7)
     mantissa = clamped >> exponent
     y0 = SEEDS[(mantissa >> 9) % 64]

@@ -44,7 +44,7 @@ read_liberty $platform_lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$sram_name.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_$sram_name.lib
 
 # Netlists, linked flat
-set lane_run [signoff_run $lane_signoff build/lane/final.odb]
+set lane_run [signoff_run $lane_signoff [own_setting OWN_LANE_DB build/lane/final.odb]]
 read_verilog $lane_run/layout/final.v
 if {$level eq "uruk_chip"} {
   set chip_run [signoff_run $chip_signoff [own_setting OWN_CHIP_DB build/chip/final.odb]]

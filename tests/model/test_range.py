@@ -48,7 +48,8 @@ class Restart(unittest.TestCase):
             restarted.append(restart)
             largest.append(max(abs(v) for row in p[0] + p[1] for v in row))
 
-        result = receiver.run_frame(samples, point.config(), observe=observe, trace=True)
+        result = receiver.run_frame(samples, point.config(), observe=observe, trace=True,
+                                     range_restart=True)
         return restarted, largest, check, result
 
     def test_restart_keeps_p_hermitian_and_in_range(self):
@@ -77,7 +78,8 @@ class Restart(unittest.TestCase):
         for name in ("lam16", "w24", "clamp"):
             config, samples = cases.load(case_dir(name))
             restarted = []
-            receiver.run_frame(samples, config, observe=lambda p, n, P, r: restarted.append(r))
+            receiver.run_frame(samples, config, observe=lambda p, n, P, r: restarted.append(r),
+                               range_restart=True)
             self.assertEqual(sum(restarted), 0, name)
 
 
