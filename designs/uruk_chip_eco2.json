@@ -75,14 +75,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=frame128",
-      "+test=t16_f128",
-      "+test=cfo",
-      "+test=t16_reset,t16_l28,test_mode,test_mode_cs",
-      "+test=spi,swap",
-      "+test=reset_ingress,reset_chip,t16_l31",
-      "+test=t16_latch,t16_l24",
-      "+test=reset_core,t16_l32,rst_spi",
+      "+test=frame128,r40_t8",
+      "+test=t16_f128,r40_t16",
+      "+test=cfo,r25_t8",
+      "+test=t16_reset,t16_l28,test_mode,test_mode_cs,restart_reset_chip",
+      "+test=spi,swap,r30_w24",
+      "+test=reset_ingress,reset_chip,t16_l31,restart_reset_ingress",
+      "+test=t16_latch,t16_l24,r25_t16",
+      "+test=reset_core,t16_l32,rst_spi,restart_reset_core",
       "+test=t16_cfo,t16_clamp",
       "+test=fifo,t8_w24,t16_spi,t16_noisy",
       "+test=reset_all +seed=5 +verilator+rand+reset+2 +verilator+seed+5"

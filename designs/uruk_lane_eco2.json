@@ -64,7 +64,15 @@
     ],
     "instance": "dut.g_lane[0].u_lane",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=r40_t8",
+      "+test=r40_t16",
+      "+test=r25_t8",
+      "+test=r25_t16",
+      "+test=r30_w24",
+      "+test=restart_reset_core",
+      "+test=restart_reset_chip",
+      "+test=restart_reset_ingress"
     ]
   },
   "spec": "doc/specification.rst",

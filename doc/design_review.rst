@@ -310,3 +310,146 @@ figures of the runs are in the ECO's run record.
      - low
      - ``rst_n`` sets ``TRAIN_LEN`` to 8; core and ingress reset keep it.
      - Bench run ``t16_reset``.
+
+Functional ECO 2: P restart
+===========================
+
+The change that keeps P in range at high SNR (design specification, "P
+restart") was reviewed twice before its patches were written, each time by
+a fresh reviewer who had the requirements, the design specification, the
+interface specification, the reference model and the written change alone,
+and who ran the model. The first review was of a first version that held
+1 / lambda at 1 after a large word. Its findings R1 to R5 replaced that
+version with the restart. The second review, of the restart, gave S1 to S3.
+Rows N1 to N6 are the cases that the change had to settle from the start.
+The figures of the runs are in the ECO's run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 30 32
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - Words (i, j) and (j, i) sit in different lanes and are scaled in
+       different cycles, so any decision that differs between lanes or
+       within an update pass leaves P not Hermitian.
+     - high
+     - One chip register decides for both lanes, before the symbol whose
+       u pass it changes, and a restart runs a whole symbol in both lanes.
+     - The model's Hermitian check after every symbol of a restarted frame
+       (``tests/model/test_range.py``); the lane, reciprocal and sequencer
+       unit benches; the bench's bit-exact runs.
+   * - N2
+     - P leaves its range first at a diagonal word of one lane (30 dB,
+       frame 0, L 64: word (5,5) of lane 0 at symbol 166), which no lane
+       port shows, and the chip's own values leave their range only once P
+       is indefinite.
+     - high
+     - A lane output ``p_large`` and a lane input ``seq_restart``; the chip
+       ORs the flags into the decision for the next symbol.
+     - The lane unit bench (``p_large`` against the model, words at and
+       beside the bound); the bench's high-SNR cases on RTL and netlists.
+   * - N3
+     - ECO 1 left about 124 um2 of the 53% utilization, one scan flop is
+       68.9 um2 and a lane's cell counts twice.
+     - high
+     - Each level pays back what it adds by downsizing start cells with
+       1.5 ns of setup slack at the slow corner, in place.
+     - ``make eco2-own-area`` and ``eco2-own-area-lane``; the goal
+       ``cells_resized`` of each level.
+   * - N4
+     - Narrowing ``LAMBDA`` or ``P_INIT`` would fail the 1.0 bench's
+       ``spi`` run, which expects 17 to read 16 and 3 to read 2.
+     - medium
+     - The stored ranges and the clamping stay as in release 1.1.
+     - The 1.0 bench's twelve runs on ECO 2's RTL and netlists
+       (``make eco2-own-bench10``); the recorded sweep.
+   * - N5
+     - 128-symbol frames with eight passes would overrun the bench's time.
+     - medium
+     - The bench's cases are 64-symbol frames at most; 128-symbol frames
+       stay in the model's sweep.
+     - The bench's run time in the ECO's record, which is over the aim
+       (listed there).
+   * - N6
+     - A new register at a probed address would fail the 1.0 or ECO 1
+       bench.
+     - low
+     - No register is added.
+     - The 1.0 and ECO 1 benches unchanged on ECO 2's RTL and netlists.
+   * - R1
+     - Under the hold P still turned indefinite: at a pass's last symbol,
+       where x's newest feed-forward entries are zero and u saturates
+       (three-path, 40 dB, L 128, frame 4: eigenvalue -0.149 at symbol 127,
+       Dn -7.6 at 255), under long holds (two-path, 40 dB, frame 3, lost in
+       passes 7 and 8) and at ``LAMBDA`` 2. Frames were lost at the reset
+       settings.
+     - high
+     - The hold was replaced by the restart of P, which the lanes' P-init
+       mode of a frame's first symbol already gives.
+     - The recorded sweep; the review's 34 failing frames, all decoded by
+       the restart in the model.
+   * - R2
+     - The hold's bound (a word grows by at most one factor 1 / lambda)
+       fails for off-diagonal words once P is indefinite (a word went from
+       350,604 to 524,287 in one update).
+     - medium
+     - The specification states the bound for the diagonal of a positive
+       definite P only, and an indefinite P is caught by the denominator.
+     - The sweep; ``tests/model/test_range.py``.
+   * - R3
+     - At ``LAMBDA`` 2 the fraction bits of P run out and P turns indefinite
+       before any word is large (two-path, 40 dB, L 64, ``P_INIT`` 0,
+       frame 5: eigenvalue -0.013 at symbol 380).
+     - medium
+     - A denominator below the clamp also restarts P.
+     - The sweep's ``LAMBDA`` 2 points.
+   * - R4
+     - No bench case reaches the new logic, so its mutants would survive.
+     - medium
+     - New bench cases at 40 and 25 dB that the 1.1 arithmetic loses, and
+       a short ``LAMBDA`` 16 case with restarts, followed by a frame with no
+       reset between.
+     - The bench's new runs, which fail on the 1.1 RTL; mutants.
+   * - R5
+     - The change gave no area figure.
+     - low
+     - The run record gives each level's added and recovered area.
+     - ``make eco2-own-area``.
+   * - S1
+     - After a restart at ``LAMBDA`` 16, u = P x saturates and P turns
+       indefinite while every word is small; the denominator reaches the
+       clamp 12 symbols later, where r = 2 makes w jump (three-path, 30 dB,
+       L 128, ``LAMBDA`` 16, frame 24: lost in every pass).
+     - high
+     - A denominator below the clamp is taken as 2^34, so that r is 16 for
+       the one symbol before the restart.
+     - The sweep's ``LAMBDA`` 16 points; the review's frames 20 to 34 of
+       that point, all decoded in the model.
+   * - S2
+     - No bench case exercises the restart, its carry over a pass boundary
+       or the denominator test.
+     - high
+     - The bench's restart cases (a restart decided at the last symbol of a
+       pass and applied on a training symbol of the next); the denominator
+       test at, below and above 2^22 in the reciprocal unit bench.
+     - The bench's new runs; the reciprocal and sequencer unit benches.
+   * - S3
+     - The chip's new cells exceed the headroom, so the downsizing is
+       required.
+     - low
+     - As N3.
+     - As N3.
+
+Both reviews also worked through cases that showed no fault: the first
+symbol of a frame and of a later pass, a restart on a training symbol and on
+a pass's last symbol, two restarts in a row (a restarted symbol has
+u = 2^P_INIT x and no flag, so it cannot restart again), the order of the
+flag's clear against the decision's load (the denominator enters the
+reciprocal about three cycles into the gain latency, before the update pass
+that clears the flags), the flag's bit patterns, ``P_INIT`` 0, each reset,
+and scan.

@@ -11,8 +11,15 @@ from .uruk.receiver import run_frame
 
 
 def command_cases(args):
-    table = cases.TRAINING_CASES if args.training else cases.CASES
-    out = args.out or os.path.join(*(("eco", "cases") if args.training else ("tests", "cases")))
+    if args.training and args.range:
+        raise SystemExit("--training and --range name different sets")
+    if args.range:
+        table, folder = cases.RANGE_CASES, ("eco", "eco2", "cases")
+    elif args.training:
+        table, folder = cases.TRAINING_CASES, ("eco", "cases")
+    else:
+        table, folder = cases.CASES, ("tests", "cases")
+    out = args.out or os.path.join(*folder)
     names = args.names or sorted(table)
     for name in names:
         if name not in table:
@@ -22,6 +29,19 @@ def command_cases(args):
         length, training = result["shape"]
         print("%-9s L=%d T=%d passes=%d bit errors %d of %d" % (
             name, length, training, config.passes, errors, len(info)))
+        if args.range:
+            print_restart(name, training)
+
+
+def print_restart(name, training):
+    """Bits wrong per pass in both releases, and where P restarts."""
+    wrong_1_1, wrong_1_2, restarts, decisions = cases.restart_record(name)
+    print("  bits wrong per pass: release 1.1 %s, release 1.2 %s" % (
+        " ".join(map(str, wrong_1_1)), " ".join(map(str, wrong_1_2))))
+    for label, symbols in (("decision set at", decisions), ("restarted", restarts)):
+        print("  %s %d symbols: %s" % (label, len(symbols), ", ".join(
+            "pass %d n %d%s" % (p + 1, n, " (training)" if n < training else "")
+            for p, n in symbols) or "none"))
 
 
 def command_run(args):
@@ -38,7 +58,8 @@ def command_check(args):
     """Run a case and compare with its expect_*.hex files."""
     directory = cases.resolve(args.case)
     config, samples = cases.load(directory)
-    result = run_frame(samples, config, lanes=args.lanes)
+    range_restart = os.path.basename(os.path.normpath(directory)) in cases.RANGE_CASES
+    result = run_frame(samples, config, lanes=args.lanes, range_restart=range_restart)
     failed = 0
     training_field = cases.writes_training(directory)
     for name, lines in cases.expected_files(config, result, training_field=training_field).items():
@@ -147,6 +168,8 @@ def main(argv=None):
     p.add_argument("names", nargs="*")
     p.add_argument("--training", action="store_true",
                    help="the T = 16 cases, written to eco/cases")
+    p.add_argument("--range", action="store_true",
+                   help="the P restart cases of release 1.2, written to eco/eco2/cases")
     p.add_argument("--out")
     p.set_defaults(run=command_cases)
 

@@ -25,14 +25,14 @@ $(ECO2)/rtl.stamp: $(ECO2)/rtl.hash
 ECO2_TB_FILES := $(shell find tb -type f | sort)
 
 $(ECO2)/tb.hash: FORCE
-	@$(STAGE_HASH) $@ $(ECO2_TB_FILES) eco/tb.patch $(wildcard eco/eco2/tb.patch)
+	@$(STAGE_HASH) $@ $(ECO2_TB_FILES) eco/tb.patch eco/eco2/tb.patch
 
 $(ECO2)/tb.stamp: $(ECO2)/tb.hash
 	rm -rf $(ECO2)/tb
 	mkdir -p $(ECO2)
 	cp -r tb $(ECO2)/tb
 	patch -s -d $(ECO2) -p1 --no-backup-if-mismatch < eco/tb.patch
-	if [ -f eco/eco2/tb.patch ]; then patch -s -d $(ECO2) -p1 --no-backup-if-mismatch < eco/eco2/tb.patch; fi
+	patch -s -d $(ECO2) -p1 --no-backup-if-mismatch < eco/eco2/tb.patch
 	touch $@
 
 # ---------------------------------------------------------------------------
@@ -157,14 +157,14 @@ ECO2_CHIP_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdce
   $(ECO2_LANE)/final/uruk_lane_typ.lib
 
 $(ECO2_CHIP)/cones.hash: $(ECO2_CHIP)/synth.v $(ECO2_START) FORCE
-	@$(STAGE_HASH) $@ flow/eco2/cones.py eco/vectors.txt $(ECO2_CHIP)/synth.v build/eco1/final/uruk_chip.v \
+	@$(STAGE_HASH) $@ flow/eco2/cones.py eco/eco2/vectors.txt $(ECO2_CHIP)/synth.v build/eco1/final/uruk_chip.v \
 	  build/eco1/final.def $(ECO2_LANE)/final/uruk_lane_typ.lib
 
 $(ECO2_CHIP)/edits.tcl: $(ECO2_CHIP)/cones.hash
 	@mkdir -p $(ECO2_CHIP)/reports $(ECO2_CHIP)/logs
 	/usr/bin/time -f "cones %e s" -a -o $(ECO2_CHIP)/logs/times.txt \
 	  python3 flow/eco2/cones.py --prefix eco2 --new $(ECO2_CHIP)/synth.v --old build/eco1/final/uruk_chip.v \
-	  --def build/eco1/final.def --lib $(ECO2_CHIP_LIBS) --ignore $(ECO1_SCAN_ENDPOINTS) --vectors eco/vectors.txt \
+	  --def build/eco1/final.def --lib $(ECO2_CHIP_LIBS) --ignore $(ECO1_SCAN_ENDPOINTS) --vectors eco/eco2/vectors.txt \
 	  --tcl $@.tmp --report $(ECO2_CHIP)/reports/cones.txt --cut $(ECO2_CHIP)/cut > $(ECO2_CHIP)/logs/cones.log 2>&1 \
 	  || { tail -n 20 $(ECO2_CHIP)/logs/cones.log; exit 1; }
 	mv $@.tmp $@
