@@ -213,10 +213,11 @@ include flow/handoff.mk
 
 # Both levels of release 1.0 from a clean checkout to GDS, the whole
 # sign-off of each, then the own checks, which run to the end and fail if any
-# of them fails; then ECO 1 on the 1.0 chip's database, with its sign-off and
-# own checks
+# of them fails; then ECO 1 on the 1.0 chip's database and ECO 2 on the 1.0
+# lane's and ECO 1's, each with its sign-off and own checks
 .PHONY: signoff
 signoff: SIGNOFF_ARGS = -j 6 --record
 signoff: lane-signoff chip-signoff
 	$(MAKE) -k own
 	$(MAKE) eco1-signoff-after-lane
+	$(MAKE) eco2-signoff

@@ -435,6 +435,22 @@ two-path channel at 12 dB SNR for each setting.
   bits a frame. The host chooses T with ``TRAIN_LEN``. Release 1.0 has T = 8
   fixed, and 8 stays the reset value. The figures come from the run
   "Training length of 8 or 16 symbols" in the run records.
+- High SNR needs the P restart. The recorded sweep of the ECO 2 record (both
+  bench channels at level 0.6, L 64 and 128, T 8 and 16, ``PASSES`` 4 and 8,
+  6 to 40 dB, 20 frames a point) shows the release 1.1 arithmetic losing
+  frames from 24 dB up in the passes after P saturates (19 or 20 of 20 in
+  the last pass from 27 dB up), and release 1.2 losing none from 15 dB up
+  at the reset settings, with the last pass never worse than the first. Below 15 dB the losses are the noise's (at
+  6 dB, 2 to 19 of 20 frames, the same in both releases).
+- ``LAMBDA`` = 16 with ``P_INIT`` = 2 is not supported at 21 dB and above.
+  There P grows by 6.7% a symbol, restarts every 30 symbols or so, and u
+  can saturate a few symbols after a restart, which turns P indefinite while
+  every word is small. In the recorded sweep it lost 1 of 20 frames of 128
+  symbols on the three-path channel at 30 dB (T = 8, every pass), and a run
+  of its own lost 1 of 20 at 6 of 56 points from 21 to 39 dB. The host uses
+  ``P_INIT`` = 0 or a ``LAMBDA`` of 8 or less above 20 dB. Every other
+  ``LAMBDA`` and ``P_INIT`` of the sweep decoded every frame in every pass
+  at 30 and 40 dB.
 
 
 Symbol schedule

@@ -9,18 +9,19 @@ HANDOFF_CHIP := $(CHIP)
 HANDOFF_CHIP_RELEASE := 1.0
 HANDOFF_CHIP_SIGNOFF := $(OWN_CHIP_SIGNOFF)
 HANDOFF_CHIP_CONFIG := signoff/uruk_chip.toml
+HANDOFF_LANE := $(LANE)
 HANDOFF_LANE_RELEASE := 1.0
 HANDOFF_LANE_SIGNOFF := $(OWN_LANE_SIGNOFF)
-export HANDOFF_CHIP HANDOFF_CHIP_RELEASE HANDOFF_CHIP_SIGNOFF HANDOFF_CHIP_CONFIG HANDOFF_LANE_RELEASE \
+export HANDOFF_CHIP HANDOFF_CHIP_RELEASE HANDOFF_CHIP_SIGNOFF HANDOFF_CHIP_CONFIG HANDOFF_LANE HANDOFF_LANE_RELEASE \
   HANDOFF_LANE_SIGNOFF
 
 HANDOFF_LEVELS := uruk_lane uruk_chip
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func scan
 
-HANDOFF_DB_uruk_lane := $(LANE)/final.odb
+HANDOFF_DB_uruk_lane := $(HANDOFF_LANE)/final.odb
 HANDOFF_DB_uruk_chip := $(HANDOFF_CHIP)/final.odb
-HANDOFF_EXTRACTION_uruk_lane := $(LANE)/final/uruk_lane.spef
+HANDOFF_EXTRACTION_uruk_lane := $(HANDOFF_LANE)/final/uruk_lane.spef
 HANDOFF_EXTRACTION_uruk_chip := $(HANDOFF_CHIP)/final/uruk_chip.spef
 HANDOFF_SDC_uruk_lane := flow/lane/uruk_lane.sdc
 HANDOFF_SDC_uruk_chip := flow/chip/uruk_chip.sdc
@@ -40,6 +41,7 @@ HANDOFF_VIEWS := $(HANDOFF)/gds/uruk_chip.gds $(HANDOFF)/gds/uruk_lane.gds \
 handoff: handoff-views handoff-check
 ifeq ($(HANDOFF_CHIP_RELEASE),1.0)
 	$(MAKE) handoff-eco1
+	$(MAKE) handoff-eco2
 endif
 handoff-views: $(HANDOFF)/MANIFEST.tsv
 handoff-check: $(HANDOFF_WORK)/check/passed
@@ -56,15 +58,15 @@ $(HANDOFF)/gds/uruk_chip.gds: $(HANDOFF_CHIP)/final.gds
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(HANDOFF)/gds/uruk_lane.gds: $(LANE)/final.gds
+$(HANDOFF)/gds/uruk_lane.gds: $(HANDOFF_LANE)/final.gds
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(HANDOFF)/lef/uruk_lane.lef: $(LANE)/final/uruk_lane.lef
+$(HANDOFF)/lef/uruk_lane.lef: $(HANDOFF_LANE)/final/uruk_lane.lef
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(HANDOFF)/lib/uruk_lane_%.lib: $(LANE)/final/uruk_lane_%.lib
+$(HANDOFF)/lib/uruk_lane_%.lib: $(HANDOFF_LANE)/final/uruk_lane_%.lib
 	@mkdir -p $(dir $@)
 	cp $< $@
 
@@ -83,7 +85,7 @@ $(HANDOFF)/spef/$(1)_%.spef: $(HANDOFF_DB_$(1)) flow/handoff/spef.sh
 
 $(HANDOFF)/sdc/$(1)_%.sdc: $(HANDOFF_DB_$(1)) $(HANDOFF)/spef/$(1)_slow.spef $(HANDOFF)/lib/uruk_lane_slow.lib \
   $(HANDOFF_SDC_$(1)) flow/handoff/constraints.tcl flow/common/views.tcl flow/chip/setup.tcl
-	$$(call handoff_openroad,flow/handoff/constraints.tcl,constraints_$(1)_$$*,LANE_VIEWS=$(LANE)/final \
+	$$(call handoff_openroad,flow/handoff/constraints.tcl,constraints_$(1)_$$*,LANE_VIEWS=$(HANDOFF_LANE)/final \
 	  HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$* HANDOFF_DB=$(HANDOFF_DB_$(1)) HANDOFF_SPEF=$(HANDOFF)/spef/$(1)_slow.spef \
 	  HANDOFF_LANE_LIB=$(HANDOFF)/lib/uruk_lane_slow.lib HANDOFF_SDC=$(HANDOFF_SDC_$(1)) HANDOFF_OUT=$$@)
 endef
@@ -92,7 +94,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 # Chip timing model, one session a corner
 $(HANDOFF)/lib/uruk_chip_%.lib: $(HANDOFF_DB_uruk_chip) $(HANDOFF)/spef/uruk_chip_%.spef $(HANDOFF)/lib/uruk_lane_%.lib \
   $(HANDOFF_SDC_uruk_chip) flow/handoff/timing_model.tcl flow/common/views.tcl flow/chip/setup.tcl
-	$(call handoff_openroad,flow/handoff/timing_model.tcl,timing_model_uruk_chip_$*,LANE_VIEWS=$(LANE)/final \
+	$(call handoff_openroad,flow/handoff/timing_model.tcl,timing_model_uruk_chip_$*,LANE_VIEWS=$(HANDOFF_LANE)/final \
 	  HANDOFF_CORNER=$* HANDOFF_DB=$(HANDOFF_DB_uruk_chip) HANDOFF_SPEF=$(HANDOFF)/spef/uruk_chip_$*.spef \
 	  HANDOFF_LANE_LIB=$(HANDOFF)/lib/uruk_lane_$*.lib HANDOFF_SDC=$(HANDOFF_SDC_uruk_chip) HANDOFF_OUT=$@)
 
@@ -133,3 +135,13 @@ HANDOFF_ECO1 := HANDOFF=build/handoff_eco1 HANDOFF_WORK=build/handoff_eco1_work 
 .PHONY: handoff-eco1 handoff-eco1-views handoff-eco1-check handoff-eco1-bad
 handoff-eco1 handoff-eco1-views handoff-eco1-check handoff-eco1-bad:
 	$(MAKE) $(subst -eco1,,$@) $(HANDOFF_ECO1)
+
+# ECO 2: both levels from the ECO's final databases, into folders of their
+# own, checked against the ECO's sign-off runs
+HANDOFF_ECO2 := HANDOFF=build/handoff_eco2 HANDOFF_WORK=build/handoff_eco2_work HANDOFF_CHIP=$(ECO2_CHIP) \
+  HANDOFF_CHIP_RELEASE="ECO 2" HANDOFF_CHIP_SIGNOFF=$(ECO2_CHIP_SIGNOFF_OUT) HANDOFF_CHIP_CONFIG=signoff/uruk_chip_eco2.toml \
+  HANDOFF_LANE=$(ECO2_LANE) HANDOFF_LANE_RELEASE="ECO 2" HANDOFF_LANE_SIGNOFF=$(ECO2_LANE_SIGNOFF_OUT)
+
+.PHONY: handoff-eco2 handoff-eco2-views handoff-eco2-check handoff-eco2-bad
+handoff-eco2 handoff-eco2-views handoff-eco2-check handoff-eco2-bad:
+	$(MAKE) $(subst -eco2,,$@) $(HANDOFF_ECO2)

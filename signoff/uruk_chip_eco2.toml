@@ -47,12 +47,13 @@ model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x16
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
-# The routed lane, with its views from the final database
+# The ECO 2 lane, with its views from its final database
 [[macro]]
 name = "uruk_lane"
 lef = "build/eco2/lane/final/uruk_lane.lef"
 lib = { slow = "build/eco2/lane/final/uruk_lane_slow.lib", typical = "build/eco2/lane/final/uruk_lane_typ.lib", fast = "build/eco2/lane/final/uruk_lane_fast.lib" }
 gds = "build/eco2/lane/final.gds"
+report = "build/signoff/uruk_lane_eco2_full/report.json"
 
 # Clocks and ports beyond the specification's budgets
 
@@ -107,21 +108,22 @@ reason = "the output pads drive the 10 pF board load that the specification give
 
 # The ECO's own targets
 
-# The change needs tens to a few hundred cells: the new flops, the moved
-# nets' new drivers and the endpoints' cones.
+# The change needs tens of cells: the restart decision and its control
+# flop, the denominator's new clamp and the repair buffers.
 [[goal]]
 figure = "cells_added"
-max = 400
+max = 200
 
 [[goal]]
 figure = "cells_removed"
-max = 400
+max = 200
 
-# Unchanged cells stay where they are and keep their masters.
+# Start cells stay where they are; some keep their place with a smaller
+# master, to pay back the added area (44 downsized for 254 um2 added).
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 0
+max = 100

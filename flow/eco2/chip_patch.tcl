@@ -120,7 +120,7 @@ foreach net [$eco_block getNets] {
 }
 puts "ECO: wires of $trunk_nets nets of the trunk's rule taken out"
 set extra_pins [chip_port_pins_out]
-chip_fill_and_route build/eco2/chip/reports/patch_drc.rpt
+eco_fill_and_route build/eco2/chip/reports/patch_drc.rpt
 chip_port_pins_back $extra_pins
 check_antennas -report_file build/eco2/chip/reports/patch_antennas.log
 global_connect

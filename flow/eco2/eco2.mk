@@ -25,7 +25,7 @@ $(ECO2)/rtl.stamp: $(ECO2)/rtl.hash
 ECO2_TB_FILES := $(shell find tb -type f | sort)
 
 $(ECO2)/tb.hash: FORCE
-	@$(STAGE_HASH) $@ $(ECO2_TB_FILES) eco/tb.patch eco/eco2/tb.patch
+	@$(STAGE_HASH) $@ $(ECO2_TB_FILES) eco/tb.patch eco/eco2/tb.patch eco/eco2/unit.patch
 
 $(ECO2)/tb.stamp: $(ECO2)/tb.hash
 	rm -rf $(ECO2)/tb
@@ -33,6 +33,7 @@ $(ECO2)/tb.stamp: $(ECO2)/tb.hash
 	cp -r tb $(ECO2)/tb
 	patch -s -d $(ECO2) -p1 --no-backup-if-mismatch < eco/tb.patch
 	patch -s -d $(ECO2) -p1 --no-backup-if-mismatch < eco/eco2/tb.patch
+	patch -s -d $(ECO2) -p1 --no-backup-if-mismatch < eco/eco2/unit.patch
 	touch $@
 
 # ---------------------------------------------------------------------------

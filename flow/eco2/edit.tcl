@@ -71,6 +71,64 @@ proc eco_inst_create {name master x y pins} {
     eco_place $inst $x $y
 }
 
+proc eco_net_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
+# A clock leaf that the new flop would take over the kit's fanout limit of 8
+# gives it to the nearest sibling leaf, a buffer on the same parent net,
+# that has a sink to spare.
+proc eco_clock_leaf {inst x y} {
+    set clock [[$inst findITerm CLK] getNet]
+    if {[eco_net_loads $clock] <= 8} {
+        return $clock
+    }
+    set driver ""
+    foreach iterm [$clock getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq ""} {
+        error "ECO: clock net [$clock getName] has no driver"
+    }
+    set parent [[$driver findITerm A] getNet]
+    set best ""
+    set best_distance 0
+    foreach iterm [$parent getITerms] {
+        set sibling [$iterm getInst]
+        if {[$iterm isOutputSignal] || $sibling eq $driver} {
+            continue
+        }
+        set output [$sibling findITerm X]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set leaf [$output getNet]
+        if {[eco_net_loads $leaf] >= 8} {
+            continue
+        }
+        lassign [$sibling getLocation] sx sy
+        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "ECO: no leaf beside [$clock getName] with a sink to spare for [$inst getName]"
+    }
+    puts "ECO: [$inst getName] on [$best getName], since [$clock getName] has 8 sinks"
+    eco_attach $inst CLK $best
+    return $best
+}
+
 # An added register is stitched into the chain just ahead of the nearest
 # flop on its own clock leaf, so that the shift hop stays on one leaf.
 proc eco_register_create {name master x y pins} {
@@ -79,7 +137,7 @@ proc eco_register_create {name master x y pins} {
         eco_attach $inst $pin [eco_net $net]
     }
     eco_place $inst $x $y
-    set clock [[$inst findITerm CLK] getNet]
+    set clock [eco_clock_leaf $inst $x $y]
     set best ""
     set best_distance 0
     foreach iterm [$clock getITerms] {
@@ -359,4 +417,70 @@ proc eco_port_buffer {name master diode} {
     eco_place $buffer $x $y
     eco_touch $port_net
     eco_touch $inner
+}
+
+# Nets named in a detailed-route DRC report
+proc eco_drc_nets {report} {
+    set nets [dict create]
+    if {![file exists $report]} {
+        return {}
+    }
+    set stream [open $report]
+    while {[gets $stream line] >= 0} {
+        foreach {whole name} [regexp -all -inline {net:(\S+)} $line] {
+            dict set nets $name 1
+        }
+    }
+    close $stream
+    return [dict keys $nets]
+}
+
+proc eco_drc_count {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set stream [open $report]
+    set count [regexp -all {violation type} [read $stream]]
+    close $stream
+    return $count
+}
+
+# Fill, detailed routing, and rounds for what is left
+# A new cell under a dense stretch of old Metal2 can leave shorts that the
+# router does not clear by itself, since it keeps the old wires (the first
+# routing of this patch held 25 shorts for twenty iterations). Each round
+# takes out the wires of every net that the DRC report names and routes
+# them again; the antenna rounds follow, as in the chip's own stages.
+proc eco_fill_and_route {report} {
+    filler_placement $::chip_fill_cells
+    check_placement -verbose
+    set route_args [list -output_drc $report -verbose 1]
+    detailed_route {*}$route_args -droute_end_iter 20
+    for {set round 0} {$round < 3 && [eco_drc_count $report] > 0} {incr round} {
+        set names [eco_drc_nets $report]
+        puts "ECO: route round [expr {$round + 1}], [eco_drc_count $report] violations on [llength $names] nets"
+        global_route -start_incremental
+        foreach name $names {
+            set net [$::eco_block findNet $name]
+            if {$net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        global_route -end_incremental
+        detailed_route {*}$route_args -droute_end_iter 20
+    }
+    if {[eco_drc_count $report] > 0} {
+        error "ECO: [eco_drc_count $report] routing violations left, see $report"
+    }
+    for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+        remove_fillers
+        repair_antennas sg13g2_antennanp -iterations 1
+        filler_placement $::chip_fill_cells
+        global_connect
+        detailed_route {*}$route_args -droute_end_iter 64
+    }
 }

@@ -5,7 +5,8 @@ handoff=$1
 output=$2
 work=$3
 chip=${HANDOFF_CHIP:-build/chip}
-declare -A database=([uruk_lane]=build/lane/final.odb [uruk_chip]=$chip/final.odb)
+lane=${HANDOFF_LANE:-build/lane}
+declare -A database=([uruk_lane]=$lane/final.odb [uruk_chip]=$chip/final.odb)
 
 # The flat clock script reads a sign-off run's layout and parasitics, so the
 # hand-off views are laid out as one for each level.

@@ -1,0 +1,121 @@
+ECO 2: P restart on release 1.1
+===============================
+
+ECO 2 keeps the RLS update in range at high SNR (design specification, "P
+restart"). Release 1.1 lost two-path frames at 30 dB after the second pass
+while 20 and 25 dB decoded, which a receiver that loses frames as the
+channel gets better cannot ship. The change is made on the released
+layouts: the lane on its 1.0 final database, the chip on ECO 1's. ``make
+eco2`` runs its stages in ``build/eco2``.
+
+Diagnosis
+---------
+
+``python3 -m model diagnose`` runs one frame with every saturation of the
+lanes counted and prints P's largest diagonal word, its smallest and largest
+eigenvalue and its largest word after every symbol
+(``runs/eco2/diagnosis.txt``). Frame 0 of seed 1, two-path channel at
+30 dB, L 64, T 8, the reset settings, release 1.1 arithmetic::
+
+    symbol pass   n  largest diagonal (row)  smallest eigenvalue  largest eigenvalue  largest word
+         0    1   0             4.063 ( 4)              0.48122               4.064         66574
+       128    3   0            21.672 ( 5)              0.00696              28.310        355068
+       160    3  32            29.858 ( 5)              0.00669              44.332        489197
+       166    3  38            32.000 ( 5)             -0.01237              48.037        524287
+       176    3  48            26.422 ( 1)           -932.87884             232.588        524287
+    first saturation, as symbols since P was set:
+      P                    symbol 166 (pass 3, n 38)
+      denominator below 0  symbol 175 (pass 3, n 47)
+      u                    symbol 176 (pass 3, n 48)
+      product              symbol 176 (pass 3, n 48)
+      gain                 symbol 176 (pass 3, n 48)
+    saturations per pass:
+      pass 3: P 27457, denominator below 0 14, gain 757, product 14847, u 884, weight 755
+
+P is set once a frame and carries over the passes. Its largest diagonal
+word grows by about 1.3% a symbol while the smallest eigenvalue stays
+positive, and the first saturation of any kind is that word, at symbol 166.
+P turns indefinite in the same symbol, the denominator goes below 0 nine
+symbols later, and u, the products and the gain follow. The direction that
+grows is one that x hardly excites: at high SNR the noise alone excites it,
+and P tends to (1 - lambda) / sigma^2 there, 43 at 30 dB against the word's
+32. The symbol of the first saturation falls as the SNR rises (L 128, eight
+passes: none at 20 dB, 524 at 25 dB, 174 at 30 dB; at 35 and 40 dB a 21-bit
+product saturates first, at the pass's last symbol, where x's newest
+feed-forward entries are zero). The hypothesis that P grows in unexcited
+directions until it saturates holds.
+
+Three fixes
+-----------
+
+1. A range hold, commit 3ba6de6: a lane flag for a P word outside +-24, and
+   1 / lambda held at 1 for the next update pass. The first design review
+   showed P still turning indefinite under the hold (at a pass's last
+   symbol, under long holds, and at ``LAMBDA`` 2 through lost precision),
+   with frames lost at the reset settings (design review, R1 to R5). Its
+   sweep was stopped when the review came back.
+2. A P restart, commit 5348471: the flag, or a denominator below the clamp,
+   restarts P = 2^P_INIT I a symbol later and keeps w. It decoded the first
+   review's 34 failing frames in the model. The second review found frames
+   lost after a restart at ``LAMBDA`` 16, where u saturates while every word
+   is small and the denominator reaches the clamp 12 symbols later with
+   r = 2 (S1).
+3. The restart with a denominator below the clamp taken as 2^34, so r is 16
+   for that symbol, commit 4f6d4a2. It decoded the second review's frames 20
+   to 34 of the failing point and the first review's frames, 61 of 61.
+
+The third is the design. A hardware restart a symbol earlier needs the flag
+of update n - 1 before the u pass of n starts, which the bank's single port
+leaves no cycle for.
+
+Sweep before and after
+----------------------
+
+``python3 -m model sweep`` runs both bench channels at level 0.6, L 64 and
+128, T 8 and 16, ``PASSES`` 4 and 8 from 6 to 40 dB at the reset settings,
+and ``LAMBDA`` 2, 4, 8, 16 with ``P_INIT`` 0 and 2 at 30 and 40 dB, 20
+frames a point (frames 0 to 19 of seed 1), 336 points in all;
+``python3 -m model summary`` prints the tables below and the targets. The
+records are ``runs/eco2/sweep_1_1.txt`` and ``sweep_1_2.txt``.
+
+Frames lost of 20 in the last pass, reset settings, eight passes (at these
+settings the first pass lost the same frames in both releases, at 6 to 12 dB
+only):
+
+======= === == ======== ======== ======== ======== ======== ======== ========
+channel L   T  6 dB     12 dB    21 dB    24 dB    27 dB    30 dB    40 dB
+======= === == ======== ======== ======== ======== ======== ======== ========
+three   64  8  15 / 15  1 / 1    0 / 0    10 / 0   20 / 0   20 / 0   20 / 0
+three   128 8  18 / 18  1 / 1    0 / 0    0 / 0    20 / 0   20 / 0   20 / 0
+two     64  8  12 / 12  0 / 0    0 / 0    14 / 0   20 / 0   20 / 0   20 / 0
+two     128 8  12 / 12  0 / 0    0 / 0    0 / 0    20 / 0   20 / 0   20 / 0
+two     128 16 9 / 9    0 / 0    0 / 0    0 / 0    20 / 0   20 / 0   20 / 0
+======= === == ======== ======== ======== ======== ======== ======== ========
+
+Each cell gives release 1.1 / release 1.2. The targets, as the summary
+prints them:
+
+============================================================ =============== ===================
+target                                                       release 1.1     release 1.2
+============================================================ =============== ===================
+no frame lost in any pass at 20 dB and above, reset settings missed at 100   met
+                                                             of 208 points
+the last pass loses no more frames than the first            missed at 179   met
+                                                             of 336 points
+at 30 and 40 dB, every ``LAMBDA`` and ``P_INIT`` of the grid missed at 111   missed at 1 of 128:
+decodes 20 frames in every pass                              of 128 points   three-path, 30 dB,
+                                                                             L 128, T 8,
+                                                                             ``LAMBDA`` 16,
+                                                                             ``P_INIT`` 2, frame 13
+============================================================ =============== ===================
+
+Frame 13 of that point restarts every 30 symbols or so; at symbols 72 to 80
+u saturates after a restart and P turns indefinite (smallest eigenvalue
+-0.23 to -31.5) while every word is below 13, and the frame is lost from
+the first pass. A run of its own at that setting (``python3 -m model range
+--lambda 16 --p-init 2``, both channels, L 64 and 128, T 8 and 16, eight
+passes, 21 to 39 dB, 20 frames) lost 1 of 20 frames at 6 of its 56 points,
+and with ``P_INIT`` 0 none at any point. This target stays missed after the
+three fixes above. The design specification's "Operating range" gives the
+host the rule: ``LAMBDA`` 16 with ``P_INIT`` 2 is not supported above
+20 dB.
