@@ -29,6 +29,7 @@ port                dir   bits function
 ``seq_start``       in    1    pulse: the u pass of a symbol starts
 ``seq_init``        in    1    with ``seq_start``: first symbol of a frame
 ``seq_p_init``      in    3    with ``seq_start``: P = 2^p_init I when initializing
+``seq_restart``     in    1    with ``seq_start``: P-init mode with w kept (ECO 2)
 ``seq_update``      in    1    pulse: the update pass starts
 ``seq_row_base``    in    5    global index of local row 0
 ``seq_tap_read``    in    1    pulse: return w of ``seq_tap_row`` on ``uo_``
@@ -49,7 +50,17 @@ port                dir   bits function
 ``uo_tap``          out   1    pulse: w of the requested tap row
 ``uo_re``           out   16   u_i (2^-12) or w_i (2^-13)
 ``uo_im``           out   16
+``p_large``         out   1    range flag: a P word outside +-3 2^17 written (ECO 2)
 =================== ===== ==== ===================================================
+
+The range flag (ECO 2, design specification, "P restart") is a flop. It
+rises in the cycle after a bank write cycle whose word has a part outside
+-393216 to 393215, and falls in the cycle after the lane registers
+``seq_update``, ``seq_init`` or ``seq_restart`` or is cleared; two cycles
+after the pin, since the lane registers them first. The reciprocal unit
+reads both lanes' flags when a symbol's denominator enters its first stage,
+three cycles into the gain latency, before the update pass that clears
+them.
 
 Timing, for a u pass started by ``seq_start`` in cycle S:
 
@@ -223,6 +234,11 @@ signals                           from, to                 function
                                                            ``bc_u_start`` with ``gain_valid``
 ``set_lambda``, ``inv_start``,    sequencer, reciprocal    settings latched at frame start;
 ``r_valid``                                                1 / lambda at ``inv_start``
+``p_restart``                     reciprocal, sequencer    restart decision for the next symbol,
+                                                           which the sequencer sends as
+                                                           ``seq_restart`` with ``seq_start``
+                                                           (ECO 2)
+``p_large``                       lanes, reciprocal        each lane's range flag (ECO 2)
 ``set_pll_k1``, ``set_pll_k2``,   sequencer, phase loop    frame and pass starts, symbol index;
 ``frame_begin``, ``pass_start``,                           ``phase_valid`` when theta_{n+1} is
 ``sym_index``, ``pass_first``,                             ready

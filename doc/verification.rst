@@ -635,3 +635,79 @@ The times are wall-clock seconds of that run on a machine shared with other
 jobs, which is why ``pass_count`` took longer than the 561 s given above. The
 covers of ``wr_full`` and ``dec_done`` and the bounded check with a
 single-cycle clear are not part of the target.
+
+ECO 2
+=====
+
+ECO 2's bench is ECO 1's with ``eco/eco2/tb.patch`` applied, in
+``build/eco2/tb``. It keeps every test of ECO 1's bench, with the same
+printed lines, and adds the cases of ``RANGE_CASES`` that the model writes
+into ``eco/eco2/cases`` (``python3 -m model cases --range``, which also
+prints each case's bits wrong per pass in both releases and where P
+restarts). Each is a frame that the release 1.1 arithmetic loses and that
+release 1.2 decodes in every pass, and each test compares every byte, tap
+and LLR with the model:
+
+=========================== ==================================================
+test                        what it shows
+=========================== ==================================================
+``r40_t8``, ``r40_t16``     64 symbols, four passes, 40 dB, T = 8 and 16:
+                            1.1 loses 25 and 30, 17 and 24 bits in passes 3
+                            and 4; restarts in passes 2 and 4
+``r25_t8``, ``r25_t16``     64 symbols, eight passes, 25 dB: 1.1 loses passes
+                            5 to 8; in ``r25_t16`` both restarts fall on
+                            training symbols
+``r30_w24``                 ``r30_l32`` (32 symbols, three passes, 30 dB,
+                            ``LAMBDA`` 16): the decision is set at the last
+                            symbol of every pass and P restarts at symbol 0
+                            of passes 2 and 3; then ``w24`` with no reset
+                            between
+``restart_reset_chip``,     ``rst_n``, the core reset and the ingress reset,
+``restart_reset_core``,     each in the stretch of ``r30_l32`` where the
+``restart_reset_ingress``   model has the decision set (placed from the
+                            measured busy cycles of one frame, with a guard
+                            that fails when the stretch is missed), then the
+                            first access after the reset and a frame that
+                            must match the model
+=========================== ==================================================
+
+The pins cannot show which event cleared the decision: a frame's first
+symbol resets P, the range flags and w anyway, so a decision left over from
+a reset or an earlier frame changes nothing that the pins see. The unit
+benches cover each clear. The new tests are folded into runs 2 to 9, and
+all twelve runs passed on the ECO's RTL. Each new test fails on the release
+1.1 RTL, every wrong byte being the 1.1 model's. The runs take 92 to 121 s
+together, against ECO 1's 63 s and the 40 s that sign-off's help gives;
+20 s of that are the four required 64-symbol cases. The lane's configuration
+runs the workload and each new test in runs of their own.
+
+The patched unit benches (``eco/eco2/unit.patch``, ``bash
+build/eco2/tb/unit/run_all.sh``) check the lane's ``p_large`` against the
+model in every cycle, words just inside and outside the bound in both parts,
+a restarted symbol with both banks filled with random words beforehand (one
+read of word 0, 512 writes, w kept), the reciprocal's ``p_restart`` for each
+flag alone, both and none, a denominator at, just below and just above
+2^22 (r = 16 below), its clears by ``clear`` and ``inv_start``, and the
+sequencer's ``seq_restart``, including a restart decided at a pass's last
+symbol and applied at the next pass's first. They use three model frames
+(``high_snr``, ``range_low`` with a denominator below the clamp at symbol
+142, ``range_pass``). 34 one-line edits of the RTL, in copies outside the
+repository, were each caught but one: a lane that tests only the real part
+of a word passes on the model frames and fails on the hand-made bound
+frame alone. ECO 1's unit benches pass on ECO 1's RTL, since the model keeps
+release 1.1's arithmetic by default.
+
+In CI at commit 90795d9 the ECO 2 bench reached 99.59% of lines and 98.98%
+of branches and caught 27 of 30 mutants over all modules and 17 of 20 in
+control logic, with one of each proved equivalent. One drawn mutant lies in
+the new logic (``p_restart`` stuck at 1 in the sequencer), and the workload
+catches it. Survivors 5, 15, 94, 96 and 97 lie in the 1.0 RTL
+(``spi_registers.sv`` 326 and 341, ``reciprocal.sv`` 228, ``phase_loop.sv``
+260 and 400 of the patched copy), the lines argued above. Survivor 9 is the
+lost reset of the lane's ``start_init`` register, which the patch moved into
+the draw. That register is loaded from the
+registered ``seq_init`` in every cycle, and each of its loads (the u pass's
+P-init select, ``w_clear``, the flag's clear) is gated by ``start``, which
+is reset, or acts on ``p_large``, which is reset too, so its value while
+``rst_n`` is low reaches no output. This rests on that reading of the RTL,
+not on a proof.

@@ -119,3 +119,70 @@ and with ``P_INIT`` 0 none at any point. This target stays missed after the
 three fixes above. The design specification's "Operating range" gives the
 host the rule: ``LAMBDA`` 16 with ``P_INIT`` 2 is not supported above
 20 dB.
+
+Stages
+------
+
+======================== ==========================================================
+stage                    what it does
+======================== ==========================================================
+``rtl``, ``tb``          copies of ``rtl/`` and ``tb/`` with ECO 1's patches, then
+                         ``eco/eco2/rtl.patch``, ``tb.patch`` and ``unit.patch``
+``lane synth``           the 1.0 lane's ORFS synthesis, on the patched RTL
+``lane cones``,          ``flow/eco2/cones.py`` (ECO 1's script, with new ports and
+``lane formal``          new block pins) and the cut proof by ABC's ``cec``
+``lane patch``           the edits on the 1.0 lane's ``final.odb``; the new ports'
+                         pins, buffers and diode; fanout buffers; start cells
+                         downsized in place; the changed nets routed again
+``lane final``, views    final database, netlist, SPEF, GDS, abstract and the
+                         three Liberty views, one corner a session
+``chip synth``           the chip's ORFS synthesis on the patched RTL and the
+                         ECO 2 lane's views
+``chip cones``,          as for the lane, with ``eco/eco2/vectors.txt``
+``chip formal``
+``chip patch``           ECO 1's final DEF read onto the new lane view (a master
+                         in a database takes no new pin), then as for the lane
+``chip repair``,         ECO 1's repair and final stages, and its GDS
+``final``, ``stream``
+======================== ==========================================================
+
+The chip is read from ECO 1's final DEF because OpenDB freezes a master
+once its LEF is read and ``swapMaster`` refuses one with more pins. ECO 1's
+final DEF, read onto the 1.0 views and written out again, came back byte for
+byte but the date line.
+
+Lane
+----
+
+The new synthesis has 19,016 cells (1.0: 18,844). ``cones.py`` found 11 of
+7,022 endpoints changed, two added registers (``p_large`` and
+``start_restart``) and the two new ports, and the cut proof passed. The
+patch stage added 28 cells (the two flops, 18 cells of logic, the new ports'
+two buffers and one diode, five buffers for nets that the new loads took
+over the fanout limit of 8) and removed 2; the antenna round added a diode.
+The new flops went on sibling clock leaves, since theirs had 8 sinks
+already (``clknet_leaf_63`` and ``71`` of ``clk_regs``, to ``64`` and
+``74``), and each into the lane's own chain segment. The added area,
+313.89 um2, was paid back by 182 start cells downsized one drive step in
+place, with at least 1.5 ns of setup slack at the slow corner each
+(335.66 um2 recovered, listed in ``build/eco2/lane/reports/resized.txt``).
+
+========================= ================ ================
+lane figure               1.0              ECO 2
+========================= ================ ================
+cell area                 339,280 um2      339,264 um2
+setup, slow               +0.258 ns        +0.231 ns
+hold, fast                +0.045 ns        +0.050 ns
+power, workload           14.16 mW         14.17 mW
+static IR drop            0.022%           0.022%
+clock latency, skew       1.540, 0.418 ns  1.542, 0.424 ns
+========================= ================ ================
+
+The lane's whole sign-off of the ECO gave ``SIGNOFF PASS uruk_lane_eco2:
+30 passed; not applicable: rebuilt, levels, faults, record``, with 27 cells
+added, 2 removed, 182 resized and none moved, 644 nets routed again, and its
+bench of nine runs, gatesim 18 of 18, coverage 100% of lines and branches
+and mutants 86.7% and 75%. A first sign-off had failed ``electrical`` on
+the two clock leaves at 9 sinks, and one before it ``port_buffers`` and
+``frozen`` ``pin_order``, which the patch stage and the ``[frozen]`` table
+now handle.

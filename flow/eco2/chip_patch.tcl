@@ -61,6 +61,15 @@ foreach inst [$eco_block getInsts] {
         lappend locked $inst
     }
 }
+# The new cells land among the shared datapath's dense rows, where the
+# first routings of this patch left Metal2 shorts between the vias on their
+# pins and their neighbours', which ripping up the nets did not clear (two
+# sites of padding left 17). Four sites on each side give their pins room.
+set padded {}
+foreach inst $eco_new_insts {
+    lappend padded [$inst getName]
+}
+set_placement_padding -instances [get_cells $padded] -left 4 -right 4
 detailed_placement -max_displacement {400 100}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -119,8 +128,79 @@ foreach net [$eco_block getNets] {
     }
 }
 puts "ECO: wires of $trunk_nets nets of the trunk's rule taken out"
+# Routing rounds
+# Ripping up the nets that the DRC report names did not clear this patch's
+# last Metal2 faults, since the other side of each is a wire that the
+# report does not name. Each round here takes out the wires of every net
+# on the cells within 5 um of a fault, then routes them again.
+proc chip_eco_fault_nets {report margin} {
+    set boxes [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} \
+        [read [set stream [open $report]]]]
+    close $stream
+    set nets [dict create]
+    set windows {}
+    foreach {whole x0 y0 x1 y1} $boxes {
+        lappend windows [list [ord::microns_to_dbu [expr {$x0 - $margin}]] [ord::microns_to_dbu [expr {$y0 - $margin}]] \
+            [ord::microns_to_dbu [expr {$x1 + $margin}]] [ord::microns_to_dbu [expr {$y1 + $margin}]]]
+    }
+    foreach inst [$::eco_block getInsts] {
+        set box [$inst getBBox]
+        foreach window $windows {
+            lassign $window wx0 wy0 wx1 wy1
+            if {[$box xMax] < $wx0 || [$box xMin] > $wx1 || [$box yMax] < $wy0 || [$box yMin] > $wy1} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set nets [$net getName] $net
+                }
+            }
+        }
+    }
+    foreach name [eco_drc_nets $report] {
+        set net [$::eco_block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets $name $net
+        }
+    }
+    return $nets
+}
+
+proc chip_eco_route {report} {
+    filler_placement $::chip_fill_cells
+    check_placement -verbose
+    set route_args [list -output_drc $report -verbose 1]
+    detailed_route {*}$route_args -droute_end_iter 12
+    for {set round 0} {$round < 3 && [eco_drc_count $report] > 0} {incr round} {
+        set nets [chip_eco_fault_nets $report 5.0]
+        puts "ECO: route round [expr {$round + 1}], [eco_drc_count $report] violations, wires of\
+            [dict size $nets] nets near them taken out"
+        global_route -start_incremental
+        dict for {name net} $nets {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        global_route -end_incremental
+        detailed_route {*}$route_args -droute_end_iter 20
+    }
+    if {[eco_drc_count $report] > 0} {
+        write_db build/eco2/chip/patch_unrouted.odb
+        error "ECO: [eco_drc_count $report] routing violations left, see $report and patch_unrouted.odb"
+    }
+    for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+        remove_fillers
+        repair_antennas sg13g2_antennanp -iterations 1
+        filler_placement $::chip_fill_cells
+        global_connect
+        detailed_route {*}$route_args -droute_end_iter 64
+    }
+}
+
 set extra_pins [chip_port_pins_out]
-eco_fill_and_route build/eco2/chip/reports/patch_drc.rpt
+chip_eco_route build/eco2/chip/reports/patch_drc.rpt
 chip_port_pins_back $extra_pins
 check_antennas -report_file build/eco2/chip/reports/patch_antennas.log
 global_connect

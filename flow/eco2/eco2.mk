@@ -336,3 +336,9 @@ eco2-own-fourstate: eco2-rtl
 eco2-own-fill-timing:
 	OWN_CHIP_DB=$(ECO2_CHIP)/final.odb OWN_FILL_GDS=$(ECO2_CHIP)/final.gds OWN_LANE_DB=$(ECO2_LANE)/final.odb \
 	  OWN_CHIP_SIGNOFF=$(ECO2_CHIP_SIGNOFF_OUT) OWN_FILL_OUT=$(ECO2_OWN)/fill scripts/own/fill_timing.sh
+
+# The stricter antenna deck of the kit's notes, once on the chip's GDS; it
+# reports what it marks and judges nothing (ratios up to 220 may stand)
+.PHONY: eco2-antenna-strict
+eco2-antenna-strict:
+	scripts/own/antenna_strict.sh $(ECO2_CHIP)/final.gds uruk_chip $(ECO2_OWN)/antenna

@@ -82,51 +82,88 @@ proc eco_net_loads {net} {
 }
 
 # A clock leaf that the new flop would take over the kit's fanout limit of 8
-# gives it to the nearest sibling leaf, a buffer on the same parent net,
-# that has a sink to spare.
+# gives it to the nearest leaf of scan flops with a sink to spare among the
+# leaves of the same parent buffer, else of the same grandparent, and so on
+# up to eight levels, so that its latency stays near that of its neighbours.
+# The chip's leaves hold 8 flops each, so there it can take several levels.
+proc eco_net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc eco_leaves_below {net depth} {
+    set leaves {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set output [$inst findITerm X]
+        if {$output eq "NULL" || [$output getNet] eq "NULL" || ![string match sg13g2_buf* [[$inst getMaster] getName]]} {
+            continue
+        }
+        if {$depth == 0} {
+            lappend leaves [$output getNet]
+        } else {
+            lappend leaves {*}[eco_leaves_below [$output getNet] [expr {$depth - 1}]]
+        }
+    }
+    return $leaves
+}
+
+# A leaf that clocks scan flops only, none of them a synchronizer, as the
+# chain stitch below needs
+proc eco_scan_leaf {net} {
+    set flops 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![string match sg13g2_sdfrbpq* [[$inst getMaster] getName]] || [string match *sync* [$inst getName]]} {
+            return 0
+        }
+        incr flops
+    }
+    return [expr {$flops > 0}]
+}
+
 proc eco_clock_leaf {inst x y} {
     set clock [[$inst findITerm CLK] getNet]
     if {[eco_net_loads $clock] <= 8} {
         return $clock
     }
-    set driver ""
-    foreach iterm [$clock getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
+    set above $clock
+    for {set level 1} {$level <= 8} {incr level} {
+        set driver [eco_net_driver $above]
+        if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+            break
+        }
+        set above [[$driver findITerm A] getNet]
+        set best ""
+        set best_distance 0
+        foreach leaf [eco_leaves_below $above [expr {$level - 1}]] {
+            if {$leaf eq $clock || [eco_net_loads $leaf] >= 8 || ![eco_scan_leaf $leaf]} {
+                continue
+            }
+            lassign [[eco_net_driver $leaf] getLocation] lx ly
+            set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+        if {$best ne ""} {
+            puts "ECO: [$inst getName] on [$best getName], since [$clock getName] has 8 sinks"
+            eco_attach $inst CLK $best
+            return $best
         }
     }
-    if {$driver eq ""} {
-        error "ECO: clock net [$clock getName] has no driver"
-    }
-    set parent [[$driver findITerm A] getNet]
-    set best ""
-    set best_distance 0
-    foreach iterm [$parent getITerms] {
-        set sibling [$iterm getInst]
-        if {[$iterm isOutputSignal] || $sibling eq $driver} {
-            continue
-        }
-        set output [$sibling findITerm X]
-        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-            continue
-        }
-        set leaf [$output getNet]
-        if {[eco_net_loads $leaf] >= 8} {
-            continue
-        }
-        lassign [$sibling getLocation] sx sy
-        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        error "ECO: no leaf beside [$clock getName] with a sink to spare for [$inst getName]"
-    }
-    puts "ECO: [$inst getName] on [$best getName], since [$clock getName] has 8 sinks"
-    eco_attach $inst CLK $best
-    return $best
+    error "ECO: no leaf near [$clock getName] with a sink to spare for [$inst getName]"
 }
 
 # An added register is stitched into the chain just ahead of the nearest
