@@ -140,16 +140,24 @@ stage                    what it does
                          ECO 2 lane's views
 ``chip cones``,          as for the lane, with ``eco/eco2/vectors.txt``
 ``chip formal``
-``chip patch``           ECO 1's final DEF read onto the new lane view (a master
-                         in a database takes no new pin), then as for the lane
+``chip patch``           ECO 1's ``final.odb`` with each lane made again in place
+                         on the new view, then as for the lane
 ``chip repair``,         ECO 1's repair and final stages, and its GDS
 ``final``, ``stream``
 ======================== ==========================================================
 
-The chip is read from ECO 1's final DEF because OpenDB freezes a master
-once its LEF is read and ``swapMaster`` refuses one with more pins. ECO 1's
-final DEF, read onto the 1.0 views and written out again, came back byte for
-byte but the date line.
+OpenDB freezes a master once its LEF is read, and ``swapMaster`` refuses one
+with more pins, so the chip stage reads the new lane view as a library of
+its own, destroys each lane instance and makes it again on the new master at
+the same place with the same nets, and drops the old library. A first way,
+reading ECO 1's final DEF onto the new view (which, written out again, came
+back byte for byte but the date line), lost the database's pin access
+points: the router then left 12 to 35 Metal2 shorts and spacing faults
+beside rerouted nets in every attempt, at cells it had not changed, and
+ripping up the named nets or every net within 5 um of each fault, and four
+sites of padding around the new cells, did not clear them. On the
+database itself the first detailed route of the same patch ended with no
+violation after four iterations (526, 67, 54, 0).
 
 Lane
 ----
@@ -186,3 +194,35 @@ and mutants 86.7% and 75%. A first sign-off had failed ``electrical`` on
 the two clock leaves at 9 sinks, and one before it ``port_buffers`` and
 ``frozen`` ``pin_order``, which the patch stage and the ``[frozen]`` table
 now handle.
+
+Chip
+----
+
+The new synthesis on the ECO 2 lane's views changed 2 of 16,048 endpoints
+(the reciprocal's normalization exponent, which the new clamp feeds), added
+the registers ``u_reciprocal.p_restart`` and ``u_sequencer.seq_restart``,
+and joined the lanes' new pins: ``p_large`` of each lane to a new net, and
+``seq_restart`` of both to the sequencer's flop. The first cut proof
+failed: random words seldom give a denominator at the clamp, so the patch
+had kept an old net for bits 34 to 23 being zero. Three vectors at and
+below the clamp (``eco/eco2/vectors.txt``) fixed it, and the proof passed
+with 19 cells added and none removed.
+
+Both new flops' clock leaves had 8 sinks, as every leaf of the chip's tree
+near them has, and the stage took the nearest leaf of scan flops with a
+sink to spare under the same tap (``clknet_reach_20718137`` and
+``clknet_reach_32318253``), each flop stitched into its chain ahead of a
+flop of that leaf.
+
+The patch stage's extraction read a setup slack of -0.695 ns from
+``u_clock_reset.core_clear`` to ``u_phase_loop.frequency[6]``, through a
+3.1 ns NOR (``_58932_``, ``sg13g2_nor2_1``) whose net the patch had given one
+more load, a new cell of the reciprocal's cone some way off. The repair
+stage's ``repair_design`` buffers such nets, as in ECO 1, and its
+extraction then read +0.117 ns setup and +0.052 ns hold at the fast corner.
+Taking that path for the downsizing's doing, the stage was changed to
+choose its cells on ECO 1's extraction, to leave cells that drive more than
+four loads, and to keep a swap only if its output still has 0.75 ns of
+setup slack (31 cells, 281.23 um2 for 254.02 um2 added, against 44 cells
+before); the same -0.710 ns before repair showed that the path was the new
+load's. The stricter choice stays.

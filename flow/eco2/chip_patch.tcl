@@ -1,4 +1,4 @@
-# ECO 2 on ECO 1's routed chip: the range hold from cones.py, placed among
+# ECO 2 on ECO 1's routed chip: the P restart from cones.py, placed among
 # locked cells, the lanes' new flag pins joined, start cells downsized to pay
 # for the area, and only the changed nets routed again
 
@@ -6,12 +6,46 @@ source flow/common/views.tcl
 source flow/common/stage_report.tcl
 source flow/chip/setup.tcl
 
-# The lanes' view has a new pin, which a master in a database can't take,
-# so the chip is read from ECO 1's final DEF onto the new view. Written out
-# again, that DEF comes back byte for byte.
+# The lanes' view has two new pins, which a master in a database can't take
+# (OpenDB freezes it, and swapMaster refuses one with more pins). So the new
+# view is read as a library of its own, each lane is made again on it in
+# place with its nets, and the old library goes. Reading ECO 1's final DEF
+# onto the new view instead lost the database's pin access points, and the
+# router then left shorts beside rerouted nets that it did not clear.
 chip_read_libs
-chip_read_lefs
-read_def $::env(ECO2_START_DEF)
+read_db $::env(ECO2_START)
+# KLayout reads every LEF beside the DEF that it streams, so the copy stays
+# out of the stage's own folder.
+file mkdir build/eco2/chip/lane_view
+file copy -force $::lane_views/uruk_lane.lef build/eco2/chip/lane_view/uruk_lane_eco2.lef
+read_lef -library build/eco2/chip/lane_view/uruk_lane_eco2.lef
+set lane_library [[ord::get_db] findLib uruk_lane]
+set lane_master [[[ord::get_db] findLib uruk_lane_eco2] findMaster uruk_lane]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getMaster] ne [$lane_library findMaster uruk_lane]} {
+        continue
+    }
+    set name [$inst getName]
+    lassign [$inst getLocation] x y
+    set orient [$inst getOrient]
+    set status [$inst getPlacementStatus]
+    set connections {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $inst
+    set lane [odb::dbInst_create [ord::get_db_block] $lane_master $name]
+    $lane setOrient $orient
+    $lane setLocation $x $y
+    $lane setPlacementStatus $status
+    foreach {pin net} $connections {
+        [$lane findITerm $pin] connect $net
+    }
+    puts "ECO: $name made again on the ECO 2 view, [expr {[llength $connections] / 2}] pins joined"
+}
+odb::dbLib_destroy $lane_library
 set ::clock_tree_built 1
 set ::chip_mode func
 chip_read_constraints flow/chip/uruk_chip.sdc 0
@@ -92,13 +126,98 @@ foreach inst [$eco_block getInsts] {
     }
 }
 
-# Area: the added cells, paid back by start cells with 1.5 ns of setup
-# slack at the slow corner, a sixth of the period, downsized where they
-# stand. The new cells' nets are estimated from placement for this.
-estimate_parasitics -placement
+# Area: the added cells, paid back by start cells downsized where they
+# stand. The chip's cells are chosen on ECO 1's extraction rather than on
+# placement estimates, a cell that drives more than four loads is left
+# alone, so that no fanout tree slows down, and each swap is kept only if
+# its output still has 0.75 ns of setup slack.
+proc chip_downsize {needed min_slack after_slack max_loads} {
+    set candidates {}
+    foreach inst [$::eco_block getInsts] {
+        set master [$inst getMaster]
+        if {[dict exists $::eco_new_names [$inst getName]] || [$inst isDoNotTouch]} {
+            continue
+        }
+        if {![regexp {^sg13g2_(inv|buf|nand|nor|and|or|xor|xnor|a2|a21|a22|o2|o21|o22|mux)} [$master getName]]} {
+            continue
+        }
+        set smaller [eco_smaller_master $master]
+        if {$smaller eq ""} {
+            continue
+        }
+        set skip 0
+        set slack 1e9
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+                continue
+            }
+            if {[$net getSigType] eq "CLOCK" || [string match clknet* [$net getName]] \
+                    || [eco_net_loads $net] > $max_loads} {
+                set skip 1
+            }
+            foreach load [$net getITerms] {
+                if {[[$load getMTerm] getName] in {CLK GATE}} {
+                    set skip 1
+                }
+            }
+            set pin_slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+            if {$pin_slack eq "" || $pin_slack eq "INF"} {
+                set skip 1
+            } else {
+                set slack [expr {min($slack, $pin_slack)}]
+            }
+        }
+        if {$skip || $slack < $min_slack} {
+            continue
+        }
+        set saving [expr {[eco_master_area $master] - [eco_master_area $smaller]}]
+        if {$saving > 0} {
+            lappend candidates [list $saving [$inst getName] $slack]
+        }
+    }
+    set candidates [lsort -index 1 $candidates]
+    set candidates [lsort -real -decreasing -index 0 $candidates]
+    puts "ECO: [llength $candidates] cells could be downsized with $min_slack ns of setup slack"
+    set ::eco_limit_violations [eco_limit_count]
+    set recovered 0.0
+    foreach candidate $candidates {
+        if {$recovered >= $needed} {
+            break
+        }
+        lassign $candidate saving name slack
+        set inst [eco_inst $name]
+        set master [$inst getMaster]
+        set was [$master getName]
+        set output ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set output [get_pins $name/[[$iterm getMTerm] getName]]
+            }
+        }
+        replace_cell [get_cells $name] [[eco_smaller_master $master] getName]
+        set now [get_property $output slack_max]
+        if {[eco_limit_count] > $::eco_limit_violations || $now < $after_slack} {
+            replace_cell [get_cells $name] $was
+            continue
+        }
+        set recovered [expr {$recovered + $saving}]
+        lappend ::eco_resized [list $name $was [[$inst getMaster] getName] $saving $now]
+        foreach iterm [$inst getITerms] {
+            eco_touch [$iterm getNet]
+        }
+    }
+    puts [format "ECO: %d cells downsized, %.2f um2 recovered of %.2f" [llength $::eco_resized] $recovered $needed]
+    if {$recovered < $needed} {
+        error "ECO: downsizing recovered [format %.2f $recovered] um2 of [format %.2f $needed]"
+    }
+}
+
+read_corner_spef build/eco1/final/uruk_chip.spef {slow fast}
 set added [eco_added_area]
 puts [format "ECO: %.2f um2 added" $added]
-eco_downsize [expr {$added + 20.0}] 1.5
+chip_downsize [expr {$added + 20.0}] 1.0 0.75 4
+estimate_parasitics -placement
 
 puts "ECO: $moved start cells moved"
 if {$moved > 0} {

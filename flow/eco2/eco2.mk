@@ -176,10 +176,10 @@ $(ECO2_CHIP)/reports/cut_proof.txt: $(ECO2_CHIP)/edits.tcl flow/eco1/cut_proof.s
 
 $(ECO2_CHIP)/patch.hash: $(ECO2_CHIP)/edits.tcl $(ECO2_LANE_VIEWS) FORCE
 	@$(STAGE_HASH) $@ flow/eco2/chip_patch.tcl flow/eco2/edit.tcl $(ECO2_CHIP)/edits.tcl $(CHIP_ROUTED_COMMON) \
-	  build/eco1/final.def $(ECO2_LANE_VIEWS)
+	  $(ECO2_START) $(ECO2_LANE_VIEWS)
 
 $(ECO2_CHIP)/patch.odb: $(ECO2_CHIP)/patch.hash
-	$(call openroad_stage,eco2/chip,flow/eco2/chip_patch.tcl,patch,$(ECO2_CHIP_ENV) ECO2_START_DEF=build/eco1/final.def ECO2_EDITS=$(ECO2_CHIP)/edits.tcl,8)
+	$(call openroad_stage,eco2/chip,flow/eco2/chip_patch.tcl,patch,$(ECO2_CHIP_ENV) ECO2_START=$(ECO2_START) ECO2_EDITS=$(ECO2_CHIP)/edits.tcl,8)
 
 # Setup and hold on the patch's extraction, in function and then in scan shift
 .PHONY: eco2-chip-repair eco2-chip-final
@@ -342,3 +342,7 @@ eco2-own-fill-timing:
 .PHONY: eco2-antenna-strict
 eco2-antenna-strict:
 	scripts/own/antenna_strict.sh $(ECO2_CHIP)/final.gds uruk_chip $(ECO2_OWN)/antenna
+
+# Picture of the ECO 2 chip for the run record
+runs/eco2_routed.png: $(ECO2_CHIP)/final.gds flow/lane/picture.py
+	$(PYTHON_EXE) flow/lane/picture.py $(ECO2_CHIP)/final.gds $@

@@ -16,7 +16,7 @@ has two levels: the hardened RLS lane `uruk_lane`, placed twice, and the top
 |---|---|---|---|
 | 1.0 | 12023f0 (tag v1.0, layout of 99019b0) | both levels from RTL to GDS | lane SIGNOFF PASS; chip SIGNOFF FAIL on its one pending 'tool:' row (`routing`) |
 | 1.1 | 6f73a98 | ECO 1 on the 1.0 chip: `TRAIN_LEN` (0x0A), 8 or 16 training symbols | lane as 1.0; ECO chip SIGNOFF FAIL on the same row |
-| 1.2 | not released | ECO 2 on the 1.0 lane and the ECO 1 chip: the P restart that keeps the RLS update in range at high SNR | no release run yet |
+| 1.2 | not released | ECO 2 on the 1.0 lane and the ECO 1 chip: the P restart that keeps the RLS update in range at high SNR | no release run yet; development build: lane SIGNOFF PASS, chip open (see Status) |
 
 Neither release is signed off as a whole: only SIGNOFF PASS at every level,
 with every own script passing, is. Release records: `runs/release.rst`,
@@ -31,7 +31,7 @@ Each figure names its run: 1.0 from the release run, ECO 1 from the release
 
 | target | limit | 1.0 | ECO 1 | ECO 2 |
 |---|---|---|---|---|
-| cycles per symbol and pass, workload, RTL and both final netlists | at most 1,600 | 1,580 | 1,580 (T = 8), 1,579 (T = 16) | ECO2_WORKLOAD |
+| cycles per symbol and pass, workload, RTL and both final netlists | at most 1,600 | 1,580 | 1,580 (T = 8), 1,579 (T = 16) | 1,580 (T = 8), 1,579 (T = 16) |
 | gain and decision feedback latency | 12 and 6 cycles | 11 and 4 | 11 and 4 | 11 and 4 |
 | bench, RTL and netlists, bit-exact against the model | every run | 12 of 12; gatesim 24 of 24 | 12 of 12; 24 of 24 | ECO2_BENCH |
 | coverage, lines and branches | 90% | 99.59%, 98.95% | 99.59%, 98.97% | 99.59%, 98.98% |
@@ -41,12 +41,12 @@ Each figure names its run: 1.0 from the release run, ECO 1 from the release
 | setup and hold, lane | 0 or more | +0.258, +0.045 ns | as 1.0 | +0.231, +0.050 ns |
 | clock insertion and skew, flat, function and scan shift | 3.5 ns, 0.6 ns | 3.043, 0.535 ns | 3.053, 0.542 ns | ECO2_CLOCKS |
 | SRAM clock against its flops | at most 0.1 ns | 0.074 ns | 0.072 ns | ECO2_SRAM |
-| hold buffers | under 8% | 1.14% | 1.14% | ECO2_HOLD |
-| core utilization, flat | 53% | 52.97% | 52.997% | ECO2_UTIL |
+| hold buffers | under 8% | 1.14% | 1.14% | 1.14% |
+| core utilization, flat | 53% | 52.97% | 52.997% | 52.999% (53.0%) |
 | static IR drop, chip and lane | 2% and 1% | 0.22%, 0.022% | 0.22% | ECO2_IR |
-| scan shift through both chains | pattern out | 5,113 cycles | 5,115 cycles | ECO2_SCAN |
+| scan shift through both chains | pattern out | 5,113 cycles | 5,115 cycles | 5,119 cycles |
 | routing layers, four-state reset, TopMetal2 spacing | Metal5 highest; no unknown; 5 um | pass | pass | ECO2_OWN |
-| ECO cells added and removed | tens to a few hundred | - | 249, 132 | ECO2_CELLS |
+| ECO cells added and removed | tens to a few hundred | - | 249, 132 | lane 27 and 2, 182 downsized; chip 19 + 6 repair and 0, 31 downsized |
 | frames lost at 20 dB and above, reset settings (sweep) | none | missed at 100 of 208 points (1.1 arithmetic) | as 1.0 | none (`runs/eco2.rst`) |
 | last pass no worse than the first (sweep) | every point | missed at 179 of 336 | as 1.0 | met |
 | `LAMBDA` 2 to 16, `P_INIT` 0 and 2 at 30 and 40 dB | 20 of 20 frames | missed at 111 of 128 | as 1.0 | missed at 1 of 128 (`LAMBDA` 16, `P_INIT` 2) |
@@ -54,18 +54,22 @@ Each figure names its run: 1.0 from the release run, ECO 1 from the release
 
 ## Status
 
-Figures of ECO 2 are from commit ECO2_COMMIT.
+Figures of ECO 2 are from its development build of this commit's scripts
+(the lane's sign-off run and the chip's of the same layout); `runs/eco2.rst`
+says what ran.
 
 Closed:
 - Releases 1.0 and 1.1, as recorded, with hand-off views of each (`make handoff`).
 - ECO 2 diagnosis, fix, specification and model; the recorded sweep meets two of its three targets.
-- ECO 2 layout of both levels by scripted stages on the released databases (ECO2_LAYOUT).
+- ECO 2's lane: scripted stages on the 1.0 lane's final database, two new pins, 27 cells added, 2 removed, 182 downsized to pay back 314 um2; whole sign-off SIGNOFF PASS (30 passed).
+- ECO 2's chip layout: scripted stages on ECO 1's final database, 19 cells added by the patch and 6 by its repair, 31 downsized; routed with no violation; utilization 53.0% flat (52.999%).
 
 Open:
 - `routing:top_layer`, a pending row whose reason starts with 'tool:': the command counts the 32 pad pins on TopMetal2 bond pads as nets above Metal5; `make own-layers` stands in and passes.
 - Release 1.2: its run from a clean checkout (`make signoff`, then `--release` on the lane and the chip of ECO 2) has not been made.
 - `LAMBDA` 16 with `P_INIT` 2 loses 1 of 20 frames at some points from 21 dB up after three fixes; the specification's operating range tells the host not to use it above 20 dB.
-- ECO2_OPEN
+- ECO 2's chip sign-off: two items beyond the 'tool:' row, both at the restart flop `u_sequencer.seq_restart`, listed in `signoff/pending` with their figures: its output drives 357.9 fF against 300 (the net to both lanes, unbuffered), and its clock pin sees 405.66 ps of slew at typ against 150 (its leaf's driver stands far from it). The next round buffers the net and places the flop among its leaf's sinks.
+- The 1.0 bench and ECO 1's bench as they stand (`make eco2-own-bench10`, `eco2-own-bench-eco1`) were not run on ECO 2's netlists; its own bench, which holds their tests, passed on RTL and ran in the chip's gatesim.
 
 Known weaknesses:
 - The bench's runs take about 100 s together, over the 40 s that sign-off's help gives (ECO 1's alone took 63 s), which makes gatesim and mutants slow.
