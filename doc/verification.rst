@@ -676,7 +676,7 @@ symbol resets P, the range flags and w anyway, so a decision left over from
 a reset or an earlier frame changes nothing that the pins see. The unit
 benches cover each clear. The new tests are folded into runs 2 to 9, and
 all twelve runs passed on the ECO's RTL. Each new test fails on the release
-1.1 RTL, every wrong byte being the 1.1 model's. The runs take 92 to 121 s
+1.1 RTL, every wrong byte being the 1.1 model's. The runs take 92 to 134 s
 together, against ECO 1's 63 s and the 40 s that sign-off's help gives;
 20 s of that are the four required 64-symbol cases. The lane's configuration
 runs the workload and each new test in runs of their own.

@@ -39,6 +39,9 @@ chip, 1.0 on ECO commit      GDS (databases)         2423082      \-       \-   
 lane, release 1.1 run        GDS, SIGNOFF PASS       6f73a98      +0.258   0       +0.045 fast   0        0      339,280 release_1_1.rst
 chip, release 1.1 run        GDS, SIGNOFF OPEN       6f73a98      +0.116   0       +0.043 fast   0        0      631,161 release_1_1.rst
 chip, ECO 1 release 1.1 run  GDS, SIGNOFF OPEN       6f73a98      +0.117   0       +0.047 fast   0        0      632,335 release_1_1.rst
+lane, ECO 2 first layout     GDS, SIGNOFF PASS       90795d9      +0.231   0       +0.050 fast   0        0      339,264 eco2.rst
+chip, ECO 2 DEF read         patch, route stopped    <eec4cc5     \-       \-      \-            0        12-35  \-      eco2.rst
+chip, ECO 2 patch            GDS, repair extraction  eec4cc5      +0.117   0       +0.052 fast   0        0      \-      eco2.rst
 ============================ ======================= ============ ======== ======= ============= ======== ====== ======= ============================
 
 ``dens.``: only the kit's density rules failed, before the GDS had fill.

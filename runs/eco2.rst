@@ -168,9 +168,14 @@ The new synthesis has 19,016 cells (1.0: 18,844). ``cones.py`` found 11 of
 patch stage added 28 cells (the two flops, 18 cells of logic, the new ports'
 two buffers and one diode, five buffers for nets that the new loads took
 over the fanout limit of 8) and removed 2; the antenna round added a diode.
-The new flops went on sibling clock leaves, since theirs had 8 sinks
-already (``clknet_leaf_63`` and ``71`` of ``clk_regs``, to ``64`` and
-``74``), and each into the lane's own chain segment. The added area,
+The new flops' own clock leaves had 8 sinks already (``clknet_leaf_63``
+and ``71`` of ``clk_regs``), so both went on ``clknet_leaf_89``, the nearest
+leaf of scan flops alone with a sink to spare, and into the lane's own chain
+segment, ``p_large`` then ``start_restart`` ahead of ``u_scaler.high[55]``.
+A first layout had put them on ``clknet_leaf_64`` and ``74``, which also
+clock cells that the chain stitch can't use; its whole sign-off passed, and
+the figures below are that run's where the present layout's run had not
+ended (see the table's note). The added area,
 313.89 um2, was paid back by 182 start cells downsized one drive step in
 place, with at least 1.5 ns of setup slack at the slow corner each
 (335.66 um2 recovered, listed in ``build/eco2/lane/reports/resized.txt``).
@@ -186,14 +191,24 @@ static IR drop            0.022%           0.022%
 clock latency, skew       1.540, 0.418 ns  1.542, 0.424 ns
 ========================= ================ ================
 
-The lane's whole sign-off of the ECO gave ``SIGNOFF PASS uruk_lane_eco2:
-30 passed; not applicable: rebuilt, levels, faults, record``, with 27 cells
-added, 2 removed, 182 resized and none moved, 644 nets routed again, and its
-bench of nine runs, gatesim 18 of 18, coverage 100% of lines and branches
-and mutants 86.7% and 75%. A first sign-off had failed ``electrical`` on
-the two clock leaves at 9 sinks, and one before it ``port_buffers`` and
-``frozen`` ``pin_order``, which the patch stage and the ``[frozen]`` table
-now handle.
+The table's figures are from the whole sign-off of the lane's first layout
+(scripts of commit 90795d9, flops on ``clknet_leaf_64`` and ``74``), which
+gave ``SIGNOFF PASS uruk_lane_eco2: 30 passed; not applicable: rebuilt,
+levels, faults, record``, with 27 cells added, 2 removed, 182 resized and
+none moved, 644 nets routed again, its bench of nine runs, gatesim 18 of
+18, coverage 100% of lines and branches and mutants 86.7% and 75%. Before
+it, one sign-off had failed ``electrical`` on the two clock leaves at 9
+sinks, and one ``port_buffers`` and ``frozen`` ``pin_order``, which the
+patch stage and the ``[frozen]`` table now handle.
+
+The present layout comes from the later leaf search, which the chip needed
+and which took leaves of scan flops alone: both flops went on
+``clknet_leaf_89``. Its sign-off, stopped at the landing, had passed every
+check that it reached but ``clocks``, which read 210.23 ps of slew at
+typical at ``start_restart``'s clock pin against 150 ps, 8 of 2,205 pins
+over (``signoff/pending``). The next round takes leaves with at least one
+scan flop, which gives the first layout's leaves again, and places a new
+flop among its leaf's sinks.
 
 Chip
 ----
@@ -226,3 +241,40 @@ four loads, and to keep a swap only if its output still has 0.75 ns of
 setup slack (31 cells, 281.23 um2 for 254.02 um2 added, against 44 cells
 before); the same -0.710 ns before repair showed that the path was the new
 load's. The stricter choice stays.
+
+The chip's whole sign-off of this layout, stopped at the landing before
+``drc``, ``lvs``, ``rtl``, ``gatesim``, ``mutants``, ``levels``, ``goals``
+and ``record`` had ended, had passed ``lock``, ``design``, ``size``,
+``placement``, ``structure``, ``antenna``, ``crossings``, ``grid``,
+``equiv``, ``parasitics``, ``slack``, ``corners``, ``frozen``,
+``constrained``, ``exceptions``, ``sdc``, ``bench`` (twelve runs, 134 s),
+``coverage``, ``power``, ``ir`` and ``macros``, and failed three:
+``routing`` on the 'tool:' row, and ``electrical`` and ``clocks`` at the
+restart flop ``u_sequencer.seq_restart``, whose output drives 357.9 fF at
+slow against 300 (its net runs to both lanes' ``seq_restart`` pins, and the
+repair stage did not bring it under the limit) and whose clock pin sees 405.66 ps of
+slew at typical against 150 (it hangs on ``clknet_reach_32318253``, the nearest
+leaf of scan flops alone with a sink to spare; a long wire to it from that
+leaf is the likely cause, not yet measured). Both stand in ``signoff/pending``. The own checks on
+this layout: utilization 53.0% flat (52.999%), hold buffers 1.14%, scan
+shift 5,119 cycles, workload 1,580 and 1,579 cycles per symbol and pass on
+RTL and both final netlists, four-state reset pass, routing layers Metal5
+highest on both levels, the cut proofs and the ``[frozen]`` tables pass,
+and the 1.0 bench's twelve runs and ECO 1's bench as they stand pass on
+ECO 2's RTL and both final netlists (``make eco2-own-bench10``,
+``eco2-own-bench-eco1``).
+The flat clock and timing checks need finished sign-off runs of both levels
+and were not run; nor were the hand-off views of ECO 2 or the stricter
+antenna deck on its GDS.
+
+Releases 1.0 and 1.1
+--------------------
+
+At the ECO's commit every stage stamp of 1.0 and ECO 1 in the build holds
+the content of its inputs, so ``make`` rebuilds none of them, and every
+database and GDS of both equals ``release_1_1_stage_hashes.txt``. The two
+``synth.v`` files differ from that record only in the source paths of their
+attributes (the build had moved between checkouts, and the stamps name the
+RTL by absolute path), and their floorplan stages gave the recorded
+``floorplan.odb`` byte for byte. A whole ``make signoff`` on the ECO's
+commit has not been run.
