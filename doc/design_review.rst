@@ -315,10 +315,10 @@ Functional ECO 2: P restart
 ===========================
 
 The change that keeps P in range at high SNR (design specification, "P
-restart") was reviewed twice before its patches were written, each time by
-a fresh reviewer who had the requirements, the design specification, the
+restart") was reviewed twice before its patches were written, each time
+afresh and against the requirements, the design specification, the
 interface specification, the reference model and the written change alone,
-and who ran the model. The first review was of a first version that held
+with the model run on the suspect cases. The first review was of a first version that held
 1 / lambda at 1 after a large word. Its findings R1 to R5 replaced that
 version with the restart. The second review, of the restart, gave S1 to S3.
 Rows N1 to N6 are the cases that the change had to settle from the start.
