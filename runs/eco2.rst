@@ -203,10 +203,12 @@ patch stage and the ``[frozen]`` table now handle.
 
 The present layout comes from the later leaf search, which the chip needed
 and which took leaves of scan flops alone: both flops went on
-``clknet_leaf_89``. Its sign-off, stopped at the landing, had passed every
-check that it reached but ``clocks``, which read 210.23 ps of slew at
-typical at ``start_restart``'s clock pin against 150 ps, 8 of 2,205 pins
-over (``signoff/pending``). The next round takes leaves with at least one
+``clknet_leaf_89``. Its whole sign-off with ``--record`` gave ``SIGNOFF FAIL
+uruk_lane_eco2 (not signed off): 29 passed; failed: clocks; not applicable:
+rebuilt, levels, faults, record``: 210.23 ps of slew at typical at
+``start_restart``'s clock pin against 150 ps, 8 of 2,205 pins over, now a
+row of ``signoff/pending`` (added while the run went, so it was not read).
+Setup +0.266 ns, hold +0.029 ns, cell area 339,269 um2. The next round takes leaves with at least one
 scan flop, which gives the first layout's leaves again, and places a new
 flop among its leaf's sinks.
 

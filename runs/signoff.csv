@@ -41,15 +41,15 @@ uruk_lane,synth_cells,18844
 uruk_lane,timed_endpoints,9602
 uruk_lane,wire_length_um,919178
 uruk_lane_eco2,bench_cycles_per_symbol,1580
-uruk_lane_eco2,cell_area_um2,339264
+uruk_lane_eco2,cell_area_um2,339269
 uruk_lane_eco2,core_area_um2,790091
 uruk_lane_eco2,die_area_um2,828954
 uruk_lane_eco2,excepted_endpoints,0
 uruk_lane_eco2,exceptions,2
-uruk_lane_eco2,hold_slack_ns,0.049618
+uruk_lane_eco2,hold_slack_ns,0.028952
 uruk_lane_eco2,period_ns,8.695
-uruk_lane_eco2,power_mw,14.1744
-uruk_lane_eco2,setup_slack_ns,0.231425
+uruk_lane_eco2,power_mw,14.1828
+uruk_lane_eco2,setup_slack_ns,0.266255
 uruk_lane_eco2,synth_cells,19016
 uruk_lane_eco2,timed_endpoints,9616
-uruk_lane_eco2,wire_length_um,923763
+uruk_lane_eco2,wire_length_um,924834

@@ -68,7 +68,7 @@ Open:
 - `routing:top_layer`, a pending row whose reason starts with 'tool:': the command counts the 32 pad pins on TopMetal2 bond pads as nets above Metal5; `make own-layers` stands in and passes.
 - Release 1.2: its run from a clean checkout (`make signoff`, then `--release` on the lane and the chip of ECO 2) has not been made.
 - `LAMBDA` 16 with `P_INIT` 2 loses 1 of 20 frames at some points from 21 dB up after three fixes; the specification's operating range tells the host not to use it above 20 dB.
-- ECO 2's lane, present layout: a leaf search widened for the chip moved both new flops to `clknet_leaf_89`, where `clocks` reads 210.23 ps of slew at typ against 150 (8 of 2,205 pins, in `signoff/pending`); the next round takes leaves with at least one scan flop (the first layout's) and places new flops among their leaf's sinks.
+- ECO 2's lane, present layout: a leaf search widened for the chip moved both new flops to `clknet_leaf_89`, where its whole sign-off gave SIGNOFF FAIL (29 passed; failed: `clocks`, 210.23 ps of slew at typ against 150 at 8 of 2,205 pins, now in `signoff/pending`); the next round takes leaves with at least one scan flop (the first layout's) and places new flops among their leaf's sinks.
 - ECO 2's chip sign-off: two items beyond the 'tool:' row, both at the restart flop `u_sequencer.seq_restart`, listed in `signoff/pending` with their figures: its output drives 357.9 fF against 300 (the net to both lanes), and its clock pin sees 405.66 ps of slew at typ against 150 (a long clock wire from its leaf is the likely cause). The next round buffers the net and places the flop among its leaf's sinks.
 - The 1.0 bench's twelve runs pass on ECO 2's RTL and both final netlists (`make eco2-own-bench10`); ECO 1's bench as it stands (`make eco2-own-bench-eco1`) passes on them too.
 - The flat clock and timing checks of ECO 2 (`make eco2-own-clocks`, `eco2-own-timing`) need finished sign-off runs of both levels and have not run.
