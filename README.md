@@ -36,7 +36,7 @@ Each figure names its run: 1.0 from the release run, ECO 1 from the release
 | bench, RTL and netlists, bit-exact against the model | every run | 12 of 12; gatesim 24 of 24 | 12 of 12; 24 of 24 | 12 of 12 on RTL (chip, twelve runs; lane, nine); gatesim 18 of 18 on the lane's first layout, the chip's not finished |
 | coverage, lines and branches | 90% | 99.59%, 98.95% | 99.59%, 98.97% | 99.59%, 98.98% |
 | mutants, all modules and control | 26 of 30, 14 of 20 | 28, 16 | 28, 16 | 27, 17 (one more of each proved equivalent) |
-| sign-off, both modes, every corner | SIGNOFF PASS | lane PASS; chip OPEN (`routing` 'tool:' row) | chip OPEN (same row) | lane: first layout PASS (30 passed), present layout `clocks` slew at its new flops; chip: `electrical`, `clocks` at the restart flop and the 'tool:' row, run stopped before `drc`, `lvs`, `gatesim`, `mutants` (see Status) |
+| sign-off, both modes, every corner | SIGNOFF PASS | lane PASS; chip OPEN (`routing` 'tool:' row) | chip OPEN (same row) | lane: first layout SIGNOFF PASS (30 passed), present layout SIGNOFF FAIL (29 passed; `clocks`, slew at its new flops); chip: `electrical`, `clocks` at the restart flop and the 'tool:' row, run stopped before `drc`, `lvs`, `gatesim`, `mutants` (see Status) |
 | setup (slow) and hold (fast), chip | 0 or more | +0.116, +0.043 ns | +0.117, +0.047 ns | sign-off `slack` passes; +0.117, +0.052 ns on the repair stage's extraction |
 | setup and hold, lane | 0 or more | +0.258, +0.045 ns | as 1.0 | +0.231, +0.050 ns (first layout) |
 | clock insertion and skew, flat, function and scan shift | 3.5 ns, 0.6 ns | 3.043, 0.535 ns | 3.053, 0.542 ns | not run (needs finished sign-offs) |
@@ -63,6 +63,7 @@ Closed:
 - ECO 2 diagnosis, fix, specification and model; the recorded sweep meets two of its three targets.
 - ECO 2's lane: scripted stages on the 1.0 lane's final database, two new pins, 27 cells added, 2 removed, 182 downsized to pay back 314 um2; its first layout's whole sign-off gave SIGNOFF PASS (30 passed).
 - ECO 2's chip layout: scripted stages on ECO 1's final database, 19 cells added by the patch and 6 by its repair, 31 downsized; routed with no violation; utilization 53.0% flat (52.999%).
+- The 1.0 bench's twelve runs and ECO 1's bench as they stand pass on ECO 2's RTL and both final netlists (`make eco2-own-bench10`, `eco2-own-bench-eco1`); scan shift, workload, four-state and routing-layer checks pass on ECO 2's layout.
 
 Open:
 - `routing:top_layer`, a pending row whose reason starts with 'tool:': the command counts the 32 pad pins on TopMetal2 bond pads as nets above Metal5; `make own-layers` stands in and passes.
@@ -70,7 +71,6 @@ Open:
 - `LAMBDA` 16 with `P_INIT` 2 loses 1 of 20 frames at some points from 21 dB up after three fixes; the specification's operating range tells the host not to use it above 20 dB.
 - ECO 2's lane, present layout: a leaf search widened for the chip moved both new flops to `clknet_leaf_89`, where its whole sign-off gave SIGNOFF FAIL (29 passed; failed: `clocks`, 210.23 ps of slew at typ against 150 at 8 of 2,205 pins, now in `signoff/pending`); the next round takes leaves with at least one scan flop (the first layout's) and places new flops among their leaf's sinks.
 - ECO 2's chip sign-off: two items beyond the 'tool:' row, both at the restart flop `u_sequencer.seq_restart`, listed in `signoff/pending` with their figures: its output drives 357.9 fF against 300 (the net to both lanes), and its clock pin sees 405.66 ps of slew at typ against 150 (a long clock wire from its leaf is the likely cause). The next round buffers the net and places the flop among its leaf's sinks.
-- The 1.0 bench's twelve runs pass on ECO 2's RTL and both final netlists (`make eco2-own-bench10`); ECO 1's bench as it stands (`make eco2-own-bench-eco1`) passes on them too.
 - The flat clock and timing checks of ECO 2 (`make eco2-own-clocks`, `eco2-own-timing`) need finished sign-off runs of both levels and have not run.
 
 Known weaknesses:
