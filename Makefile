@@ -211,13 +211,22 @@ include flow/eco2/eco2.mk
 include flow/own.mk
 include flow/handoff.mk
 
-# Both levels of release 1.0 from a clean checkout to GDS, the whole
-# sign-off of each, then the own checks, which run to the end and fail if any
-# of them fails; then ECO 1 on the 1.0 chip's database and ECO 2 on the 1.0
-# lane's and ECO 1's, each with its sign-off and own checks
-.PHONY: signoff
+# Both levels of release 1.0 from a clean checkout to GDS, ECO 1 on the 1.0
+# chip's database and ECO 2 on the 1.0 lane's and ECO 1's, each level's whole
+# sign-off with --record as soon as its layout is built (a top's after that
+# of the lane that its levels check reads), then every own check of the
+# three, which run to the end and fail if any of them fails. With make -j3
+# the chains and sign-offs that don't wait on each other run side by side.
+.PHONY: signoff signoff-eco1-run signoff-eco2-lane-run signoff-eco2-chip-run
 signoff: SIGNOFF_ARGS = -j 6 --record
-signoff: lane-signoff chip-signoff
-	$(MAKE) -k own
-	$(MAKE) eco1-signoff-after-lane
-	$(MAKE) eco2-signoff
+signoff: lane-signoff chip-signoff signoff-eco1-run signoff-eco2-lane-run signoff-eco2-chip-run
+	$(MAKE) -k own eco1-own eco2-own
+
+signoff-eco1-run: lane-signoff eco1 eco1-tb
+	signoff run signoff/uruk_chip_eco1.toml -j 6 --record --out $(ECO1_SIGNOFF_OUT)
+
+signoff-eco2-lane-run: eco2-lane-final eco2-lane-formal eco2-tb
+	signoff run signoff/uruk_lane_eco2.toml -j 6 --record --out $(ECO2_LANE_SIGNOFF_OUT)
+
+signoff-eco2-chip-run: signoff-eco2-lane-run eco2 eco2-tb
+	signoff run signoff/uruk_chip_eco2.toml -j 6 --record --out $(ECO2_CHIP_SIGNOFF_OUT)

@@ -3,16 +3,19 @@
 #
 # Clones this repository at COMMIT into DIR/repo with an empty build/ in
 # DIR/build, then runs, each logged in DIR:
-#   make -j2 signoff           1.0 (both levels) to GDS, both whole sign-offs
-#                              with --record, make -k own, then ECO 1 from the
-#                              1.0 chip's database with its sign-off (--record)
-#                              and own checks
-#   signoff run --release      on the lane (as soon as its sign-off has run)
-#                              and on the ECO configuration, each with its own --out
-#   make handoff handoff-eco1  the hand-off views of both releases
-# and compares each level's final database with the hashes in
-# runs/release_stage_hashes.txt. The exit status is that of the first
-# step that failed; every step runs.
+#   make -j3 signoff        1.0 (both levels) to GDS, ECO 1 from the 1.0
+#                           chip's database and ECO 2 from the 1.0 lane's and
+#                           ECO 1's, each level's whole sign-off with --record
+#                           as soon as its layout is built, then every own
+#                           check of the three
+#   signoff run --release   on the lane and on ECO 2's lane and chip, each
+#                           with its own --out, each as soon as that level's
+#                           sign-off with --record has run
+#   make handoff            the hand-off views of 1.0, ECO 1 and ECO 2
+# then writes every stage output's SHA-256 to DIR/stage_hashes.txt and
+# compares the final databases of 1.0 and ECO 1 with the release 1.1
+# record (runs/release_1_1_stage_hashes.txt). The exit status is that of the
+# first step that failed; every step runs.
 set -u
 commit=$1 dir=$2
 source_repo=$(git -C "$(dirname "$0")/.." rev-parse --show-toplevel)
@@ -33,25 +36,40 @@ step() {  # step NAME COMMAND...: run, log, keep the first failure
   [ $rc -ne 0 ] && [ $status -eq 0 ] && status=$rc
   return $rc
 }
-echo "release_run: $(git rev-parse HEAD) $(git status --porcelain | wc -l) changed files" | tee "$dir/steps.txt"
-# The lane's release run starts once its whole sign-off has been written
-( while [ ! -f build/signoff/uruk_lane_full/report.json ] || pgrep -f "signoff run signoff/uruk_lane.toml -j 6 --record" > /dev/null; do
-    [ -f "$dir/signoff.done" ] && break
+# release_after NAME CONFIG OUT: the --release run of CONFIG once its
+# sign-off with --record has written OUT/report.json and ended; none if
+# make signoff ends first without it
+release_after() {
+  local name=$1 config=$2 out=$3
+  while [ ! -f "$out/report.json" ] || pgrep -f "signoff run $config -j 6 --record" > /dev/null; do
+    if [ -f "$dir/signoff.done" ] && [ ! -f "$out/report.json" ]; then
+      echo "$name rc=1 0 s: no sign-off of $config to follow" | tee -a "$dir/steps.txt"
+      return 1
+    fi
     sleep 30
   done
-  step lane_release signoff run signoff/uruk_lane.toml -j 6 --release --out build/signoff/uruk_lane_release ) &
-lane_release=$!
-step signoff make -j2 signoff
+  step "$name" signoff run "$config" -j 6 --release --out "build/signoff/${name}"
+}
+echo "release_run: $(git rev-parse HEAD) $(git status --porcelain | wc -l) changed files" | tee "$dir/steps.txt"
+release_after uruk_lane_release signoff/uruk_lane.toml build/signoff/uruk_lane_full &
+watchers="$!"
+release_after uruk_lane_eco2_release signoff/uruk_lane_eco2.toml build/signoff/uruk_lane_eco2_full &
+watchers="$watchers $!"
+release_after uruk_chip_eco2_release signoff/uruk_chip_eco2.toml build/signoff/uruk_chip_eco2_full &
+watchers="$watchers $!"
+step signoff make -j3 signoff
 touch "$dir/signoff.done"
-step eco1_release signoff run signoff/uruk_chip_eco1.toml -j 6 --release --out build/signoff/uruk_chip_eco1_release
-wait $lane_release || { [ $status -eq 0 ] && status=1; }
-step handoff make handoff handoff-eco1
-for level in lane chip; do
-  want=$(awk -v f=$level/final.odb '$2 == "final" && $3 == f {print $4}' runs/release_stage_hashes.txt)
-  have=$(sha256sum build/$level/final.odb 2>/dev/null | cut -d' ' -f1)
+step handoff make handoff
+for watcher in $watchers; do
+  wait "$watcher" || { [ $status -eq 0 ] && status=1; }
+done
+python3 scripts/stage_outputs.py --eco2 build > "$dir/stage_hashes.txt" || { [ $status -eq 0 ] && status=1; }
+for file in lane/final.odb chip/final.odb eco1/final.odb lane/final.gds chip/final.gds eco1/final.gds; do
+  want=$(awk -v f=$file '$3 == f {print $4}' runs/release_1_1_stage_hashes.txt)
+  have=$(sha256sum build/$file 2>/dev/null | cut -d' ' -f1)
   verdict=$([ -n "$want" ] && [ "$want" = "$have" ] && echo same || echo DIFFERENT)
-  echo "$level final.odb $have release 1.0 $want $verdict" | tee -a "$dir/steps.txt"
-  [ "$verdict" = same ] || { [ $status -eq 0 ] && status=1; }
+  echo "$file $have release 1.1 $want $verdict" | tee -a "$dir/steps.txt"
+  case $file in *.odb) [ "$verdict" = same ] || { [ $status -eq 0 ] && status=1; } ;; esac
 done
 echo "release_run: exit $status" | tee -a "$dir/steps.txt"
 exit $status

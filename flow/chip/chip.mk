@@ -191,5 +191,6 @@ runs/chip_routed.png: $(CHIP)/final.gds flow/lane/picture.py
 	$(PYTHON_EXE) flow/lane/picture.py $(CHIP)/final.gds $@
 
 # Whole sign-off of the routed chip, both modes and every corner
-chip-signoff: chip-final
+# after the lane's, whose run the levels check reads
+chip-signoff: chip-final lane-signoff
 	signoff run signoff/uruk_chip.toml $(SIGNOFF_ARGS) --out build/signoff/uruk_chip_full

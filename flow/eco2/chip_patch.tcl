@@ -335,6 +335,11 @@ foreach stitch $eco_scan_stitches {
     puts $stream [join $stitch "\t"]
 }
 close $stream
+set stream [open build/eco2/chip/reports/new_cells.txt w]
+foreach inst $eco_new_insts {
+    puts $stream [$inst getName]
+}
+close $stream
 set stream [open build/eco2/chip/reports/resized.txt w]
 foreach entry $eco_resized {
     puts $stream [join $entry "\t"]

@@ -39,6 +39,17 @@ set report [list [eco2_slacks before]]
 report_checks -path_delay max -scenes slow -group_path_count 5 -digits 3 > build/eco2/chip/reports/repair_${mode}_before.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 >> build/eco2/chip/reports/repair_${mode}_before.txt
 
+# The patch's own cells, which the repair may resize like its new buffers
+set new_cells [dict create]
+set stream [open build/eco2/chip/reports/new_cells.txt]
+foreach name [split [string trim [read $stream]] "\n"] {
+    dict set new_cells $name 1
+}
+close $stream
+if {[dict size $new_cells] == 0} {
+    error "ECO repair: no new cell listed in build/eco2/chip/reports/new_cells.txt"
+}
+
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -54,13 +65,16 @@ global_route -start_incremental
 
 # The patch's new loads take some old nets over the fanout limit of 8, and
 # the synthesis' buffers are not copied. Buffers fix them; a start cell that
-# the repair resized gets its own master back.
+# the repair resized gets its own master back, while the patch's own cells
+# keep what the repair gave them. (The first round gave the restart flop,
+# whose output runs to both lanes, its small master back, and sign-off
+# found its output over the capacitance limit.)
 if {$mode eq "func"} {
     repair_design -slew_margin 10 -cap_margin 10
     set restored 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $before $name]} {
+        if {[dict exists $before $name] && ![dict exists $new_cells $name]} {
             set master [lindex [dict get $before $name] 0]
             if {[[$inst getMaster] getName] ne $master} {
                 $inst swapMaster [[ord::get_db] findMaster $master]
@@ -76,7 +90,7 @@ if {$mode eq "func"} {
 # them had +0.117 ns setup and +0.047 ns hold at sign-off, and the fill's
 # grounded bound takes 0.007 ns setup and 0.001 ns hold.
 foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && ![string match eco2_* [$inst getName]]} {
+    if {[dict exists $before [$inst getName]] && ![dict exists $new_cells [$inst getName]]} {
         $inst setDoNotTouch 1
     }
 }

@@ -224,11 +224,12 @@ eco2: eco2-lane-final eco2-lane-formal eco2-chip-final eco2-chip-formal
 ECO2_LANE_FROZEN_ARGS := "p_large:new output port, the range flag" "seq_restart:new input port, the restart of P" \
   "part_valid:keeps its pin; p_large now sits next to it" "seq_clear:keeps its pin; seq_restart now sits next to it"
 .PHONY: eco2-frozen
-eco2-frozen: $(ECO2_LANE)/edits.tcl $(ECO2_CHIP)/edits.tcl flow/eco2/frozen.py
+eco2-frozen: $(ECO2_LANE)/edits.tcl $(ECO2_CHIP)/edits.tcl $(ECO2_CHIP)/patch.odb flow/eco2/frozen.py
 	@mkdir -p $(ECO2)/reports
 	python3 flow/eco2/frozen.py uruk_lane $(LANE)/final.odb $(ECO2_LANE)/reports/cones.txt $(ECO2_LANE_FROZEN_ARGS) \
 	  > $(ECO2)/reports/uruk_lane_eco2.frozen.toml
-	python3 flow/eco2/frozen.py uruk_chip $(ECO2_START) $(ECO2_CHIP)/reports/cones.txt > $(ECO2)/reports/uruk_chip_eco2.frozen.toml
+	python3 flow/eco2/frozen.py uruk_chip $(ECO2_START) $(ECO2_CHIP)/reports/cones.txt \
+	  --new-cells $(ECO2_CHIP)/reports/new_cells.txt > $(ECO2)/reports/uruk_chip_eco2.frozen.toml
 	@for level in uruk_lane uruk_chip; do \
 	  cmp -s $(ECO2)/reports/$${level}_eco2.frozen.toml signoff/$${level}_eco2.frozen.toml \
 	  || { diff $(ECO2)/reports/$${level}_eco2.frozen.toml signoff/$${level}_eco2.frozen.toml | head -20; \

@@ -82,10 +82,15 @@ proc eco_net_loads {net} {
 }
 
 # A clock leaf that the new flop would take over the kit's fanout limit of 8
-# gives it to the nearest leaf of scan flops with a sink to spare among the
-# leaves of the same parent buffer, else of the same grandparent, and so on
-# up to eight levels, so that its latency stays near that of its neighbours.
-# The chip's leaves hold 8 flops each, so there it can take several levels.
+# gives it to another leaf of the same tree with a sink to spare: every
+# leaf below the parent buffer, the grandparent and so on up to eight
+# levels is a candidate, and the one whose driver stands nearest the flop
+# is taken, so that its clock wire stays short and its latency near that of
+# its neighbours. The chip's leaves hold 8 flops each, so there the search
+# reaches several levels up. (The first search took the first level that
+# had any candidate at all, which put the chip's restart flop 1.1 mm from
+# its leaf driver and both of the lane's new flops on one far leaf, and
+# both broke the clock slew limit.)
 proc eco_net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -115,28 +120,35 @@ proc eco_leaves_below {net depth} {
     return $leaves
 }
 
-# A leaf that clocks scan flops only, none of them a synchronizer, as the
-# chain stitch below needs
+# A leaf whose sinks are all flops (and the tree builder's dummy loads),
+# with at least one scan flop that is no synchronizer, since the chain
+# stitch below goes ahead of such a flop; no clock gate, SRAM or block pin
 proc eco_scan_leaf {net} {
-    set flops 0
+    set stitchable 0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             continue
         }
         set inst [$iterm getInst]
-        if {![string match sg13g2_sdfrbpq* [[$inst getMaster] getName]] || [string match *sync* [$inst getName]]} {
+        set master [[$inst getMaster] getName]
+        if {[string match clkload* [$inst getName]]} {
+            continue
+        }
+        if {![string match sg13g2_sdf* $master] && ![string match sg13g2_df* $master]} {
             return 0
         }
-        incr flops
+        if {[string match sg13g2_sdfrbpq* $master] && ![string match *sync* [$inst getName]] \
+                && ![dict exists $::eco_new_names [$inst getName]]} {
+            incr stitchable
+        }
     }
-    return [expr {$flops > 0}]
+    return [expr {$stitchable > 0}]
 }
 
-proc eco_clock_leaf {inst x y} {
-    set clock [[$inst findITerm CLK] getNet]
-    if {[eco_net_loads $clock] <= 8} {
-        return $clock
-    }
+# Candidate leaves for a flop at x y whose own leaf is full, nearest first:
+# a list of {distance_um level net}
+proc eco_leaf_candidates {clock x y} {
+    set found [dict create]
     set above $clock
     for {set level 1} {$level <= 8} {incr level} {
         set driver [eco_net_driver $above]
@@ -144,26 +156,51 @@ proc eco_clock_leaf {inst x y} {
             break
         }
         set above [[$driver findITerm A] getNet]
-        set best ""
-        set best_distance 0
         foreach leaf [eco_leaves_below $above [expr {$level - 1}]] {
-            if {$leaf eq $clock || [eco_net_loads $leaf] >= 8 || ![eco_scan_leaf $leaf]} {
+            set name [$leaf getName]
+            if {$leaf eq $clock || [dict exists $found $name] || [eco_net_loads $leaf] >= 8 || ![eco_scan_leaf $leaf]} {
                 continue
             }
             lassign [[eco_net_driver $leaf] getLocation] lx ly
-            set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $leaf
-                set best_distance $distance
-            }
-        }
-        if {$best ne ""} {
-            puts "ECO: [$inst getName] on [$best getName], since [$clock getName] has 8 sinks"
-            eco_attach $inst CLK $best
-            return $best
+            set distance [ord::dbu_to_microns [expr {abs($lx - $x) + abs($ly - $y)}]]
+            dict set found $name [list $distance $level $leaf]
         }
     }
-    error "ECO: no leaf near [$clock getName] with a sink to spare for [$inst getName]"
+    set candidates [lsort -real -index 0 [lsort -index 2 [dict values $found]]]
+    return $candidates
+}
+
+# Where no candidate leaf's driver stands within 100 um, the full leaf's
+# driver gets a twin, the same master on the same parent net, placed at the
+# flop, whose new leaf drives the new flop alone: same depth and buffer as
+# its sibling, so about the same latency, with a short clock wire.
+proc eco_clock_leaf {inst x y} {
+    set clock [[$inst findITerm CLK] getNet]
+    if {[eco_net_loads $clock] <= 8} {
+        return $clock
+    }
+    set candidates [eco_leaf_candidates $clock $x $y]
+    if {[llength $candidates] > 0 && [lindex $candidates 0 0] <= 100.0} {
+        lassign [lindex $candidates 0] distance level best
+        puts [format "ECO: %s on %s (%d levels up, driver %.1f um away), since %s has 8 sinks" \
+            [$inst getName] [$best getName] $level $distance [$clock getName]]
+        eco_attach $inst CLK $best
+        return $best
+    }
+    set driver [eco_net_driver $clock]
+    set parent [[$driver findITerm A] getNet]
+    if {[eco_net_loads $parent] >= 8} {
+        error "ECO: no leaf within 100 um of [$inst getName] and no sink to spare on [$parent getName]"
+    }
+    set name eco2_clkbuf_[llength $::eco_new_insts]
+    set leaf eco2_clknet_[llength $::eco_new_insts]
+    eco_net_create $leaf
+    [eco_net $leaf] setSigType CLOCK
+    eco_inst_create $name [[$driver getMaster] getName] $x $y [list A [$parent getName] X $leaf]
+    eco_attach $inst CLK [eco_net $leaf]
+    puts "ECO: [$inst getName] on $leaf of $name, a twin of [$driver getName] on [$parent getName],\
+        since [$clock getName] has 8 sinks and no leaf with a sink to spare has its driver within 100 um"
+    return [eco_net $leaf]
 }
 
 # An added register is stitched into the chain just ahead of the nearest
@@ -174,10 +211,17 @@ proc eco_register_create {name master x y pins} {
         eco_attach $inst $pin [eco_net $net]
     }
     eco_place $inst $x $y
+    set own_leaf [[$inst findITerm CLK] getNet]
     set clock [eco_clock_leaf $inst $x $y]
+    # On a twin leaf the flop is alone, and the chain goes ahead of the
+    # nearest flop of the full sibling leaf that it was drawn on
+    set stitch_leaf $clock
+    if {[string match eco2_clknet_* [$clock getName]]} {
+        set stitch_leaf $own_leaf
+    }
     set best ""
     set best_distance 0
-    foreach iterm [$clock getITerms] {
+    foreach iterm [$stitch_leaf getITerms] {
         set other [$iterm getInst]
         if {$other eq $inst || ![string match sg13g2_sdfrbpq* [[$other getMaster] getName]]} {
             continue
@@ -193,14 +237,14 @@ proc eco_register_create {name master x y pins} {
         }
     }
     if {$best eq ""} {
-        error "ECO: no scan flop on the clock net [$clock getName] of $name"
+        error "ECO: no scan flop on the clock net [$stitch_leaf getName] of $name"
     }
     set scan_in [[$best findITerm SCD] getNet]
     set scan_enable [[$best findITerm SCE] getNet]
     eco_attach $inst SCD $scan_in
     eco_attach $inst SCE $scan_enable
     eco_attach $best SCD [[$inst findITerm Q] getNet]
-    puts "ECO: $name on [$clock getName], in the chain ahead of [$best getName]"
+    puts "ECO: $name on [$clock getName], in the chain ahead of [$best getName] on [$stitch_leaf getName]"
     lappend ::eco_scan_stitches [list $name [$best getName]]
 }
 

@@ -1,7 +1,11 @@
 #!/usr/bin/env python3
 """Writes an ECO 2 level's [frozen] table from its patch report.
 
-Usage: frozen.py LEVEL START CONES_REPORT [NAME:REASON ...] > signoff/LEVEL_eco2.frozen.toml
+Usage: frozen.py LEVEL START CONES_REPORT [--new-cells FILE] [NAME:REASON ...] > signoff/LEVEL_eco2.frozen.toml
+
+--new-cells names the patch stage's list of the cells that it added; the
+clock buffers among them (eco2_clkbuf_*, each a twin of a full leaf's
+driver) change the clock tree and are listed too.
 
 The downsized start cells keep their places and are no change that the
 table can name (signoff's frozen check takes such names as matching
@@ -26,7 +30,14 @@ def main():
     if len(sys.argv) < 4 or sys.argv[1] not in REASONS:
         sys.exit(__doc__.strip())
     level, start, cones = sys.argv[1:4]
-    ports = [argument.split(":", 1) for argument in sys.argv[4:]]
+    rest = sys.argv[4:]
+    twins = []
+    if rest[:1] == ["--new-cells"]:
+        if len(rest) < 2:
+            sys.exit(__doc__.strip())
+        twins = [name for name in open(rest[1]).read().split() if name.startswith("eco2_clkbuf_")]
+        rest = rest[2:]
+    ports = [argument.split(":", 1) for argument in rest]
     removed, registers = [], []
     for line in open(cones):
         words = line.split()
@@ -47,6 +58,9 @@ def main():
         print(f'  "{name}",  # {reason}')
     for name in registers:
         print(f'  "{name}",  # added flop: a new sink of its clock leaf')
+    for name in twins:
+        print(f'  "{name}",  # added clock buffer: a twin of a full leaf\'s driver on its parent net, '
+              'whose new leaf clocks an added flop')
     for name in removed:
         print(f'  "{name}",  # removed: drives nothing after the patch')
     print("]")
