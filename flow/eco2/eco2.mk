@@ -69,7 +69,7 @@ ECO2_LANE_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdc
 eco2-lane-cones: $(ECO2_LANE)/edits.tcl
 eco2-lane-patch: $(ECO2_LANE)/patch.odb
 
-$(ECO2_LANE)/cones.hash: $(ECO2_LANE)/synth.v FORCE
+$(ECO2_LANE)/cones.hash: $(ECO2_LANE)/synth.v $(LANE)/final.odb FORCE
 	@$(STAGE_HASH) $@ flow/eco2/cones.py $(ECO2_LANE)/synth.v $(LANE)/final/uruk_lane.v $(LANE)/final.def
 
 $(ECO2_LANE)/edits.tcl: $(ECO2_LANE)/cones.hash
@@ -85,7 +85,7 @@ eco2-lane-formal: $(ECO2_LANE)/reports/cut_proof.txt
 $(ECO2_LANE)/reports/cut_proof.txt: $(ECO2_LANE)/edits.tcl flow/eco1/cut_proof.sh
 	bash flow/eco1/cut_proof.sh $(ECO2_LANE)/cut $@
 
-$(ECO2_LANE)/patch.hash: $(ECO2_LANE)/edits.tcl FORCE
+$(ECO2_LANE)/patch.hash: $(ECO2_LANE)/edits.tcl $(LANE)/final.odb FORCE
 	@$(STAGE_HASH) $@ flow/eco2/lane_patch.tcl flow/eco2/edit.tcl $(LANE_COMMON) $(ECO2_LANE)/edits.tcl $(LANE)/final.odb
 
 $(ECO2_LANE)/patch.odb: $(ECO2_LANE)/patch.hash
