@@ -699,7 +699,10 @@ release 1.1's arithmetic by default.
 
 In CI at commit 90795d9 the ECO 2 bench reached 99.59% of lines and 98.98%
 of branches and caught 27 of 30 mutants over all modules and 17 of 20 in
-control logic, with one of each proved equivalent. One drawn mutant lies in
+control logic, with one of each proved equivalent; the chip's whole sign-off
+of ECO 2's layout at commit a321a5e gave the same (90% and 85%), gatesim 24
+of 24 on its final netlists, and the lane's 86.7% and 75% with gatesim 18 of
+18. One drawn mutant lies in
 the new logic (``p_restart`` stuck at 1 in the sequencer), and the workload
 catches it. Survivors 5, 15, 94, 96 and 97 lie in the 1.0 RTL
 (``spi_registers.sv`` 326 and 341, ``reciprocal.sv`` 228, ``phase_loop.sv``

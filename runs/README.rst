@@ -42,6 +42,9 @@ chip, ECO 1 release 1.1 run  GDS, SIGNOFF OPEN       6f73a98      +0.117   0    
 lane, ECO 2 first layout     GDS, SIGNOFF PASS       90795d9      +0.231   0       +0.050 fast   0        0      339,264 eco2.rst
 chip, ECO 2 DEF read         patch, route stopped    <eec4cc5     \-       \-      \-            0        12-35  \-      eco2.rst
 chip, ECO 2 patch            GDS, repair extraction  eec4cc5      +0.117   0       +0.052 fast   0        0      \-      eco2.rst
+lane, ECO 2 far leaf         GDS, SIGNOFF FAIL       371760c      +0.266   0       +0.029 fast   0        0      339,269 eco2.rst
+lane, ECO 2 nearest leaves   GDS, SIGNOFF PASS       a321a5e      +0.267   0       +0.050 fast   0        0      339,264 eco2.rst
+chip, ECO 2 twin leaf        GDS, SIGNOFF OPEN       a321a5e      +0.117   0       +0.047 fast   0        0      632,456 eco2.rst
 ============================ ======================= ============ ======== ======= ============= ======== ====== ======= ============================
 
 ``dens.``: only the kit's density rules failed, before the GDS had fill.

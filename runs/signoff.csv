@@ -27,6 +27,20 @@ uruk_chip_eco1,setup_slack_ns,0.116906
 uruk_chip_eco1,synth_cells,39326
 uruk_chip_eco1,timed_endpoints,22496
 uruk_chip_eco1,wire_length_um,2.31598e+06
+uruk_chip_eco2,bench_cycles_per_symbol,1580
+uruk_chip_eco2,cell_area_um2,632456
+uruk_chip_eco2,core_area_um2,4.1291e+06
+uruk_chip_eco2,die_area_um2,7.58584e+06
+uruk_chip_eco2,excepted_endpoints,2380
+uruk_chip_eco2,exceptions,22
+uruk_chip_eco2,hold_slack_ns,0.046858
+uruk_chip_eco2,max_delays_ns,100.39
+uruk_chip_eco2,period_ns,8.695
+uruk_chip_eco2,power_mw,48.8845
+uruk_chip_eco2,setup_slack_ns,0.116905
+uruk_chip_eco2,synth_cells,39175
+uruk_chip_eco2,timed_endpoints,22516
+uruk_chip_eco2,wire_length_um,2.32385e+06
 uruk_lane,bench_cycles_per_symbol,1580
 uruk_lane,cell_area_um2,339280
 uruk_lane,core_area_um2,790091
@@ -41,15 +55,15 @@ uruk_lane,synth_cells,18844
 uruk_lane,timed_endpoints,9602
 uruk_lane,wire_length_um,919178
 uruk_lane_eco2,bench_cycles_per_symbol,1580
-uruk_lane_eco2,cell_area_um2,339269
+uruk_lane_eco2,cell_area_um2,339264
 uruk_lane_eco2,core_area_um2,790091
 uruk_lane_eco2,die_area_um2,828954
 uruk_lane_eco2,excepted_endpoints,0
 uruk_lane_eco2,exceptions,2
-uruk_lane_eco2,hold_slack_ns,0.028952
+uruk_lane_eco2,hold_slack_ns,0.049622
 uruk_lane_eco2,period_ns,8.695
-uruk_lane_eco2,power_mw,14.1828
-uruk_lane_eco2,setup_slack_ns,0.266255
+uruk_lane_eco2,power_mw,14.1752
+uruk_lane_eco2,setup_slack_ns,0.267238
 uruk_lane_eco2,synth_cells,19016
 uruk_lane_eco2,timed_endpoints,9616
-uruk_lane_eco2,wire_length_um,924834
+uruk_lane_eco2,wire_length_um,923747

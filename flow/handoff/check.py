@@ -24,6 +24,7 @@ MARGIN_NS = {"setup": 0.45, "hold": 0.10}
 
 # The chip and the sign-off runs of this hand-off, the 1.0 release's by default
 CHIP = Path(os.environ.get("HANDOFF_CHIP", "build/chip"))
+LANE = Path(os.environ.get("HANDOFF_LANE", "build/lane"))
 CHIP_CONFIG = os.environ.get("HANDOFF_CHIP_CONFIG", "signoff/uruk_chip.toml")
 SIGNOFF_RUNS = {"uruk_lane": os.environ.get("HANDOFF_LANE_SIGNOFF", "build/signoff/uruk_lane_full"),
                 "uruk_chip": os.environ.get("HANDOFF_CHIP_SIGNOFF", "build/signoff/uruk_chip_full")}
@@ -86,10 +87,11 @@ def spef_as_signed_off(handoff):
                           f"the sign-off run's {theirs}, but for the date")
 
 
-# Flat timing reads the same sign-off runs and the chip's database.
+# Flat timing reads the same sign-off runs and both levels' databases.
 def run(command, log, extra):
     environment = dict(os.environ, OWN_LANE_SIGNOFF=SIGNOFF_RUNS["uruk_lane"],
-                       OWN_CHIP_SIGNOFF=SIGNOFF_RUNS["uruk_chip"], OWN_CHIP_DB=str(CHIP / "final.odb"), **extra)
+                       OWN_CHIP_SIGNOFF=SIGNOFF_RUNS["uruk_chip"], OWN_CHIP_DB=str(CHIP / "final.odb"),
+                       OWN_LANE_DB=str(LANE / "final.odb"), **extra)
     with open(log, "w") as stream:
         status = subprocess.run(["timeout", "1800"] + command, stdout=stream, stderr=subprocess.STDOUT,
                                 env=environment).returncode

@@ -35,6 +35,7 @@ for mode in func scan; do
     mkdir -p $out
     OWN_LEVEL=uruk_chip OWN_MODE=$mode OWN_CORNER=$corner OWN_OUT=$out OWN_REPORT_ONLY=1 \
       OWN_CHIP_SIGNOFF=$work/views/uruk_chip OWN_LANE_SIGNOFF=$work/views/uruk_lane OWN_CHIP_DB=${database[uruk_chip]} \
+      OWN_LANE_DB=${database[uruk_lane]} \
       timeout 1800 sta -no_init -no_splash -exit -threads 4 scripts/own/clocks.tcl > $log 2>&1 \
       || { tail -n 20 $log; echo "clocks: $mode $corner could not run, see $log" >&2; exit 1; }
     figures=$(grep -E "^(PASS|FAIL) clock_(insertion|skew|handoff)" $log || true)

@@ -8,6 +8,9 @@ top=$2
 out=$3
 test -s "$gds" || { echo "antenna_strict: no GDS $gds"; exit 1; }
 mkdir -p "$out"
+# The deck takes a relative report path from the GDS's folder
+gds=$(realpath "$gds")
+out=$(realpath "$out")
 D=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 test -s "$D/antenna.drc" || { echo "antenna_strict: no kit deck $D/antenna.drc"; exit 1; }
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \

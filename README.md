@@ -16,7 +16,7 @@ has two levels: the hardened RLS lane `uruk_lane`, placed twice, and the top
 |---|---|---|---|
 | 1.0 | 12023f0 (tag v1.0, layout of 99019b0) | both levels from RTL to GDS | lane SIGNOFF PASS; chip SIGNOFF FAIL on its one pending 'tool:' row (`routing`) |
 | 1.1 | 6f73a98 | ECO 1 on the 1.0 chip: `TRAIN_LEN` (0x0A), 8 or 16 training symbols | lane as 1.0; ECO chip SIGNOFF FAIL on the same row |
-| 1.2 | not released | ECO 2 on the 1.0 lane and the ECO 1 chip: the P restart that keeps the RLS update in range at high SNR | no release run yet; development build: lane SIGNOFF PASS, chip open (see Status) |
+| 1.2 | not released | ECO 2 on the 1.0 lane and the ECO 1 chip: the P restart that keeps the RLS update in range at high SNR | release run of bbf73be running; development build of a321a5e: lane SIGNOFF PASS, chip SIGNOFF OPEN on the same 'tool:' row |
 
 Neither release is signed off as a whole: only SIGNOFF PASS at every level,
 with every own script passing, is. Release records: `runs/release.rst`,
@@ -33,20 +33,20 @@ Each figure names its run: 1.0 from the release run, ECO 1 from the release
 |---|---|---|---|---|
 | cycles per symbol and pass, workload, RTL and both final netlists | at most 1,600 | 1,580 | 1,580 (T = 8), 1,579 (T = 16) | 1,580 (T = 8), 1,579 (T = 16) |
 | gain and decision feedback latency | 12 and 6 cycles | 11 and 4 | 11 and 4 | 11 and 4 |
-| bench, RTL and netlists, bit-exact against the model | every run | 12 of 12; gatesim 24 of 24 | 12 of 12; 24 of 24 | 12 of 12 on RTL (chip, twelve runs; lane, nine); gatesim 18 of 18 on the lane's first layout, the chip's not finished |
+| bench, RTL and netlists, bit-exact against the model | every run | 12 of 12; gatesim 24 of 24 | 12 of 12; 24 of 24 | chip 17 of 17, lane 12 of 12; gatesim lane 18 of 18, chip 24 of 24 |
 | coverage, lines and branches | 90% | 99.59%, 98.95% | 99.59%, 98.97% | 99.59%, 98.98% |
-| mutants, all modules and control | 26 of 30, 14 of 20 | 28, 16 | 28, 16 | 27, 17 (one more of each proved equivalent) |
-| sign-off, both modes, every corner | SIGNOFF PASS | lane PASS; chip OPEN (`routing` 'tool:' row) | chip OPEN (same row) | lane: first layout SIGNOFF PASS (30 passed), present layout SIGNOFF FAIL (29 passed; `clocks`, slew at its new flops); chip: `electrical`, `clocks` at the restart flop and the 'tool:' row, run stopped before `drc`, `lvs`, `gatesim`, `mutants` (see Status) |
-| setup (slow) and hold (fast), chip | 0 or more | +0.116, +0.043 ns | +0.117, +0.047 ns | sign-off `slack` passes; +0.117, +0.052 ns on the repair stage's extraction |
-| setup and hold, lane | 0 or more | +0.258, +0.045 ns | as 1.0 | +0.231, +0.050 ns (first layout) |
-| clock insertion and skew, flat, function and scan shift | 3.5 ns, 0.6 ns | 3.043, 0.535 ns | 3.053, 0.542 ns | not run (needs finished sign-offs) |
-| SRAM clock against its flops | at most 0.1 ns | 0.074 ns | 0.072 ns | not run |
+| mutants, all modules and control | 26 of 30, 14 of 20 | 28, 16 | 28, 16 | 27, 17 (CI at 90795d9: 27, 17, one more of each proved equivalent) |
+| sign-off, both modes, every corner | SIGNOFF PASS | lane PASS; chip OPEN (`routing` 'tool:' row) | chip OPEN (same row) | lane SIGNOFF PASS (30 passed); chip SIGNOFF OPEN (30 passed; open: the same 'tool:' row) |
+| setup (slow) and hold (fast), chip | 0 or more | +0.116, +0.043 ns | +0.117, +0.047 ns | +0.117, +0.047 ns |
+| setup and hold, lane | 0 or more | +0.258, +0.045 ns | as 1.0 | +0.267, +0.050 ns |
+| clock insertion and skew, flat, function and scan shift | 3.5 ns, 0.6 ns | 3.043, 0.535 ns | 3.053, 0.542 ns | 3.053, 0.542 ns in both modes |
+| SRAM clock against its flops | at most 0.1 ns | 0.074 ns | 0.072 ns | 0.072 ns |
 | hold buffers | under 8% | 1.14% | 1.14% | 1.14% |
 | core utilization, flat | 53% | 52.97% | 52.997% | 52.999% (53.0%) |
-| static IR drop, chip and lane | 2% and 1% | 0.22%, 0.022% | 0.22% | chip `ir` passes; lane 0.022% (first layout) |
+| static IR drop, chip and lane | 2% and 1% | 0.22%, 0.022% | 0.22% | 0.22%, 0.022% |
 | scan shift through both chains | pattern out | 5,113 cycles | 5,115 cycles | 5,119 cycles |
 | routing layers, four-state reset, TopMetal2 spacing | Metal5 highest; no unknown; 5 um | pass | pass | layers and four-state pass; TopMetal2 spacing as released (the grid is unchanged) |
-| ECO cells added and removed | tens to a few hundred | - | 249, 132 | lane 27 and 2, 182 downsized; chip 19 + 6 repair and 0, 31 downsized |
+| ECO cells added and removed | tens to a few hundred | - | 249, 132 | lane 27 and 2, 182 downsized; chip 26 (20 by the patch, 6 by its repair) and 0, 32 downsized |
 | frames lost at 20 dB and above, reset settings (sweep) | none | missed at 100 of 208 points (1.1 arithmetic) | as 1.0 | none (`runs/eco2.rst`) |
 | last pass no worse than the first (sweep) | every point | missed at 179 of 336 | as 1.0 | met |
 | `LAMBDA` 2 to 16, `P_INIT` 0 and 2 at 30 and 40 dB | 20 of 20 frames | missed at 111 of 128 | as 1.0 | missed at 1 of 128 (`LAMBDA` 16, `P_INIT` 2) |
@@ -54,30 +54,27 @@ Each figure names its run: 1.0 from the release run, ECO 1 from the release
 
 ## Status
 
-Figures of ECO 2 are from its development build of this commit's scripts
-(the lane's sign-off run and the chip's of the same layout); `runs/eco2.rst`
-says what ran.
+Figures of ECO 2 are from its development build at commit a321a5e (the
+whole sign-off of each level with `--record` and the own checks on the same
+layouts); `runs/eco2.rst` says what ran.
 
 Closed:
 - Releases 1.0 and 1.1, as recorded, with hand-off views of each (`make handoff`).
 - ECO 2 diagnosis, fix, specification and model; the recorded sweep meets two of its three targets.
-- ECO 2's lane: scripted stages on the 1.0 lane's final database, two new pins, 27 cells added, 2 removed, 182 downsized to pay back 314 um2; its first layout's whole sign-off gave SIGNOFF PASS (30 passed).
-- ECO 2's chip layout: scripted stages on ECO 1's final database, 19 cells added by the patch and 6 by its repair, 31 downsized; routed with no violation; utilization 53.0% flat (52.999%).
-- The 1.0 bench's twelve runs and ECO 1's bench as they stand pass on ECO 2's RTL and both final netlists (`make eco2-own-bench10`, `eco2-own-bench-eco1`); scan shift, workload, four-state and routing-layer checks pass on ECO 2's layout.
+- ECO 2's lane: scripted stages on the 1.0 lane's final database, two new pins, 27 cells added, 2 removed, 182 downsized; SIGNOFF PASS (30 passed).
+- ECO 2's chip: scripted stages on ECO 1's final database, 26 cells added (the restart flop on a leaf of its own), none removed, 32 downsized; SIGNOFF OPEN (30 passed; open: the 'tool:' row alone); utilization 53.0% flat (52.999%); the stricter antenna deck marks nothing on its GDS.
+- The 1.0 bench's twelve runs and ECO 1's bench as they stand pass on ECO 2's RTL and both final netlists; scan shift, workload, four-state, routing-layer and flat lane timing checks pass on ECO 2's layout.
 
 Open:
-- `routing:top_layer`, a pending row whose reason starts with 'tool:': the command counts the 32 pad pins on TopMetal2 bond pads as nets above Metal5; `make own-layers` stands in and passes.
-- Release 1.2: its run from a clean checkout (`make signoff`, then `--release` on the lane and the chip of ECO 2) has not been made.
+- `routing:top_layer`, a pending row whose reason starts with 'tool:': the command counts the 32 pad pins on TopMetal2 bond pads as nets above Metal5 (run again under `signoff` 1.6d: the same items); `make own-layers` and `eco2-own-layers` stand in and pass.
+- Release 1.2: its run from a clean checkout of commit bbf73be (`scripts/release_run.sh`: `make -j3 signoff`, then `--release` on the lane and on ECO 2's lane and chip, then `make handoff`) was running at this commit.
 - `LAMBDA` 16 with `P_INIT` 2 loses 1 of 20 frames at some points from 21 dB up after three fixes; the specification's operating range tells the host not to use it above 20 dB.
-- ECO 2's lane, present layout: a leaf search widened for the chip moved both new flops to `clknet_leaf_89`, where its whole sign-off gave SIGNOFF FAIL (29 passed; failed: `clocks`, 210.23 ps of slew at typ against 150 at 8 of 2,205 pins, now in `signoff/pending`); the next round takes leaves with at least one scan flop (the first layout's) and places new flops among their leaf's sinks.
-- ECO 2's chip sign-off: two items beyond the 'tool:' row, both at the restart flop `u_sequencer.seq_restart`, listed in `signoff/pending` with their figures: its output drives 357.9 fF against 300 (the net to both lanes), and its clock pin sees 405.66 ps of slew at typ against 150 (a long clock wire from its leaf is the likely cause). The next round buffers the net and places the flop among its leaf's sinks.
-- The flat clock and timing checks of ECO 2 (`make eco2-own-clocks`, `eco2-own-timing`) need finished sign-off runs of both levels and have not run.
 
 Known weaknesses:
-- The bench's runs take about 100 s together, over the 40 s that sign-off's help gives (ECO 1's alone took 63 s), which makes gatesim and mutants slow.
+- The chip bench's runs take 110 s of RTL simulation in ECO 2's sign-off (the lane's 48 s), over the 40 s that sign-off's help gives, which makes gatesim and mutants slow.
 - Downsized start cells are no change that `[frozen]` can name; they are counted by the goal `cells_resized` and listed in each patch stage's `resized.txt`.
 - The fill's effect on timing is a bound with the fill grounded (`make own-fill-timing`).
-- The stricter antenna deck of the kit's notes is run by hand (ECO 1's GDS: nothing marked).
+- The stricter antenna deck of the kit's notes is an own script outside sign-off (`make eco2-antenna-strict`; ECO 1's and ECO 2's GDS: nothing marked).
 - `rtl` compares functional mode only; the test-mode logic rests on the bench's `test_mode` runs, the scan shift and scan-mode timing.
 - About 76,600 cells after synthesis against the planned 32,000, which set the die at 2,754 um.
 
