@@ -312,7 +312,7 @@ stricter antenna deck, chip GDS     0 items marked
 
 The 1.0 bench's twelve runs as they stand pass on ECO 2's RTL and on both
 final netlists together (``make eco2-own-bench10``), and so does ECO 1's
-bench as it stands (``make eco2-own-bench-eco1``: not finished at this commit); the
+bench as it stands (``make eco2-own-bench-eco1``: its twelve runs on the RTL and on the netlists); the
 four-state reset run passes (4,001 cycles after release, no unknown control
 output); the cut proofs of both levels pass (``make eco2`` runs them); the
 committed ``[frozen]`` tables are the patches' (``make eco2-frozen``, which

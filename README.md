@@ -50,7 +50,7 @@ Each figure names its run: 1.0 from the release run, ECO 1 from the release
 | frames lost at 20 dB and above, reset settings (sweep) | none | missed at 100 of 208 points (1.1 arithmetic) | as 1.0 | none (`runs/eco2.rst`) |
 | last pass no worse than the first (sweep) | every point | missed at 179 of 336 | as 1.0 | met |
 | `LAMBDA` 2 to 16, `P_INIT` 0 and 2 at 30 and 40 dB | 20 of 20 frames | missed at 111 of 128 | as 1.0 | missed at 1 of 128 (`LAMBDA` 16, `P_INIT` 2) |
-| CI | about 20 minutes | 629 s | 948 s | 1,189 s (15 steps passed, commit 90795d9, beside the ECO's layout runs) |
+| CI | about 20 minutes | 629 s | 948 s | 1,189 s (15 steps passed, commit 90795d9, beside the ECO's layout runs); 1,362 s at the landing of ae1474b, over the aim |
 
 ## Status
 
@@ -72,6 +72,7 @@ Open:
 
 Known weaknesses:
 - The chip bench's runs take 110 s of RTL simulation in ECO 2's sign-off (the lane's 48 s), over the 40 s that sign-off's help gives, which makes gatesim and mutants slow.
+- CI took 1,362 s at its last landing, over its 20-minute aim; ECO 2's mutants are its longest step.
 - Downsized start cells are no change that `[frozen]` can name; they are counted by the goal `cells_resized` and listed in each patch stage's `resized.txt`.
 - The fill's effect on timing is a bound with the fill grounded (`make own-fill-timing`).
 - The stricter antenna deck of the kit's notes is an own script outside sign-off (`make eco2-antenna-strict`; ECO 1's and ECO 2's GDS: nothing marked).
