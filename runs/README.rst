@@ -45,6 +45,11 @@ chip, ECO 2 patch            GDS, repair extraction  eec4cc5      +0.117   0    
 lane, ECO 2 far leaf         GDS, SIGNOFF FAIL       371760c      +0.266   0       +0.029 fast   0        0      339,269 eco2.rst
 lane, ECO 2 nearest leaves   GDS, SIGNOFF PASS       a321a5e      +0.267   0       +0.050 fast   0        0      339,264 eco2.rst
 chip, ECO 2 twin leaf        GDS, SIGNOFF OPEN       a321a5e      +0.117   0       +0.047 fast   0        0      632,456 eco2.rst
+lane, release 1.2 run        GDS, SIGNOFF PASS       bbf73be      +0.258   0       +0.045 fast   0        0      339,280 release_1_2.rst
+chip, release 1.2 run        GDS, SIGNOFF OPEN       bbf73be      +0.116   0       +0.043 fast   0        0      631,161 release_1_2.rst
+chip, ECO 1 release 1.2 run  GDS, SIGNOFF OPEN       bbf73be      +0.117   0       +0.047 fast   0        0      632,335 release_1_2.rst
+lane, ECO 2 release 1.2 run  GDS, SIGNOFF PASS       bbf73be      +0.267   0       +0.050 fast   0        0      339,264 release_1_2.rst
+chip, ECO 2 release 1.2 run  GDS, SIGNOFF OPEN       bbf73be      +0.117   0       +0.047 fast   0        0      632,456 release_1_2.rst
 ============================ ======================= ============ ======== ======= ============= ======== ====== ======= ============================
 
 ``dens.``: only the kit's density rules failed, before the GDS had fill.

@@ -334,5 +334,8 @@ database and GDS of both equals ``release_1_1_stage_hashes.txt``. The two
 ``synth.v`` files differ from that record only in the source paths of their
 attributes (the build had moved between checkouts, and the stamps name the
 RTL by absolute path), and their floorplan stages gave the recorded
-``floorplan.odb`` byte for byte. A whole ``make signoff`` on the ECO's
-commit has not been run.
+``floorplan.odb`` byte for byte. The release 1.2 run from a clean checkout
+(``runs/release_1_2.rst``) rebuilt 1.0 and ECO 1 from an empty ``build/``:
+their final databases and the chip's GDS of each equal that record again,
+and ECO 2's every stage output equals this development build's but for
+source paths, SPEF dates and the lane's GDS stamps.

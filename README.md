@@ -16,18 +16,19 @@ has two levels: the hardened RLS lane `uruk_lane`, placed twice, and the top
 |---|---|---|---|
 | 1.0 | 12023f0 (tag v1.0, layout of 99019b0) | both levels from RTL to GDS | lane SIGNOFF PASS; chip SIGNOFF FAIL on its one pending 'tool:' row (`routing`) |
 | 1.1 | 6f73a98 | ECO 1 on the 1.0 chip: `TRAIN_LEN` (0x0A), 8 or 16 training symbols | lane as 1.0; ECO chip SIGNOFF FAIL on the same row |
-| 1.2 | not released | ECO 2 on the 1.0 lane and the ECO 1 chip: the P restart that keeps the RLS update in range at high SNR | release run of bbf73be running; development build of a321a5e: lane SIGNOFF PASS, chip SIGNOFF OPEN on the same 'tool:' row |
+| 1.2 | bbf73be | ECO 2 on the 1.0 lane and the ECO 1 chip: the P restart that keeps the RLS update in range at high SNR | lane and ECO 2 lane SIGNOFF PASS; ECO 2 chip SIGNOFF FAIL on the same 'tool:' row |
 
-Neither release is signed off as a whole: only SIGNOFF PASS at every level,
+No release is signed off as a whole: only SIGNOFF PASS at every level,
 with every own script passing, is. Release records: `runs/release.rst`,
-`runs/release_1_1.rst`; ECO records: `runs/eco1.rst`, `runs/eco2.rst`; the
+`runs/release_1_1.rst`, `runs/release_1_2.rst`; ECO records: `runs/eco1.rst`, `runs/eco2.rst`; the
 README of release 1.1, with the rebuild history and the ECO 1 tables, is
 kept whole in `runs/readme_release_1_1.md`.
 
 ## Targets
 
 Each figure names its run: 1.0 from the release run, ECO 1 from the release
-1.1 run, ECO 2 from its development build at the commit in the Status line.
+1.1 run, ECO 2 from its development build at the commit in the Status line,
+whose sign-off figures the release 1.2 run repeated.
 
 | target | limit | 1.0 | ECO 1 | ECO 2 |
 |---|---|---|---|---|
@@ -59,7 +60,8 @@ whole sign-off of each level with `--record` and the own checks on the same
 layouts); `runs/eco2.rst` says what ran.
 
 Closed:
-- Releases 1.0 and 1.1, as recorded, with hand-off views of each (`make handoff`).
+- Releases 1.0, 1.1 and 1.2, as recorded, with hand-off views of each (`make handoff`).
+- Release 1.2 (commit bbf73be) from a clean checkout: every whole sign-off with `--record` and every `--release` run printed the development build's figures, and the databases of 1.0 and ECO 1 are release 1.1's byte for byte (`runs/release_1_2.rst`); its `make handoff-eco2` needs the hand-off script fix of commit 17d68d5, which changes no layout.
 - ECO 2 diagnosis, fix, specification and model; the recorded sweep meets two of its three targets.
 - ECO 2's lane: scripted stages on the 1.0 lane's final database, two new pins, 27 cells added, 2 removed, 182 downsized; SIGNOFF PASS (30 passed).
 - ECO 2's chip: scripted stages on ECO 1's final database, 26 cells added (the restart flop on a leaf of its own), none removed, 32 downsized; SIGNOFF OPEN (30 passed; open: the 'tool:' row alone); utilization 53.0% flat (52.999%); the stricter antenna deck marks nothing on its GDS.
@@ -67,7 +69,6 @@ Closed:
 
 Open:
 - `routing:top_layer`, a pending row whose reason starts with 'tool:': the command counts the 32 pad pins on TopMetal2 bond pads as nets above Metal5 (run again under `signoff` 1.6d: the same items); `make own-layers` and `eco2-own-layers` stand in and pass.
-- Release 1.2: its run from a clean checkout of commit bbf73be (`scripts/release_run.sh`: `make -j3 signoff`, then `--release` on the lane and on ECO 2's lane and chip, then `make handoff`) was running at this commit.
 - `LAMBDA` 16 with `P_INIT` 2 loses 1 of 20 frames at some points from 21 dB up after three fixes; the specification's operating range tells the host not to use it above 20 dB.
 
 Known weaknesses:
