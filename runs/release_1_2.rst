@@ -87,16 +87,17 @@ Own checks and hand-off
 -----------------------
 
 ``make -k own eco1-own eco2-own`` at the end of ``make signoff`` passed every
-check that had ended when this record was written, with the development
-build's figures: for ECO 2, scan shift 5,119 cycles, hold buffers 1.14% and
-0.93%, utilization 53.0% flat, flat clocks 3.053 and 0.542 ns in both modes,
-SRAM useful skew 0.072 ns, flat timing of both levels (+0.117 and +0.047 ns
-at the chip, +0.267 and +0.050 ns in the lane), routing layers, four-state,
-the workload (1,580 and 1,579 cycles per symbol and pass) and the 1.0
-bench's twelve runs on the RTL and both netlists; 1.0's and ECO 1's checks
-gave the figures of ``release_1_1.rst``. ECO 1's bench on ECO 2's netlists and RTL (``eco2-own-bench-eco1``, the last and longest of them) was still running when this record was written, past the tenth of its 24 runs, all passed so far; on the development build, whose netlists this run repeated byte for byte, it passed all 24.
+check, with the development build's figures: for ECO 2, scan shift 5,119
+cycles, hold buffers 1.14% and 0.93%, utilization 53.0% flat, flat clocks
+3.053 and 0.542 ns in both modes, SRAM useful skew 0.072 ns, flat timing of
+both levels (+0.117 and +0.047 ns at the chip, +0.267 and +0.050 ns in the
+lane), routing layers, four-state, the workload (1,580 and 1,579 cycles per
+symbol and pass), the 1.0 bench's twelve runs and ECO 1's bench on the RTL
+and both netlists, the cut proofs and the ``[frozen]`` tables; 1.0's and ECO
+1's checks gave the figures of ``release_1_1.rst``. ``make -j3 signoff``
+ended with status 0 after 17,052 s (4 hours 44 minutes).
 
-``make handoff`` had not started when this record was written, since it follows ``make signoff``. At commit bbf73be the hand-off's clock
+``make handoff`` was still running when this record was written. At commit bbf73be the hand-off's clock
 report and checks of ECO 2 read the 1.0 lane's database by default where
 the hand-off gives ECO 2's, so ``make handoff-eco2`` stops at the clock
 report; commit 17d68d5 passes the hand-off's lane database and changes no
@@ -113,4 +114,4 @@ written at 31, ECO 2's lane at 27 and 57, the 1.0 chip's final database at
 74, ECO 1's at 94 and ECO 2's chip at 114 (its GDS at 122); the sign-offs of
 the 1.0 chip, ECO 1 and ECO 2's chip were written at 137, 179 and 204
 minutes. The release runs took 575 s (lane), 1,353 s (ECO 2 lane) and
-3,948 s (ECO 2 chip). ``make signoff`` had not ended when this record was written, at 275 minutes, its own checks still running.
+3,948 s (ECO 2 chip). ``make signoff`` ended at 284 minutes, its last own check being ECO 1's bench on ECO 2's netlists.
