@@ -97,7 +97,15 @@ and both netlists, the cut proofs and the ``[frozen]`` tables; 1.0's and ECO
 1's checks gave the figures of ``release_1_1.rst``. ``make -j3 signoff``
 ended with status 0 after 17,052 s (4 hours 44 minutes).
 
-``make handoff`` was still running when this record was written. At commit bbf73be the hand-off's clock
+``make handoff`` (684 s) built and checked 1.0's views (``build/handoff``, 25
+views, its checks passed) and ECO 1's (``build/handoff_eco1``, the same), then
+stopped at ECO 2's clock report with status 2, as below; the manifests name
+commit bbf73be with one changed path, the clone's ``runs/signoff.csv`` that
+``--record`` wrote. The script's last lines compared the databases with the
+release 1.1 record (same for all three final databases and both chip GDS,
+the lane's GDS different as above) and ended with status 2, from the
+hand-off step (the ECO 2 chip's ``--release`` FAIL on the pending row gave
+status 1 too). At commit bbf73be the hand-off's clock
 report and checks of ECO 2 read the 1.0 lane's database by default where
 the hand-off gives ECO 2's, so ``make handoff-eco2`` stops at the clock
 report; commit 17d68d5 passes the hand-off's lane database and changes no
