@@ -204,6 +204,7 @@ lane-signoff: lane-final
 include flow/chip/chip.mk
 include flow/eco1/eco1.mk
 include flow/eco2/eco2.mk
+include flow/eco3/eco3.mk
 
 # ---------------------------------------------------------------------------
 # The project's own checks

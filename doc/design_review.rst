@@ -453,3 +453,149 @@ flag's clear against the decision's load (the denominator enters the
 reciprocal about three cycles into the gain latency, before the update pass
 that clears the flags), the flag's bit patterns, ``P_INIT`` 0, each reset,
 and scan.
+
+ECO 3: clock gates for power
+============================
+
+The power recovery on release 1.2 (run record "ECO 3") adds clock gates in
+front of registers that hold their value for most cycles. Its written plan
+was reviewed before the patches were written, afresh and against the
+requirements, the design specification, the interface specification and
+the plan alone. Rows P1 to P12 are that review's findings; rows Q1 to Q5 are
+the cases that the job named from the start. The figures of the runs are in
+the ECO's run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 30 32
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A gate whose enable is only the hold multiplexer's select misses the
+       synchronous clears: after a core reset ``FRAMES`` would keep 3,
+       ``theta`` would not be 0 at a pass start, and an idle ``LLR_DATA``
+       read would use a stale index.
+     - high
+     - Each enable is the OR of every condition under which the register
+       is assigned, clears included.
+     - ``flow/eco3/rtl_equiv.sh`` (every gated register against release
+       1.2's RTL); the bench's new tests ``reset_core_short``,
+       ``readback`` and ``frame_chain``.
+   * - P2
+     - At eight flops a gate the plan's saving comes to 4.75 mW, which
+       misses the 43.99 mW target by 0.14 mW.
+     - high
+     - The lane's five counters and all chip registers of three bits or
+       more with an enable are gated; a clone stands beside or in place of
+       a leaf buffer so that few stand alone; the saving is measured on the
+       layouts.
+     - The chip's sign-off goal ``power_mw`` at most 43.99 mW.
+   * - P3
+     - The kit has one gate size, which drives a whole leaf slowly, and a
+       leaf with an SRAM clock pin could end behind a register's enable.
+     - high
+     - A clone takes a leaf buffer's place only where every sink of the
+       leaf but the tree's dummy loads is a flop behind that gate. SRAMs
+       keep their leaves.
+     - Sign-off's clock slew; the own clocks check's SRAM table.
+   * - P4
+     - With 0.058 ns of flat skew left, a gate on a leaf can push the latest
+       sink over 2.511 + 0.6 ns, and lightened leaves can move the earliest.
+     - medium
+     - Clones stand level with the leaf buffers on their parent nets where
+       the kit's fanout limit leaves a sink; the flat insertion and skew are
+       measured after the patch in both modes.
+     - ``make eco3-own-clocks eco3-own-clocks-scan``.
+   * - P5
+     - Gating an SRAM's address and data flops moves the mean that its clock
+       pin is held to by up to 0.098 ns.
+     - medium
+     - Measured; no SRAM clock pin was moved.
+     - The own clocks check's SRAM table (at most 0.1 ns).
+   * - P6
+     - An enable loses the gate's delay to the gate's own clock pin, with
+       +0.117 ns of setup left at 1.2, and hold repair on an enable eats its
+       setup. A registered enable would add a cycle to the gain or decision
+       feedback latency.
+     - medium
+     - Enables stay combinational; the repair stages repair setup and hold
+       at both corners.
+     - Sign-off's timing at every corner and mode; flat timing; the
+       latency unit bench; the bench's cycle count (1,580).
+   * - P7
+     - A shift path from an ungated flop into a gated one loses the gate's
+       delay of hold; a gate with its test enable tied off would stop its
+       chain.
+     - medium
+     - Every clone's test enable is ``scan_en``; hold is repaired in scan
+       shift.
+     - Sign-off's scan-mode hold; the scan shift through both chains on
+       ECO 3's netlists. No capture cycle is simulated.
+   * - P8
+     - The lanes enter the chip's check at their own run's power, not at
+       the chip's activity, and SRAM accesses are undercounted on both
+       sides.
+     - medium
+     - The check's figure compares like with like; the SRAM-counted total
+       is given beside it on both sides; idle and second-activity figures
+       come from the flat netlists of both levels.
+     - ``scripts/own/sram_power.py``; ``scripts/own/power_flat.sh``.
+   * - P9
+     - The patch's route from RTL to the routed database is not stated or
+       checked.
+     - medium
+     - ``flow/eco3/cones.py`` moves each register behind its gate and
+       checks every endpoint by simulation; the cut netlists are proved
+       equal by ABC; the RTL is proved equal to release 1.2's.
+     - ``make eco3-lane-formal eco3-chip-formal``;
+       ``flow/eco3/rtl_equiv.sh``; sign-off's ``equiv`` and ``rtl``.
+   * - P10
+     - Downsizing to pay for area leaves nothing for the fill and slows
+       enables.
+     - low
+     - ECO 3 removes more area than it adds, so nothing is downsized.
+     - The patch reports; goal ``cells_resized``.
+   * - P11
+     - The release sequence grows by two ECO chains and two sign-offs, and
+       the plan gives no time.
+     - low
+     - The sequence is timed by stage in the run record.
+     - The release run's log.
+   * - P12
+     - A gate's latch has no reset, so an enable from unreset data would
+       give unknown clocks after reset.
+     - low
+     - Enables come from reset state or from inputs.
+     - The four-state run on ECO 3's RTL.
+   * - Q1
+     - The release run must end within a session.
+     - medium
+     - Budgeted by stage.
+     - As P11.
+   * - Q2
+     - A chip figure on another activity or window must count the lanes on
+       that same activity or window.
+     - medium
+     - The flat netlists of both levels, simulated together.
+     - ``scripts/own/power_flat.sh``.
+   * - Q3
+     - The SRAMs' access energy must stay in the macro class.
+     - medium
+     - The breakdown classes cells by the check's own classes, and no SRAM
+       clock pin is counted as clock network.
+     - ``flow/eco3/breakdown.py`` against the check's class figures.
+   * - Q4
+     - The locked bench may only gain tests.
+     - medium
+     - ``eco/eco3/tb.patch`` adds four tests to existing runs and removes
+       no line.
+     - The patch itself (no removed line); the bench's twelve runs.
+   * - Q5
+     - 0.058 ns of skew is left for a new gate.
+     - high
+     - As P4.
+     - As P4.

@@ -1,0 +1,189 @@
+ECO 3: power recovery on release 1.2
+====================================
+
+ECO 3 lowers the workload power of the release 1.2 layouts without changing
+the function. It works on the released databases, ECO 2's final lane and
+ECO 2's final chip, and adds clock gates in front of registers that hold
+their value for most cycles on a free-running clock.
+
+Breakdown at release 1.2
+------------------------
+
+The figures below come from ECO 2's whole sign-off runs of the development
+build (commit a321a5e, runs ``build/signoff/uruk_lane_eco2_full`` and
+``build/signoff/uruk_chip_eco2_full``), at the typical corner in function on
+the workload. ``flow/eco3/breakdown.py`` sorts the check's per-instance
+power (``power/instances.tsv``) into the check's classes and the top-level
+units. A cell belongs to the clock network when a clock pin is reached
+from it through buffers, inverters and gates, or when it is a dummy load on
+such a net. Its class sums equal the check's class figures to 1 uW on both
+levels. Figures are in mW.
+
+=============== ======= ========================
+class           lane    chip (two lanes in macro)
+=============== ======= ========================
+clock network   3.131   9.231
+sequential      5.012   11.143
+combinational   3.356   0.120
+macro           2.676   28.356
+pad             0.000   0.034
+total           14.175  48.884
+=============== ======= ========================
+
+The chip's macro class is the two lanes at their own sign-off's 14.175 mW
+each, plus 6 uW for the six chip-level SRAMs. The SRAM Liberty puts each
+access's energy on the macro's clock pin, so it stays in the macro class.
+With the accesses counted (see "SRAM access power" in the integration
+notes), a lane's bank draws 4.98 mW instead of 2.68 mW.
+
+=================== ===== ============= ================= =====
+chip unit           cells sequential    clock network     total
+=================== ===== ============= ================= =====
+``u_regressor``     2,489 4.796         0.028             4.824
+``u_phase_loop``    540   1.795         0                 1.795
+``u_reciprocal``    401   1.438         0                 1.438
+``u_decoder``       1,336 0.972         0.040             1.012
+``u_sample_buffer`` 250   0.668         0.002             0.675
+``u_sequencer``     121   0.571         0                 0.571
+``u_soft_mapper``   86    0.322         0                 0.322
+``u_interleaver``   103   0.296         0                 0.297
+``u_spi``           149   0.165         0.003             0.169
+``u_ingress``       240   0.098         0.003             0.101
+clock tree, top     \-    \-            8.690             9.274
+=================== ===== ============= ================= =====
+
+================ ===== ========== ============= ============= =====
+lane unit        cells sequential clock network combinational total
+================ ===== ========== ============= ============= =====
+``u_bank``       85    0.227      0             0             2.903
+``u_scaler``     335   1.457      0             0             1.457
+``u_cmac``       234   1.071      0             0             1.071
+row files        1,234 0.051      0.054         0             0.105
+top level        51,890 2.207     2.727         3.677         8.611
+================ ===== ========== ============= ============= =====
+
+(The lane's combinational logic is in its top level, where synthesis
+flattened the multipliers.)
+
+At the chip level, 98% of the power that is not a lane is clock network and
+flip-flops. The chip's 4,764 scan flops draw 11.1 mW, about 2.3 uW each,
+although their combinational logic draws only 0.12 mW. A flip-flop whose
+clock runs every cycle draws about 4 uW here whether or not its value
+changes. Of the chip's flops, 2,832 sit behind the existing clock gates and
+1,932 on the free clock. The activity shows that 1,044 of the free ones
+belong to registers that synthesis maps with an enable (the register keeps
+its value unless a condition holds) and that change in fewer than 1% of the
+cycles: they draw 4.54 mW. In a lane, the three accumulators of the scaler
+(``xhu``, ``y_re``, ``y_im``, 100 flops, 0.40 mW) and five 9-bit counters
+(45 flops, 0.22 mW) are of the same kind. The lane's multiply-accumulate and
+scaler pipelines run in 20% of the cycles and change with every use.
+
+Recovery plan
+-------------
+
+Each change is listed with the class and units that it acts on and the
+saving expected from the breakdown. The saving of a gated flop is its
+present power less its leakage, about 3.9 uW. A new gate costs about 1.7 uW
+(the existing gates of the decoder draw that with their enables mostly
+low). The chip figure counts each lane twice.
+
+1. Chip: clock gates for the registers with an enable on the free clock
+   (sequential and clock network; ``u_regressor``, ``u_phase_loop``,
+   ``u_reciprocal``, ``u_soft_mapper``, ``u_sample_buffer``,
+   ``u_sequencer``, ``u_interleaver``, ``u_decoder``, ``u_spi``). One
+   ``clock_gate`` wrapper per enable in the RTL, with ``scan_en`` as its
+   test enable as for the existing gates. The register loses its hold
+   multiplexer, which pays back the gates' area. Registers of fewer than
+   three bits, the sample FIFO's pointers (they cross clock domains) and
+   registers without an enable are left alone. Expected: 1,040 flops,
+   4.0 mW after the gates' own power.
+2. Lane: the same for the scaler's accumulators (enable: their clear or
+   their add select) and the lane's five counters. Expected: 0.50 mW a
+   lane, 1.0 mW at the chip.
+3. Clock network, both levels: where every flop of a leaf net is behind one
+   new gate, the gate takes the leaf buffer's place on its parent net, so
+   the leaf buffer's power goes too and the gate replaces the buffer's delay
+   instead of adding to it. Elsewhere each gate drives at most eight flops
+   of one leaf and hangs on that leaf net. Expected: included in 1 and 2.
+4. Downsizing where setup slack at the slow corner allows, in the ECO's
+   repair stage as in ECO 2's, for area.
+
+Expected total: 5.0 mW, from 48.88 to about 43.9 mW, just within the
+43.99 mW target. Candidates not taken: the SRAM read registers (256 flops at
+the chip, 1.05 mW) capture the macro output in every cycle, and gating them
+needs a delayed read enable and rests on the macro's output holding between
+reads; the pipeline registers without an enable (``u_reciprocal``,
+``u_phase_loop``'s products, 0.8 mW) compute in every cycle, and gating them
+changes what the registers hold between uses; the regressor's shift files
+are already gated and change in every enabled cycle; the lane's bank
+accesses are all used by the schedule.
+
+Review and the plan as built
+----------------------------
+
+The written plan was reviewed before the patches were written (design
+review, "ECO 3: clock gates for power", rows P1 to P12 and Q1 to Q5). Its
+findings changed the plan in these points:
+
+* Each gate's enable is the OR of every condition under which its register
+  is assigned, synchronous clears included (P1). ``flow/eco3/rtl_equiv.sh``
+  proves every register of the fourteen changed modules equal to release
+  1.2's, with the gates as enables and ``scan_en`` at 0; it fails on a copy
+  with one clear left out.
+* The lane's five 9-bit counters and every chip register of three bits or
+  more with an enable are gated (P2), 1,032 flops behind 53 gates at the
+  chip and 148 flops behind 9 gates in each lane. Left out: the SPI read
+  data (it is shifted out on ``spi_sclk``), the sequencer's pass and symbol
+  counters (the latency unit bench drives ``dec_done`` in a race with the
+  clock edge, which a gated register sees differently) and the sample
+  FIFO's pointers.
+* A clone takes a leaf buffer's place only on a small leaf (a ``buf_1`` or
+  ``buf_2`` driver) whose every sink but the tree's dummy loads is a flop
+  behind that gate, so no SRAM or other register ends up behind it (P3).
+
+How the patch reaches the routed databases
+------------------------------------------
+
+The patched RTL is synthesized as the released one was, and
+``flow/eco3/cones.py`` (ECO 2's script with clock gates added) compares the
+new netlist with the released final netlist by random simulation. A new
+gate is added like a register: its enable and test enable take their cones,
+and each register that the new netlist clocks from it moves onto its clock
+(``eco_clock_move``). A register's new data input is, for 122 of the lane's
+148 gated bits, one old net or one two-input cell of two old nets near the
+old driver, so the old adders keep their loads; the rest take their new
+cones. Every endpoint is checked by simulation against the new netlist, and
+``make eco3-lane-formal eco3-chip-formal`` proves the cut netlists equal by
+ABC. The clock tree is never swept by the script.
+
+``flow/eco3/gates.tcl`` then clones each gate along the clock leaves. On a
+small leaf whose every flop is behind the gate, the clone takes the leaf
+buffer's place. Other flops are clustered, at most eight within 35 um, and
+each cluster's clone stands beside the leaf buffer that clocks most of them,
+on its parent net, where the kit's fanout limit of 8 leaves a sink there, or
+else behind it on the leaf. A leaf buffer left with no sink but dummy loads
+goes with them.
+
+Timing and clocks of the plan
+-----------------------------
+
+A gate adds its own delay (``sg13g2_slgcp_1``, 0.11 ns or more at the slow
+corner) to its sinks. At release 1.2 the flat clock arrival in function
+runs from 2.511 ns (earliest sink) to 3.053 ns (latest), so 0.058 ns of the
+0.6 ns skew limit is left, and 0.447 ns of the 3.5 ns insertion limit. Of
+the 1,023 candidate chip flops, 1,017 arrive by 2.95 ns, so a gate on their
+leaf net keeps them under 2.511 + 0.6 = 3.111 ns if it adds no more than
+0.16 ns, and a gate in a leaf buffer's place adds only the difference of the
+two delays. A candidate whose gated arrival would pass 3.10 ns at the slow
+corner is dropped. The flat insertion and skew in both modes, and each
+SRAM's clock pin against its flops, are measured after the patch (own
+clocks check) and go into this record.
+
+The gate's enable comes from the same logic as the hold multiplexer's
+select. It must settle before the rising edge at the gate's own clock pin,
+which comes earlier than the flops' edge by the gate's delay (and by the
+leaf buffer's where the gate takes its place), so the enable has 0.1 to
+0.3 ns less than the select had. The chip's worst setup slack at 1.2 is
++0.117 ns, so the repair stage may have to speed up a few enables. Hold at
+the gate's enable and at the flops is repaired at the fast corner in the
+same stage.
