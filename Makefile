@@ -213,15 +213,18 @@ include flow/own.mk
 include flow/handoff.mk
 
 # Both levels of release 1.0 from a clean checkout to GDS, ECO 1 on the 1.0
-# chip's database and ECO 2 on the 1.0 lane's and ECO 1's, each level's whole
-# sign-off with --record as soon as its layout is built (a top's after that
-# of the lane that its levels check reads), then every own check of the
-# three, which run to the end and fail if any of them fails. With make -j3
-# the chains and sign-offs that don't wait on each other run side by side.
-.PHONY: signoff signoff-eco1-run signoff-eco2-lane-run signoff-eco2-chip-run
+# chip's database, ECO 2 on the 1.0 lane's and ECO 1's, and ECO 3 on ECO 2's,
+# each level's whole sign-off with --record as soon as its layout is built (a
+# top's after that of the lane that its levels check reads), then every own
+# check of the four, which run to the end and fail if any of them fails.
+# With make -j3 the chains and sign-offs that don't wait on each other run
+# side by side.
+.PHONY: signoff signoff-eco1-run signoff-eco2-lane-run signoff-eco2-chip-run signoff-eco3-lane-run \
+  signoff-eco3-chip-run
 signoff: SIGNOFF_ARGS = -j 6 --record
-signoff: lane-signoff chip-signoff signoff-eco1-run signoff-eco2-lane-run signoff-eco2-chip-run
-	$(MAKE) -k own eco1-own eco2-own
+signoff: lane-signoff chip-signoff signoff-eco1-run signoff-eco2-lane-run signoff-eco2-chip-run \
+  signoff-eco3-lane-run signoff-eco3-chip-run
+	$(MAKE) -k own eco1-own eco2-own eco3-own
 
 signoff-eco1-run: lane-signoff eco1 eco1-tb
 	signoff run signoff/uruk_chip_eco1.toml -j 6 --record --out $(ECO1_SIGNOFF_OUT)
@@ -231,3 +234,9 @@ signoff-eco2-lane-run: eco2-lane-final eco2-lane-formal eco2-tb
 
 signoff-eco2-chip-run: signoff-eco2-lane-run eco2 eco2-tb
 	signoff run signoff/uruk_chip_eco2.toml -j 6 --record --out $(ECO2_CHIP_SIGNOFF_OUT)
+
+signoff-eco3-lane-run: eco3-lane-final eco3-lane-formal eco3-tb
+	signoff run signoff/uruk_lane_eco3.toml -j 6 --record --out $(ECO3_LANE_SIGNOFF_OUT)
+
+signoff-eco3-chip-run: signoff-eco3-lane-run eco3 eco3-tb
+	signoff run signoff/uruk_chip_eco3.toml -j 6 --record --out $(ECO3_CHIP_SIGNOFF_OUT)

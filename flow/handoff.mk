@@ -42,6 +42,7 @@ handoff: handoff-views handoff-check
 ifeq ($(HANDOFF_CHIP_RELEASE),1.0)
 	$(MAKE) handoff-eco1
 	$(MAKE) handoff-eco2
+	$(MAKE) handoff-eco3
 endif
 handoff-views: $(HANDOFF)/MANIFEST.tsv
 handoff-check: $(HANDOFF_WORK)/check/passed
@@ -145,3 +146,13 @@ HANDOFF_ECO2 := HANDOFF=build/handoff_eco2 HANDOFF_WORK=build/handoff_eco2_work 
 .PHONY: handoff-eco2 handoff-eco2-views handoff-eco2-check handoff-eco2-bad
 handoff-eco2 handoff-eco2-views handoff-eco2-check handoff-eco2-bad:
 	$(MAKE) $(subst -eco2,,$@) $(HANDOFF_ECO2)
+
+# ECO 3: both levels from the ECO's final databases, the lane's new views
+# too, into folders of their own, checked against the ECO's sign-off runs
+HANDOFF_ECO3 := HANDOFF=build/handoff_eco3 HANDOFF_WORK=build/handoff_eco3_work HANDOFF_CHIP=$(ECO3_CHIP) \
+  HANDOFF_CHIP_RELEASE="ECO 3" HANDOFF_CHIP_SIGNOFF=$(ECO3_CHIP_SIGNOFF_OUT) HANDOFF_CHIP_CONFIG=signoff/uruk_chip_eco3.toml \
+  HANDOFF_LANE=$(ECO3_LANE) HANDOFF_LANE_RELEASE="ECO 3" HANDOFF_LANE_SIGNOFF=$(ECO3_LANE_SIGNOFF_OUT)
+
+.PHONY: handoff-eco3 handoff-eco3-views handoff-eco3-check handoff-eco3-bad
+handoff-eco3 handoff-eco3-views handoff-eco3-check handoff-eco3-bad:
+	$(MAKE) $(subst -eco3,,$@) $(HANDOFF_ECO3)

@@ -67,3 +67,16 @@ uruk_lane_eco2,setup_slack_ns,0.267238
 uruk_lane_eco2,synth_cells,19016
 uruk_lane_eco2,timed_endpoints,9616
 uruk_lane_eco2,wire_length_um,923747
+uruk_lane_eco3,bench_cycles_per_symbol,1580
+uruk_lane_eco3,cell_area_um2,339509
+uruk_lane_eco3,core_area_um2,790091
+uruk_lane_eco3,die_area_um2,828954
+uruk_lane_eco3,excepted_endpoints,0
+uruk_lane_eco3,exceptions,2
+uruk_lane_eco3,hold_slack_ns,0.026536
+uruk_lane_eco3,period_ns,8.695
+uruk_lane_eco3,power_mw,13.7818
+uruk_lane_eco3,setup_slack_ns,0.333177
+uruk_lane_eco3,synth_cells,18762
+uruk_lane_eco3,timed_endpoints,9722
+uruk_lane_eco3,wire_length_um,925141

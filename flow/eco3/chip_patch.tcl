@@ -326,6 +326,10 @@ chip_eco_route build/eco3/chip/reports/patch_drc.rpt
 chip_port_pins_back $extra_pins
 check_antennas -report_file build/eco3/chip/reports/patch_antennas.log
 global_connect
+# The antenna rounds place their diodes next to the new cells, inside the
+# padding that only served their legalization (17 cells failed the padding
+# check here), so the padding goes before the last check.
+set_placement_padding -instances [get_cells $padded] -left 0 -right 0
 check_placement -verbose
 
 set stream [open build/eco3/chip/reports/patch_nets.txt w]
