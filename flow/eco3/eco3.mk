@@ -203,8 +203,29 @@ $(ECO3_CHIP)/repair.hash: $(ECO3_CHIP)/repair_func.odb FORCE
 $(ECO3_CHIP)/repair.odb: $(ECO3_CHIP)/repair.hash
 	$(call openroad_stage,eco3/chip,flow/eco3/chip_repair.tcl,repair_scan,$(ECO3_CHIP_ENV) ECO3_MODE=scan,8)
 
-$(ECO3_CHIP)/final.hash: $(ECO3_CHIP)/repair.odb FORCE
-	@$(STAGE_HASH) $@ flow/eco3/chip_final.tcl $(CHIP_ROUTED_COMMON) $(ECO3_CHIP)/repair.odb
+# A timing round on the repaired database, with the start cells on the
+# failing paths free to take a larger size
+$(ECO3_CHIP)/reports/start_cells.txt: $(ECO3_START)
+	@mkdir -p $(ECO3_CHIP)/reports
+	awk '/^COMPONENTS/{on=1; next} /^END COMPONENTS/{on=0} on && $$1 == "-" {print $$2}' $(ECO2_CHIP)/final.def > $@.tmp
+	mv $@.tmp $@
+
+$(ECO3_CHIP)/timing1.hash: $(ECO3_CHIP)/repair.odb $(ECO3_CHIP)/reports/start_cells.txt FORCE
+	@$(STAGE_HASH) $@ flow/eco3/chip_timing.tcl flow/chip/extract.tcl $(CHIP_ROUTED_COMMON) $(ECO3_CHIP)/repair.odb \
+	  $(ECO3_CHIP)/reports/start_cells.txt
+
+$(ECO3_CHIP)/timing1.odb: $(ECO3_CHIP)/timing1.hash
+	$(call openroad_stage,eco3/chip,flow/eco3/chip_timing.tcl,timing1,$(ECO3_CHIP_ENV) ECO3_ROUND=1,8)
+
+$(ECO3_CHIP)/timing.hash: $(ECO3_CHIP)/timing1.odb FORCE
+	@$(STAGE_HASH) $@ flow/eco3/chip_timing.tcl flow/chip/extract.tcl $(CHIP_ROUTED_COMMON) $(ECO3_CHIP)/timing1.odb \
+	  $(ECO3_CHIP)/reports/start_cells.txt
+
+$(ECO3_CHIP)/timing.odb: $(ECO3_CHIP)/timing.hash
+	$(call openroad_stage,eco3/chip,flow/eco3/chip_timing.tcl,timing2,$(ECO3_CHIP_ENV) ECO3_ROUND=2,8)
+
+$(ECO3_CHIP)/final.hash: $(ECO3_CHIP)/timing.odb FORCE
+	@$(STAGE_HASH) $@ flow/eco3/chip_final.tcl $(CHIP_ROUTED_COMMON) $(ECO3_CHIP)/timing.odb
 
 $(ECO3_CHIP)/final.odb: $(ECO3_CHIP)/final.hash
 	$(call openroad_stage,eco3/chip,flow/eco3/chip_final.tcl,final,$(ECO3_CHIP_ENV))
