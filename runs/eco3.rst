@@ -187,3 +187,124 @@ leaf buffer's where the gate takes its place), so the enable has 0.1 to
 +0.117 ns, so the repair stage may have to speed up a few enables. Hold at
 the gate's enable and at the flops is repaired at the fast corner in the
 same stage.
+
+Lane: result
+------------
+
+``make eco3-lane-final`` built the lane from ECO 2's final lane. The patch
+stage placed 9 gates as 53 clones: 8 in a leaf buffer's place, 29 beside
+the leaf buffer on its parent net and 16 behind it on the leaf. Its first
+runs taught three rules that the scripts now keep. A clone's test enable is
+its flops' scan enable net (all on one net they gave 3.0 ns of slew there
+against the 2.507 ns limit). Clusters stay within 35 um and eight flops
+(runs of eight along a row reached 227 ps of clock slew against 150).
+cones.py never sweeps the clock tree, since moving flops behind a gate had
+left four clones on leaves whose buffers the sweep had removed.
+
+The whole sign-off of run ``build/signoff/uruk_lane_eco3_full`` (with
+``--record``, commit b762ce8) ended::
+
+   SIGNOFF PASS uruk_lane_eco3: 30 passed; not applicable: rebuilt, levels, faults, record
+
+============================== ============ ============
+figure                         ECO 2        ECO 3
+============================== ============ ============
+power, workload (mW)           14.175       13.782
+clock network                  3.131        3.172
+sequential                     5.012        4.569
+combinational                  3.356        3.365
+macro (the bank)               2.676        2.676
+with SRAM accesses counted     16.482       16.089
+setup, hold (ns)               +0.267/+0.050 +0.333/+0.027
+clock slew (ps, limit 150)     93.0         137.9
+IR drop                        0.022%       0.022%
+cells added, removed, resized  27, 2, 182   287, 377, 69
+nets rerouted                  645          1,314
+gatesim, mutants               18/18, 86.7%/75% 18/18, 86.7%/85%
+============================== ============ ============
+
+By unit, the scaler went from 1.457 to 1.230 mW and the lane's top level
+from 8.611 to 8.352 mW; the new clones draw 0.055 mW in all. The saving of
+0.393 mW a lane is 0.787 mW at the chip, against the plan's 1.0 mW: the
+five counters change in most of the busy cycles, as the review expected
+(P2), and the clones cost more than the plan's 1.7 uW each. The lane's
+gated area could not be paid back in full by cells with 1.5 ns of slack
+(125 of 385 um2); the chip, which removes eight times as many hold
+multiplexers, carries the rest, and the flat utilization is judged there.
+
+Chip: where it stands
+---------------------
+
+``make eco3-chip-final`` runs to a final database: 53 gates as 322 clones
+(99 in a leaf buffer's place, 33 leaf buffers left without sinks taken out),
+1,268 cells of new data inputs and enables, 2,432 start cells removed,
+-3,199 um2 net at the patch. The repair stage met hold but left setup
+-0.519 ns short (the core clear's buffer tree, which now also feeds the
+gates' enables, and the phase loop's operand multiplexer, whose copied cone
+sits further from its sources). Two timing rounds with the start cells on
+those paths free to size up (20 resized) reached -0.055 ns, and taking out
+the inner cells of repair_timing's serial rebuffer chains (35 cells within
+10 um of each other on one net) +0.014 ns setup and +0.020 ns hold at the
+fast corner on the flow's extraction.
+
+That chip is not yet correct. ``make eco3-chip-formal`` proves the cut
+netlists of the patch against the new synthesis with ABC, and it found
+endpoints whose copied cones differ in input patterns that the random
+simulation of cones.py never gave: first the regressor's u count at 1023,
+whose bit 9 took an old net that differs only there, then a soft mapper
+output, the reciprocal's denominator and result, the phase loop's operand
+and detect registers. Each counterexample goes into
+``eco/eco3/vectors.txt``, which cones.py simulates first, and the proof is
+run again; eight rounds had not yet converged when this record was
+written. Until it passes, the chip's sign-off, its power against the target
+and the idle and second-activity figures are open, and release 1.3 is not
+cut.
+
+The ECO 2 record's -0.339 ns before the chip repair
+---------------------------------------------------
+
+ECO 2's record put its -0.339 ns on a recovery path into
+``u_sample_buffer.write_en[1]``. That path heads the repair report only
+because the asynchronous group comes first; it had +2.360 ns. The failing
+path was the core clear into ``u_phase_loop.frequency[6]``: through
+``fanout19253`` (``sg13g2_buf_1``, 1.180 ns) to ``_58932_``
+(``sg13g2_nor2_1``, 2.842 ns), whose output net ``_21488_`` the ECO 2 patch
+had given a new load, ``eco2_cell_13``, 1.2 mm away at (1370.9, 1980.7) um
+beside the restart flop, against the gate at (1043.5, 1088.6) um. The
+repair stage's ``repair_design`` buffered that net, which gave the +0.117 ns
+at sign-off. ECO 3's chip repair meets the same core clear tree (the first
+failing path above), for the same reason: copied cells far from the old
+gate whose net they load.
+
+Power figures for other activities
+----------------------------------
+
+``scripts/own/power_flat.sh`` simulates the final netlists of both levels
+together on a locked run and gives the power of the chip with both lanes
+flat, by class and unit, over a window. On ECO 2's netlists (the
+development build): workload 48.669 mW flat against the check's 48.884 mW
+(chip level 20.404 against 20.534, lanes 14.146 and 14.119 on the chip's own
+activity against the lane sign-off's 14.175); the idle window of the
+workload run, from ``busy``'s last fall at 1,461,697.596 ns to its end
+(81,502 cycles with SPI readback), 30.166 mW, of which 17.139 mW at the
+chip level and 6.506 and 6.521 mW in the lanes; and the locked run
+``+test=cfo,r25_t8`` (1,888,563 cycles), 52.550 mW. The same idle window
+by the check (``signoff/uruk_chip_eco2_idle.toml``, ``--only power``, the
+lanes at the flat run's 6.514 mW each) gave 30.552 mW. The script fails on a
+garbled activity line, on 74% of pins annotated and on a missing netlist.
+The ECO 3 figures wait for its chip.
+
+Not done in this step
+---------------------
+
+* The chip's sign-off, own checks, power, idle and second-activity figures
+  (above).
+* A second step that also gates the valid-qualified pipeline registers of
+  the reciprocal, the phase loop's product stage and the regressor's
+  multiplier (332 bits behind 7 gates, about 1.28 mW expected) was written
+  and passed the unit benches and the top bench on RTL. Its registers hold
+  between uses instead of recomputing, so the register-by-register proof no
+  longer covers them and an output proof is needed; a first miter timed out
+  after 1,200 s on the regressor. It is not in the patch.
+* The release run of 1.3 and the equality of releases 1.0 to 1.2 on this
+  commit.

@@ -402,6 +402,8 @@ def main():
     parser.add_argument("--prefix", default="eco2", help="first part of new cell and net names")
     parser.add_argument("--ignore", nargs="*", default=[],
                         help="endpoints (INSTANCE/PIN, * allowed) that scan insertion rewired")
+    parser.add_argument("--exact", help="endpoints (INSTANCE/PIN, * allowed, one a line) whose cones are copied whole, "
+                        "with no net taken from the old netlist by its signature")
     arguments = parser.parse_args()
     if arguments.vectors:
         read_vectors(arguments.vectors)
@@ -520,6 +522,38 @@ def main():
     print(f"endpoints {len(endpoints)}, changed {len(changed)}, added registers {len(added_registers)}, "
           f"tainted nets {len(tainted)}, added clock gates {len(added_gates)}, registers moved {len(clock_moves)}")
 
+    # Endpoints that a formal check found wrong: their new cones are copied
+    # down to the registers, macros and ports, since a net that only
+    # simulates like the new one may differ in a pattern that random words
+    # seldom give (the regressor's u count at 1023 was the first).
+    exact_nets = set()
+    exact_endpoints = set()
+    if arguments.exact:
+        wanted = {line.strip() for line in open(arguments.exact) if line.strip() and not line.startswith("#")}
+        found = set()
+        for name, target, pin, net in endpoints:
+            matches = {w for w in wanted
+                       if re.fullmatch(re.escape(w).replace(r"\*", ".*"), f"{target}/{pin}")}
+            if not matches:
+                continue
+            found |= matches
+            exact_endpoints.add((target, pin))
+            frontier = [net]
+            while frontier:
+                current = frontier.pop()
+                if current in exact_nets:
+                    continue
+                driver = new_model.driver.get(current)
+                if driver is None or driver[0] == "PORT" or new_model.boundary(new.insts[driver[0]][0]):
+                    continue
+                exact_nets.add(current)
+                master, pins = new.insts[driver[0]]
+                frontier.extend(n for p, n in pins.items() if new.direction(master, p) == "input")
+        missing = wanted - found
+        if missing:
+            raise ValueError(f"--exact names endpoints that the patch does not have: {sorted(missing)[:5]}")
+        print(f"exact cones: {len(found)} endpoints, {len(exact_nets)} nets")
+
     patch = Patch(old)
     state = {"mapping": {}, "copied": {}, "count": 0}
 
@@ -561,7 +595,7 @@ def main():
         if net in added_outputs:
             return added_names[net]
         words = new_values[net]
-        if net not in tainted and (trusted(words) or for_clock):
+        if net not in tainted and net not in exact_nets and (trusted(words) or for_clock):
             candidates = old_by_signature.get(signature(words), [])
             if for_clock:
                 candidates = [c for c in candidates if is_clock_net(old_model, c)] or candidates
@@ -765,13 +799,14 @@ def main():
                         return None, master, {names[0]: first, names[1]: second, output: None}
         return None
 
-    # The endpoints still wrong take their new cones
+    # The endpoints still wrong take their new cones, and so do the exact ones
+    wrong |= exact_endpoints
     rewires = []
     fitted = 0
     for name, target, pin, net in endpoints:
         if (target, pin) in wrong:
             fit = None
-            if pin not in ("CLK", "A_CLK") and net not in tainted:
+            if pin not in ("CLK", "A_CLK") and net not in tainted and net not in exact_nets:
                 own = {n for p, n in old.insts[target][1].items() if old.direction(old.insts[target][0], p) == "output"}
                 candidates = [n for n in near_nets(old.insts[target][1][pin], 3)
                               if n not in own and not is_clock_net(old_model, n) and trusted(old_values[n])]

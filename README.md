@@ -18,66 +18,60 @@ has two levels: the hardened RLS lane `uruk_lane`, placed twice, and the top
 | 1.1 | 6f73a98 | ECO 1 on the 1.0 chip: `TRAIN_LEN` (0x0A), 8 or 16 training symbols | lane as 1.0; ECO chip SIGNOFF FAIL on the same row |
 | 1.2 | bbf73be | ECO 2 on the 1.0 lane and the ECO 1 chip: the P restart that keeps the RLS update in range at high SNR | lane and ECO 2 lane SIGNOFF PASS; ECO 2 chip SIGNOFF FAIL on the same 'tool:' row |
 
-No release is signed off as a whole: only SIGNOFF PASS at every level,
-with every own script passing, is. Release records: `runs/release.rst`,
-`runs/release_1_1.rst`, `runs/release_1_2.rst`; ECO records: `runs/eco1.rst`, `runs/eco2.rst`; the
-README of release 1.1, with the rebuild history and the ECO 1 tables, is
-kept whole in `runs/readme_release_1_1.md`.
+Release 1.3 (ECO 3, clock gates for power) is not cut: its chip is not yet
+built correctly (see Status). No release is signed off as a whole: only
+SIGNOFF PASS at every level, with every own script passing, is. Records:
+`runs/release.rst`, `runs/release_1_1.rst`, `runs/release_1_2.rst`,
+`runs/eco1.rst`, `runs/eco2.rst`, `runs/eco3.rst`; the README of release 1.1
+is kept whole in `runs/readme_release_1_1.md`.
 
 ## Targets
 
-Each figure names its run: 1.0 from the release run, ECO 1 from the release
-1.1 run, ECO 2 from its development build at the commit in the Status line,
-whose sign-off figures the release 1.2 run repeated.
+1.0 from its release run, ECO 1 from the release 1.1 run, ECO 2 from its
+development build (commit a321a5e), whose sign-off figures the release 1.2
+run repeated, ECO 3 from its development build at the commit in Status.
 
-| target | limit | 1.0 | ECO 1 | ECO 2 |
-|---|---|---|---|---|
-| cycles per symbol and pass, workload, RTL and both final netlists | at most 1,600 | 1,580 | 1,580 (T = 8), 1,579 (T = 16) | 1,580 (T = 8), 1,579 (T = 16) |
-| gain and decision feedback latency | 12 and 6 cycles | 11 and 4 | 11 and 4 | 11 and 4 |
-| bench, RTL and netlists, bit-exact against the model | every run | 12 of 12; gatesim 24 of 24 | 12 of 12; 24 of 24 | chip 17 of 17, lane 12 of 12; gatesim lane 18 of 18, chip 24 of 24 |
-| coverage, lines and branches | 90% | 99.59%, 98.95% | 99.59%, 98.97% | 99.59%, 98.98% |
-| mutants, all modules and control | 26 of 30, 14 of 20 | 28, 16 | 28, 16 | 27, 17 (CI at 90795d9: 27, 17, one more of each proved equivalent) |
-| sign-off, both modes, every corner | SIGNOFF PASS | lane PASS; chip OPEN (`routing` 'tool:' row) | chip OPEN (same row) | lane SIGNOFF PASS (30 passed); chip SIGNOFF OPEN (30 passed; open: the same 'tool:' row) |
-| setup (slow) and hold (fast), chip | 0 or more | +0.116, +0.043 ns | +0.117, +0.047 ns | +0.117, +0.047 ns |
-| setup and hold, lane | 0 or more | +0.258, +0.045 ns | as 1.0 | +0.267, +0.050 ns |
-| clock insertion and skew, flat, function and scan shift | 3.5 ns, 0.6 ns | 3.043, 0.535 ns | 3.053, 0.542 ns | 3.053, 0.542 ns in both modes |
-| SRAM clock against its flops | at most 0.1 ns | 0.074 ns | 0.072 ns | 0.072 ns |
-| hold buffers | under 8% | 1.14% | 1.14% | 1.14% |
-| core utilization, flat | 53% | 52.97% | 52.997% | 52.999% (53.0%) |
-| static IR drop, chip and lane | 2% and 1% | 0.22%, 0.022% | 0.22% | 0.22%, 0.022% |
-| scan shift through both chains | pattern out | 5,113 cycles | 5,115 cycles | 5,119 cycles |
-| routing layers, four-state reset, TopMetal2 spacing | Metal5 highest; no unknown; 5 um | pass | pass | layers and four-state pass; TopMetal2 spacing as released (the grid is unchanged) |
-| ECO cells added and removed | tens to a few hundred | - | 249, 132 | lane 27 and 2, 182 downsized; chip 26 (20 by the patch, 6 by its repair) and 0, 32 downsized |
-| frames lost at 20 dB and above, reset settings (sweep) | none | missed at 100 of 208 points (1.1 arithmetic) | as 1.0 | none (`runs/eco2.rst`) |
-| last pass no worse than the first (sweep) | every point | missed at 179 of 336 | as 1.0 | met |
-| `LAMBDA` 2 to 16, `P_INIT` 0 and 2 at 30 and 40 dB | 20 of 20 frames | missed at 111 of 128 | as 1.0 | missed at 1 of 128 (`LAMBDA` 16, `P_INIT` 2) |
-| CI | about 20 minutes | 629 s | 948 s | 1,189 s (15 steps passed, commit 90795d9, beside the ECO's layout runs); 1,362 s at the landing of ae1474b, over the aim |
+| target | limit | 1.0 | ECO 1 | ECO 2 | ECO 3 |
+|---|---|---|---|---|---|
+| cycles per symbol and pass, workload | at most 1,600 | 1,580 | 1,580 (T = 8), 1,579 (T = 16) | as ECO 1 | 1,580 (bench on RTL and lane netlist) |
+| gain and decision feedback latency | 12 and 6 cycles | 11 and 4 | 11 and 4 | 11 and 4 | 11 and 4 (latency unit bench) |
+| bench, RTL and netlists, bit-exact | every run | 12 of 12; gatesim 24 of 24 | as 1.0 | chip 17 of 17, lane 12 of 12; gatesim 18/18, 24/24 | chip 17 of 17 on RTL; lane 12 of 12, gatesim 18 of 18 |
+| coverage, lines and branches | 90% | 99.59%, 98.95% | 99.59%, 98.97% | 99.59%, 98.98% | lane 100%, 100% |
+| mutants, all and control | 26 of 30, 14 of 20 | 28, 16 | 28, 16 | 27, 17 | lane 86.7%, 85% |
+| sign-off | SIGNOFF PASS | lane PASS; chip OPEN ('tool:' row) | chip OPEN | lane PASS (30); chip OPEN (30) | lane SIGNOFF PASS (30); chip not run |
+| workload power, check, typical, function | ECO 3: chip at most 43.99 mW | chip 48.93 mW, lane 14.157 | chip 48.96 | chip 48.88, lane 14.175 | lane 13.782 (-2.8%); chip not measured |
+| power with SRAM accesses counted | reported | chip 53.64 mW | - | lane 16.48 | lane 16.09 |
+| setup (slow), hold (fast), chip | 0 or more | +0.116, +0.043 ns | +0.117, +0.047 | +0.117, +0.047 | - |
+| setup, hold, lane | 0 or more | +0.258, +0.045 ns | as 1.0 | +0.267, +0.050 | +0.333, +0.027 |
+| clock insertion and skew, flat | 3.5 ns, 0.6 ns | 3.043, 0.535 | 3.053, 0.542 | 3.053, 0.542 both modes | lane clock slew 137.9 ps (limit 150) |
+| SRAM clock against its flops | 0.1 ns | 0.074 | 0.072 | 0.072 | - |
+| core utilization, flat | 53% | 52.97% | 52.997% | 52.999% | - |
+| static IR drop, chip and lane | 2% and 1% | 0.22%, 0.022% | 0.22% | 0.22%, 0.022% | lane 0.022% |
+| scan shift, both chains | pattern out | 5,113 cycles | 5,115 | 5,119 | - |
+| ECO cells added, removed, resized | tens to hundreds | - | 249, 132, 0 | lane 27, 2, 182; chip 26, 0, 32 | lane 287, 377, 69 |
+| `LAMBDA` 2 to 16, `P_INIT` 0 and 2, 30 and 40 dB | 20 of 20 frames | missed at 111 of 128 | as 1.0 | missed at 1 of 128 | as ECO 2 (function unchanged) |
+| CI | about 20 minutes | 629 s | 948 s | 1,234 s at the last landing | this landing's |
 
 ## Status
 
-Figures of ECO 2 are from its development build at commit a321a5e (the
-whole sign-off of each level with `--record` and the own checks on the same
-layouts); `runs/eco2.rst` says what ran.
+ECO 3 figures are from the development build at commit STATUS_COMMIT
+(`runs/eco3.rst` says what ran).
 
 Closed:
 - Releases 1.0, 1.1 and 1.2, as recorded, with hand-off views of each (`make handoff`).
-- Release 1.2 (commit bbf73be) from a clean checkout: every whole sign-off with `--record` and every `--release` run printed the development build's figures, and the databases of 1.0 and ECO 1 are release 1.1's byte for byte (`runs/release_1_2.rst`); its `make handoff-eco2` needs the hand-off script fix of commit 17d68d5, which changes no layout.
-- ECO 2 diagnosis, fix, specification and model; the recorded sweep meets two of its three targets.
-- ECO 2's lane: scripted stages on the 1.0 lane's final database, two new pins, 27 cells added, 2 removed, 182 downsized; SIGNOFF PASS (30 passed).
-- ECO 2's chip: scripted stages on ECO 1's final database, 26 cells added (the restart flop on a leaf of its own), none removed, 32 downsized; SIGNOFF OPEN (30 passed; open: the 'tool:' row alone); utilization 53.0% flat (52.999%); the stricter antenna deck marks nothing on its GDS.
-- The 1.0 bench's twelve runs and ECO 1's bench as they stand pass on ECO 2's RTL and both final netlists; scan shift, workload, four-state, routing-layer and flat lane timing checks pass on ECO 2's layout.
+- ECO 3's breakdown, plan and review; its RTL patch (1,032 chip and 148 lane register bits behind 53 and 9 gates), proved register by register equal to release 1.2's RTL (`make eco3-rtl-equiv`); four bench tests added.
+- ECO 3's lane: scripted stages on ECO 2's lane, SIGNOFF PASS (30 passed), 13.782 mW against 14.175.
 
 Open:
-- `routing:top_layer`, a pending row whose reason starts with 'tool:': the command counts the 32 pad pins on TopMetal2 bond pads as nets above Metal5 (run again under `signoff` 1.6d: the same items); `make own-layers` and `eco2-own-layers` stand in and pass.
-- `LAMBDA` 16 with `P_INIT` 2 loses 1 of 20 frames at some points from 21 dB up after three fixes; the specification's operating range tells the host not to use it above 20 dB.
+- ECO 3's chip: its stages run to a final database, but the formal check of the patch (`make eco3-chip-formal`) finds endpoints whose copied cones differ from the new synthesis in rare input patterns, which the random simulation of `flow/eco3/cones.py` missed; counterexamples are being added to `eco/eco3/vectors.txt`. So its sign-off, its power against the 43.99 mW target, the idle and second-activity figures and release 1.3 are open.
+- `routing:top_layer`, a pending 'tool:' row: the command counts the 32 pad pins on TopMetal2 bond pads as nets above Metal5; `make own-layers` stands in.
+- `LAMBDA` 16 with `P_INIT` 2 loses 1 of 20 frames at some points from 21 dB up; the operating range tells the host not to use it above 20 dB.
 
 Known weaknesses:
-- The chip bench's runs take 110 s of RTL simulation in ECO 2's sign-off (the lane's 48 s), over the 40 s that sign-off's help gives, which makes gatesim and mutants slow.
-- CI took 1,362 s at its last landing, over its 20-minute aim; ECO 2's mutants are its longest step.
-- Downsized start cells are no change that `[frozen]` can name; they are counted by the goal `cells_resized` and listed in each patch stage's `resized.txt`.
-- The fill's effect on timing is a bound with the fill grounded (`make own-fill-timing`).
-- The stricter antenna deck of the kit's notes is an own script outside sign-off (`make eco2-antenna-strict`; ECO 1's and ECO 2's GDS: nothing marked).
-- `rtl` compares functional mode only; the test-mode logic rests on the bench's `test_mode` runs, the scan shift and scan-mode timing.
+- The chip bench's runs take 110 s of RTL simulation in ECO 2's sign-off (ECO 3's bench 180 s at -j 4), over the 40 s that sign-off's help gives; the bench is locked.
+- Downsized start cells are no change that `[frozen]` can name; the goal `cells_resized` counts them.
+- The fill's effect on timing is a bound with the fill grounded (`make own-fill-timing`); the stricter antenna deck is an own script outside sign-off.
+- `rtl` compares functional mode only; test mode rests on the bench's `test_mode` runs, the scan shift and scan-mode timing.
 - About 76,600 cells after synthesis against the planned 32,000, which set the die at 2,754 um.
 
 ## Tools
@@ -92,21 +86,23 @@ with NumPy and the IHP SG13G2 kit (`$PDK_ROOT`).
 
     bash .ci/run
 
-It installs what it uses, makes ECO 2's patched copies of the RTL and the
-bench, and runs its steps in five groups side by side: the model tests, the
+It installs what it uses, makes ECO 3's patched copies of the RTL and the
+bench, and runs its steps in four groups side by side: the model tests, the
 unit benches and `signoff run --only lock,design,bench` (with coverage on
-the chip) of release 1.0; ECO 2's unit benches, its lane bench and its chip
-bench with coverage; the mutants of the 1.0 chip and of ECO 2; and the lane
-and chip to placement with `signoff run --early` and the floorplan check.
+the chip) of release 1.0; ECO 3's RTL proof against release 1.2, its unit
+benches, lane bench and chip bench with coverage; ECO 3's mutants; and the
+lane and chip to placement with `signoff run --early` and the floorplan
+check. The 1.0 chip's mutants run in its whole sign-off (`make signoff`).
 Logs are in `build/ci`.
 
 ## Build
 
     make lane-final chip-final      # release 1.0, both levels to GDS
-    make signoff                    # 1.0, ECO 1 and ECO 2, each with its sign-off recorded and its own checks
+    make signoff                    # 1.0, ECO 1, ECO 2 and ECO 3, each with its sign-off recorded and its own checks
     make eco1 eco1-signoff          # ECO 1 on the 1.0 chip
     make eco2 eco2-signoff          # ECO 2 on the 1.0 lane and the ECO 1 chip
-    make handoff                    # hand-off views of 1.0, ECO 1 and ECO 2 and their checks
+    make eco3 eco3-signoff          # ECO 3 on ECO 2's lane and chip
+    make handoff                    # hand-off views of 1.0, ECO 1, ECO 2 and ECO 3 and their checks
     make eco1-proofs                # proofs of ECO 1's mutant survivors
     make own-bad                    # each own check on a bad input
     python3 -m model sweep          # the operating-range sweep (about 30 minutes on 6 processes)
