@@ -290,9 +290,16 @@ workload run, from ``busy``'s last fall at 1,461,697.596 ns to its end
 chip level and 6.506 and 6.521 mW in the lanes; and the locked run
 ``+test=cfo,r25_t8`` (1,888,563 cycles), 52.550 mW. The same idle window
 by the check (``signoff/uruk_chip_eco2_idle.toml``, ``--only power``, the
-lanes at the flat run's 6.514 mW each) gave 30.552 mW. The script fails on a
-garbled activity line, on 74% of pins annotated and on a missing netlist.
-The ECO 3 figures wait for its chip.
+lanes at the flat run's 6.514 mW each) gave 30.552 mW, and the cfo run by
+the check (``signoff/uruk_chip_eco2_cfo.toml``, lanes at 15.858 mW each)
+52.784 mW. The script fails on a garbled activity line, on 74% of pins
+annotated and on a missing netlist.
+
+Since the lanes' ports see the same values cycle for cycle on ECO 2's and
+ECO 3's chip, ECO 3's lanes were also run on ECO 2's chip netlist: in the
+idle window they draw 5.790 and 5.805 mW against 6.506 and 6.521 mW, 1.43 mW
+less for the two (``signoff/uruk_chip_eco3_idle.toml`` takes their mean).
+The chip-level figures of ECO 3 wait for its chip.
 
 Not done in this step
 ---------------------

@@ -79,16 +79,20 @@ eco_gate_clones build/eco3/chip/reports/gates.txt
 global_connect
 puts "ECO: [llength $eco_new_insts] cells added, [llength $eco_removed] removed"
 
-# Nets that lost every pin go
-set empty 0
+# Nets that lost every pin lose their wires now and go after the global
+# route: destroyed while the incremental global router held them, 3,084 of
+# them crashed its update of the dirty routes (signal 11).
+set empty_nets {}
 dict for {name net} $eco_touched {
     if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
         dict unset eco_touched $name
-        odb::dbNet_destroy $net
-        incr empty
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        lappend empty_nets $name
     }
 }
-puts "ECO: $empty empty nets removed"
+puts "ECO: [llength $empty_nets] nets without pins"
 
 # Legalization of the new cells only
 set locked {}
@@ -236,6 +240,13 @@ dict for {name net} $eco_touched {
     }
 }
 global_route -end_incremental
+foreach name $empty_nets {
+    set net [$eco_block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+}
+puts "ECO: [llength $empty_nets] empty nets removed"
 # The nets of the trunk's non-default rule are routed again too, as in the
 # 1.0 chip's last ECO round: left in place, six of them (clknet_trunk_1,
 # clknet_trunk_3, clknet_trunk_7, clknet_tap_test, clknet_branch_llr_1 and
