@@ -714,3 +714,52 @@ P-init select, ``w_clear``, the flag's clear) is gated by ``start``, which
 is reset, or acts on ``p_large``, which is reset too, so its value while
 ``rst_n`` is low reaches no output. This rests on that reading of the RTL,
 not on a proof.
+
+ECO 3
+=====
+
+ECO 3 gates clocks and must not change what the pins see. Its RTL is
+checked against release 1.2's in two ways. ``flow/eco3/rtl_equiv.sh``
+(``make eco3-rtl-equiv``, in CI) proves every register of the fourteen
+modules that the patch changes, and of the whole chip and lane, equal to
+release 1.2's from any state in which the compared nets agree, with the
+clock gates modelled as latches and ``scan_en`` at 0, by Yosys's
+``equiv_simple`` and ``equiv_induct`` after ``clk2fflogic``. It fails on a
+copy in which one gate's enable has lost its clear (``make
+eco3-rtl-equiv-bad``). The bench of release 1.2, unchanged, and four tests
+that ``eco/eco3/tb.patch`` adds run on the ECO's RTL:
+
+====================== ====================== ==============================
+test                   run                    what it shows
+====================== ====================== ==============================
+``reset_core_short``   ``reset_all``          the shortest core reset in
+                                              mid-frame clears ``FRAMES``,
+                                              the decoded bytes and
+                                              ``STATUS`` as specified; the
+                                              first word of a frame swept
+                                              around the reset's end
+``readback``           ``t16_cfo,t16_clamp``  tap and LLR readback while
+                                              busy and idle, an idle read
+                                              right after a frame with the
+                                              index written while busy
+``busy_access``        ``fifo,...``           every setting written and
+                                              read while a frame runs; the
+                                              sample port filling in
+                                              bursts while the core idles
+``frame_chain``        ``reset_core,...``     four frames back to back with
+                                              every setting changed between
+                                              them, each against the model
+====================== ====================== ==============================
+
+Each new test failed on a one-line edit of a scratch copy of the RTL
+(``FRAMES`` cleared in one bit only, an index loaded only while idle, the
+LLR scale taken from the register in mid-frame, settings loaded on a rising
+``frame_ready`` only). All twelve runs pass on release 1.2's RTL and on
+ECO 3's, with 1,580 cycles a symbol and pass; the runs take 136 s on the
+former and 180 s on the latter at -j 4, since each new gated clock is a
+clock of its own in Verilator. No scan test was added: the chains exist
+only in the layout, and the scan shift of ``scripts/own/scan_shift.sh``
+covers them on the final netlists. The latency unit bench keeps the
+sequencer's pass and symbol counters on the free clock, since it drives
+``dec_done`` at the clock edge, which a gated register would sample
+differently.

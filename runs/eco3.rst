@@ -235,7 +235,7 @@ multiplexers, carries the rest, and the flat utilization is judged there.
 Chip: where it stands
 ---------------------
 
-``make eco3-chip-final`` runs to a final database: 53 gates as 322 clones
+A first build of ``make eco3-chip-final`` ran to a final database: 53 gates as 322 clones
 (99 in a leaf buffer's place, 33 leaf buffers left without sinks taken out),
 1,268 cells of new data inputs and enables, 2,432 start cells removed,
 -3,199 um2 net at the patch. The repair stage met hold but left setup
@@ -247,18 +247,33 @@ the inner cells of repair_timing's serial rebuffer chains (35 cells within
 10 um of each other on one net) +0.014 ns setup and +0.020 ns hold at the
 fast corner on the flow's extraction.
 
-That chip is not yet correct. ``make eco3-chip-formal`` proves the cut
+That chip was not correct. ``make eco3-chip-formal`` proves the cut
 netlists of the patch against the new synthesis with ABC, and it found
 endpoints whose copied cones differ in input patterns that the random
 simulation of cones.py never gave: first the regressor's u count at 1023,
-whose bit 9 took an old net that differs only there, then a soft mapper
-output, the reciprocal's denominator and result, the phase loop's operand
-and detect registers. Each counterexample goes into
-``eco/eco3/vectors.txt``, which cones.py simulates first, and the proof is
-run again; eight rounds had not yet converged when this record was
-written. Until it passes, the chip's sign-off, its power against the target
-and the idle and second-activity figures are open, and release 1.3 is not
-cut.
+whose bit 9 took an old net that differs only there, then outputs of the
+soft mapper, the reciprocal's denominator and result and the phase loop's
+operand and detect registers. Feeding the counterexamples back
+(``eco/eco3/vectors.txt``) moved the failure from endpoint to endpoint
+(eight rounds), so cones.py now copies the new cones of the registers that
+failed whole, down to registers, macros and ports (``--exact
+eco/eco3/exact.txt``, eight registers), and takes no net of the old
+netlist by its signature inside them. With that, ABC proves the cut
+netlists equal at all 15,184 endpoints (2,277 cells added and 3,051 removed
+by cones.py, against 1,268 and 2,432 before).
+
+The patch stage on those edits (2,599 cells added, 3,183 removed, -111 um2
+net) first crashed in the incremental global router's update of the dirty
+routes (signal 11), after 3,084 nets without pins had been destroyed while
+it held them; they now go after the global route, which then completed. Its
+detailed route of the 5,867 changed nets still had 2,363 violations after
+its third iteration (the earlier patch routed 4,818 nets clean) when the run
+was stopped for this landing. The chip's repair, timing rounds, final
+database and sign-off, its power against the target, and the chip's idle
+and second-activity figures are therefore open, and release 1.3 is not cut.
+The area is open too: at -111 um2 in the chip and +365 um2 in each lane,
+the flat utilization would end at about 53.015%, over the 53% target,
+before the repair's buffers, so the next round must pay back about 700 um2.
 
 The ECO 2 record's -0.339 ns before the chip repair
 ---------------------------------------------------
@@ -301,11 +316,25 @@ idle window they draw 5.790 and 5.805 mW against 6.506 and 6.521 mW, 1.43 mW
 less for the two (``signoff/uruk_chip_eco3_idle.toml`` takes their mean).
 The chip-level figures of ECO 3 wait for its chip.
 
+Chip bench, coverage and mutants on the RTL
+-------------------------------------------
+
+``signoff run signoff/uruk_chip_eco3.toml --only mutants,coverage`` (run
+``build/signoff/uruk_chip_eco3.mutants_try``) passed both: 99.61% of lines
+and 99.02% of branches, and 27 of 30 mutants over all modules and 18 of 20
+in control logic caught. The survivors are in logic that ECO 3 does not
+change: ``u_spi.u_registers.core_wait`` and the lane's ``start_init``
+without their resets (5 and 8), a constant bit of the reciprocal's
+compressor (14), and the condition that ends ``core_wait`` stuck at 0 (95).
+No test was added for them in this step.
+
 Not done in this step
 ---------------------
 
-* The chip's sign-off, own checks, power, idle and second-activity figures
-  (above).
+* The chip's detailed route, repair, sign-off, own checks, power, idle and
+  second-activity figures, and its area payback (above). Its committed
+  ``[frozen]`` table was written from the first build's patch and must be
+  written again (``make eco3-frozen`` fails until then).
 * A second step that also gates the valid-qualified pipeline registers of
   the reciprocal, the phase loop's product stage and the regressor's
   multiplier (332 bits behind 7 gates, about 1.28 mW expected) was written

@@ -19,7 +19,7 @@ has two levels: the hardened RLS lane `uruk_lane`, placed twice, and the top
 | 1.2 | bbf73be | ECO 2 on the 1.0 lane and the ECO 1 chip: the P restart that keeps the RLS update in range at high SNR | lane and ECO 2 lane SIGNOFF PASS; ECO 2 chip SIGNOFF FAIL on the same 'tool:' row |
 
 Release 1.3 (ECO 3, clock gates for power) is not cut: its chip is not yet
-built correctly (see Status). No release is signed off as a whole: only
+built (see Status). No release is signed off as a whole: only
 SIGNOFF PASS at every level, with every own script passing, is. Records:
 `runs/release.rst`, `runs/release_1_1.rst`, `runs/release_1_2.rst`,
 `runs/eco1.rst`, `runs/eco2.rst`, `runs/eco3.rst`; the README of release 1.1
@@ -36,8 +36,8 @@ run repeated, ECO 3 from its development build at the commit in Status.
 | cycles per symbol and pass, workload | at most 1,600 | 1,580 | 1,580 (T = 8), 1,579 (T = 16) | as ECO 1 | 1,580 (bench on RTL and lane netlist) |
 | gain and decision feedback latency | 12 and 6 cycles | 11 and 4 | 11 and 4 | 11 and 4 | 11 and 4 (latency unit bench) |
 | bench, RTL and netlists, bit-exact | every run | 12 of 12; gatesim 24 of 24 | as 1.0 | chip 17 of 17, lane 12 of 12; gatesim 18/18, 24/24 | chip 17 of 17 on RTL; lane 12 of 12, gatesim 18 of 18 |
-| coverage, lines and branches | 90% | 99.59%, 98.95% | 99.59%, 98.97% | 99.59%, 98.98% | lane 100%, 100% |
-| mutants, all and control | 26 of 30, 14 of 20 | 28, 16 | 28, 16 | 27, 17 | lane 86.7%, 85% |
+| coverage, lines and branches | 90% | 99.59%, 98.95% | 99.59%, 98.97% | 99.59%, 98.98% | chip 99.61%, 99.02% (RTL); lane 100%, 100% |
+| mutants, all and control | 26 of 30, 14 of 20 | 28, 16 | 28, 16 | 27, 17 | chip 27, 18 (survivors 5, 8, 14, 95 in unchanged logic); lane 86.7%, 85% |
 | sign-off | SIGNOFF PASS | lane PASS; chip OPEN ('tool:' row) | chip OPEN | lane PASS (30); chip OPEN (30) | lane SIGNOFF PASS (30); chip not run |
 | workload power, check, typical, function | ECO 3: chip at most 43.99 mW | chip 48.93 mW, lane 14.157 | chip 48.96 | chip 48.88, lane 14.175 | lane 13.782 (-2.8%); chip not measured |
 | power with SRAM accesses counted | reported | chip 53.64 mW | - | lane 16.48 | lane 16.09 |
@@ -54,8 +54,8 @@ run repeated, ECO 3 from its development build at the commit in Status.
 
 ## Status
 
-ECO 3 figures are from the development build at commit STATUS_COMMIT
-(`runs/eco3.rst` says what ran).
+ECO 3's lane figures are from its whole sign-off at commit b762ce8, whose
+layout the later commits leave as it is; `runs/eco3.rst` says what ran.
 
 Closed:
 - Releases 1.0, 1.1 and 1.2, as recorded, with hand-off views of each (`make handoff`).
@@ -63,7 +63,7 @@ Closed:
 - ECO 3's lane: scripted stages on ECO 2's lane, SIGNOFF PASS (30 passed), 13.782 mW against 14.175.
 
 Open:
-- ECO 3's chip: its stages run to a final database, but the formal check of the patch (`make eco3-chip-formal`) finds endpoints whose copied cones differ from the new synthesis in rare input patterns, which the random simulation of `flow/eco3/cones.py` missed; counterexamples are being added to `eco/eco3/vectors.txt`. So its sign-off, its power against the 43.99 mW target, the idle and second-activity figures and release 1.3 are open.
+- ECO 3's chip: the formal check of its patch now passes (the failing registers' cones are copied whole, `eco/eco3/exact.txt`), but the patch's detailed route of 5,867 nets was stopped at 2,363 violations for this landing; its repair, sign-off, power against the 43.99 mW target (the lanes give 0.787 mW of the 4.89 mW), area payback (about 700 um2 short of 53% flat), idle and second-activity figures and release 1.3 are open.
 - `routing:top_layer`, a pending 'tool:' row: the command counts the 32 pad pins on TopMetal2 bond pads as nets above Metal5; `make own-layers` stands in.
 - `LAMBDA` 16 with `P_INIT` 2 loses 1 of 20 frames at some points from 21 dB up; the operating range tells the host not to use it above 20 dB.
 
