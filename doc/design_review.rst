@@ -493,7 +493,8 @@ the ECO's run record.
        more with an enable are gated; a clone stands beside or in place of
        a leaf buffer so that few stand alone; the saving is measured on the
        layouts.
-     - The chip's sign-off goal ``power_mw`` at most 43.99 mW.
+     - The chip's sign-off goal ``power_mw`` at most 43.99 mW (not yet run;
+       the lanes give 0.787 mW of the 4.89 mW).
    * - P3
      - The kit has one gate size, which drives a whole leaf slowly, and a
        leaf with an SRAM clock pin could end behind a register's enable.
@@ -514,8 +515,10 @@ the ECO's run record.
      - Gating an SRAM's address and data flops moves the mean that its clock
        pin is held to by up to 0.098 ns.
      - medium
-     - Measured; no SRAM clock pin was moved.
-     - The own clocks check's SRAM table (at most 0.1 ns).
+     - No SRAM clock pin is moved by the patch; the offsets are measured on
+       the chip's final layout.
+     - The own clocks check's SRAM table (at most 0.1 ns), on ECO 3's chip
+       (not yet run).
    * - P6
      - An enable loses the gate's delay to the gate's own clock pin, with
        +0.117 ns of setup left at 1.2, and hold repair on an enable eats its
@@ -557,8 +560,11 @@ the ECO's run record.
      - Downsizing to pay for area leaves nothing for the fill and slows
        enables.
      - low
-     - ECO 3 removes more area than it adds, so nothing is downsized.
-     - The patch reports; goal ``cells_resized``.
+     - Downsizing keeps 1.5 ns of setup slack in the lane (69 cells) and
+       1.0 ns at the chip, and no clock cell is downsized; the chip's timing
+       rounds size start cells up on failing paths only.
+     - The patch reports; goal ``cells_resized``; the lane's sign-off
+       (setup +0.333 ns).
    * - P11
      - The release sequence grows by two ECO chains and two sign-offs, and
        the plan gives no time.
