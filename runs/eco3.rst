@@ -328,6 +328,20 @@ without their resets (5 and 8), a constant bit of the reciprocal's
 compressor (14), and the condition that ends ``core_wait`` stuck at 0 (95).
 No test was added for them in this step.
 
+CI
+--
+
+CI took 1,234 s at the last landing, with five groups side by side, the 1.0
+chip's mutants and ECO 2's mutants the two longest. ECO 3's bench, coverage
+and mutants now take the place of ECO 2's group, and the 1.0 chip's mutants
+left CI for the chip's whole sign-off in ``make signoff``, so four groups
+remain. A run of ``.ci/run`` from a clean clone at commit 8c4a374, with an
+empty HOME, passed all 15 steps in 1,114 s, ECO 3's mutants (1,114 s at
+-j 6) being the whole run's length; ECO 3's other group took 813 s (its RTL
+proof 59 s, unit benches 418 s, lane bench 99 s, chip bench with coverage
+237 s). The mutants now run at -j 8, which was not timed. One flat power
+simulation shared the machine.
+
 Not done in this step
 ---------------------
 

@@ -50,7 +50,7 @@ run repeated, ECO 3 from its development build at the commit in Status.
 | scan shift, both chains | pattern out | 5,113 cycles | 5,115 | 5,119 | - |
 | ECO cells added, removed, resized | tens to hundreds | - | 249, 132, 0 | lane 27, 2, 182; chip 26, 0, 32 | lane 287, 377, 69 |
 | `LAMBDA` 2 to 16, `P_INIT` 0 and 2, 30 and 40 dB | 20 of 20 frames | missed at 111 of 128 | as 1.0 | missed at 1 of 128 | as ECO 2 (function unchanged) |
-| CI | about 20 minutes | 629 s | 948 s | 1,234 s at the last landing | this landing's |
+| CI | about 20 minutes | 629 s | 948 s | 1,234 s at the last landing | 1,114 s in a run of `.ci/run` at 8c4a374 (15 passed; ECO 3's mutants the longest step, now at -j 8) |
 
 ## Status
 
