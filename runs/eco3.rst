@@ -313,7 +313,11 @@ annotated and on a missing netlist.
 Since the lanes' ports see the same values cycle for cycle on ECO 2's and
 ECO 3's chip, ECO 3's lanes were also run on ECO 2's chip netlist: in the
 idle window they draw 5.790 and 5.805 mW against 6.506 and 6.521 mW, 1.43 mW
-less for the two (``signoff/uruk_chip_eco3_idle.toml`` takes their mean).
+less for the two (``signoff/uruk_chip_eco3_idle.toml`` takes their mean),
+and on ``+test=cfo,r25_t8``, the second activity, which the gating was not
+designed on, 15.505 and 15.521 mW against 15.849 and 15.867 mW, 0.690 mW
+less (``signoff/uruk_chip_eco3_cfo.toml``). The lanes' gating was chosen on
+the workload's activity, as was the chip's.
 The chip-level figures of ECO 3 wait for its chip.
 
 Chip bench, coverage and mutants on the RTL
