@@ -549,7 +549,7 @@ clock        source             period                        domain
 ============ ================== ============================= ==============
 ``clk``      pad ``clk``        8.695 ns (func), 40 ns (scan) core, both levels
 ``smp_clk``  pad ``smp_clk``    100 ns, asynchronous          ingress capture
-``spi_sclk`` pad ``spi_sclk``   100 ns at most, asynchronous  SPI shift logic
+``spi_sclk`` pad ``spi_sclk``   100 ns or more, asynchronous  SPI shift logic
 ============ ================== ============================= ==============
 
 In ``test_mode`` a clock mux puts the ``smp_clk`` and ``spi_sclk`` domains on

@@ -763,3 +763,66 @@ covers them on the final netlists. The latency unit bench keeps the
 sequencer's pass and symbol counters on the free clock, since it drives
 ``dec_done`` at the clock edge, which a gated register would sample
 differently.
+
+Survivors of ECO 3's draw
+-------------------------
+
+The mutants check on ECO 3's RTL (run ``build/signoff/uruk_chip_eco3.mutants_try``,
+27 of 30 and 18 of 20) left five survivors, all in logic that the patch
+does not change. Each was made by hand in a scratch copy of ECO 3's RTL and
+the whole bench (its twelve runs) was built on it with the sign-off's
+Verilator options. Every copy passed all twelve runs, and so did a scratch
+probe test aimed at each one, which printed the internal state to show that
+the probe reached it. A control copy with the whole completion branch of
+``spi_registers.sv:356`` stuck at 0 failed three runs, so the scratch bench
+sees such changes. No test was added, since none of the five shows at the
+pins while the clocks and resets stay within this specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - survivor
+     - change
+     - answer
+   * - 5, all
+     - ``spi_registers.sv:341``: ``core_wait`` keeps its value through
+       ``rst_n``
+     - equivalent, see `Core read flag`_: a stale flag acts only on an
+       acknowledge or a core reset, every request sets it again first, and
+       the answer reaches ``read_data`` long before the 16th edge of
+       ``spi_sclk`` at 10 MHz (probe: ``rst_n`` falling 770 to 870 ns into
+       18 reads, with the flag set in nine of them)
+   * - 95, control
+     - ``spi_registers.sv:356``: the completion of a read wait stuck at 0
+       for ``core_wait``
+     - equivalent for the same reason; a core reset cannot start inside a
+       read, since two commits lie a whole transfer apart
+   * - 8, all
+     - ``uruk_lane.sv:114``: lane 1's ``start_init`` keeps its value
+       through ``rst_n``
+     - equivalent: its three readers in ECO 3 are qualified by ``start``,
+       which is reset, the fourth clears ``p_large``, which is reset too,
+       and the reset synchronizer's two edges load ``start_init`` from a
+       ``seq_init`` held at 0 (probe: ``rst_n`` at each of the 16 cycles
+       around a lane start)
+   * - 14, all
+     - ``reciprocal.sv:245``: a constant bit of the compressor's first
+       level inverted, which adds exactly 32 to the sum row
+     - equivalent: the smallest low part is 89 over all 32,768 mantissas
+       (``tb/newton_margin.py``), so the +32 never reaches the estimate; a
+       scratch bit-exact model of the compressor found no mantissa that
+       differs (and found the one that a +128 error would change)
+   * - 104, control
+     - ``reciprocal.sv:196``: ``norm_valid`` ignores the clear
+     - equivalent: the change shows only for a core reset of exactly one
+       cycle, while ``seed_valid`` also takes the clear; a core reset ends
+       by a second ``CTRL`` commit, a whole transfer later, or by ``rst_n``,
+       which resets the valid flags (shortest core clear seen on the bench:
+       61 cycles, in ``reset_all,reset_core_short``)
+
+The equivalence of 5 and 95 rests on ``spi_sclk`` at 10 MHz or slower and
+on ``test_mode`` being static, as the specification gives them; they were
+not simulated beyond that. No run of the bench applies ``rst_n`` while a
+core read waits (``reset_chip`` resets in the address byte); the probe that
+did so is not kept, since it kills no mutant, and this stays a listed gap.

@@ -85,6 +85,31 @@ if {$mode eq "func"} {
     puts "ECO repair $mode: $restored start cells given their masters back after repair_design"
 }
 
+# A start cell's input that misses the hold margin gets a delay cell in
+# front of it here, since repair_timing stops with RSZ-3009 where every
+# load of the driver is do-not-touch (the moved registers' scan inputs,
+# whose clocks now pass a gate, came within 0.001 ns of the margin).
+set start_delays 0
+set hold_ends [find_timing_paths -path_delay min -slack_max 0.02 -group_path_count 100000 -endpoint_path_count 1]
+puts "ECO repair $mode: [llength $hold_ends] endpoints within the hold margin"
+foreach path_end $hold_ends {
+    set pin [$path_end pin]
+    set owner [[[sta::sta_to_db_pin $pin] getInst] getName]
+    if {![dict exists $before $owner] || [dict exists $new_cells $owner]} {
+        continue
+    }
+    set lacking [expr {0.02 - [get_property $path_end slack]}]
+    set cell [expr {$lacking > 0.12 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco3_${mode}_hold_$start_delays -net_name eco3_${mode}_hold_net_$start_delays
+    puts [format "ECO repair %s: delay cell %s before %s (hold slack %.3f ns)" $mode $cell \
+        [get_full_name $pin] [get_property $path_end slack]]
+    incr start_delays
+}
+puts "ECO repair $mode: $start_delays delay cells before start cells' inputs"
+
 # In timing repair only the ECO's own cells may change, and every start
 # cell keeps its master. The margins leave ECO 1's paths alone: the worst of
 # them had +0.117 ns setup and +0.047 ns hold at sign-off, and the fill's

@@ -13,6 +13,7 @@
 source flow/common/views.tcl
 source flow/common/stage_report.tcl
 source flow/chip/setup.tcl
+source flow/eco3/keep_places.tcl
 
 # Two rounds: the first left -0.103 ns on the routed extraction where its
 # placement estimate read +0.055 ns (the phase loop's operand path), and the
@@ -64,19 +65,34 @@ if {[dict size $start_cells] == 0} {
     error "ECO timing: no start cell listed in build/eco3/chip/reports/start_cells.txt"
 }
 set before [dict create]
+set start_places [dict create]
 foreach inst [$block getInsts] {
     lassign [$inst getLocation] x y
-    dict set before [$inst getName] [list [[$inst getMaster] getName] $x $y]
+    set place [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
+    dict set before [$inst getName] $place
+    if {[dict exists $start_cells [$inst getName]]} {
+        dict set start_places [$inst getName] $place
+    }
 }
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] eq "SIGNAL"} {
         [$bterm getNet] setDoNotTouch 1
     }
 }
+# Global routes of every net as it now stands: the guides in the database
+# are those of the earlier stages' routes, and on them repair_timing could
+# not rebuild nets that a legalization had changed (RSZ-0075 on 24 drivers,
+# then RSZ-0074 on _23286_).
+global_route
 global_route -start_incremental
 
 # Clock cells, gates, macros and pads keep their masters; every other cell,
-# flops too, may be resized or buffered. Start buffers are not removed.
+# flops too, may be resized or buffered, but a start cell only where the
+# row leaves four sites free to its right for a larger master. Start
+# buffers are not removed.
+foreach name [eco3_crowded_start_cells $block $before $start_places [ord::microns_to_dbu 1.92]] {
+    [$block findInst $name] setDoNotTouch 1
+}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     set clock_cell 0
@@ -91,23 +107,32 @@ foreach inst [$block getInsts] {
         $inst setDoNotTouch 1
     }
 }
-repair_timing -setup -setup_margin 0.05 -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -max_passes 30
+# Sizing only: with the crowded start cells held, repair_timing's
+# rebuffering of their nets stopped with RSZ-0074 (a global route that
+# reaches one of a net's two loads, on _23286_ and then _23774_, the same
+# after a fresh global_route). The earlier rounds' gains were sizes, 16 of
+# their 18 changes.
+repair_timing -setup -setup_margin 0.05 -skip_gate_cloning -skip_buffer_removal -skip_buffering \
+    -repair_tns 100 -max_passes 30
 repair_timing -hold -hold_margin 0.02 -setup_margin 0.0 -max_buffer_percent 1
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
 }
+eco3_keep_start_places $block $before $start_places
 
-# Legalization of new and resized cells only
+# Legalization of the ECO's new cells only; start cells stay, resized or not
 set locked {}
 set changed_cells {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    set same [expr {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]}]
+    if {$same || [dict exists $start_places $name]} {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
-    } else {
+    }
+    if {!$same} {
         lappend changed_cells $inst
     }
 }

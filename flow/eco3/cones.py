@@ -300,7 +300,7 @@ def random_words(key):
         return _random_cache[key]
     seed = int.from_bytes(hashlib.sha256(key.encode()).digest()[:8], "little")
     generator = np.random.default_rng(seed)
-    block = WORDS // 16
+    block = 256 // 16
     result = np.empty(WORDS, dtype=np.uint64)
     for index in range(16):
         words = generator.integers(0, 2 ** 64, size=(5, block), dtype=np.uint64)
@@ -311,6 +311,23 @@ def random_words(key):
         if index >= 4 and generator.integers(0, 2):
             value = ~value
         result[index * block:(index + 1) * block] = value
+    # Beyond the first 256 words (--words), blocks whose bias every input
+    # shares: all inputs mostly 1, or mostly 0, at one to six levels, each
+    # input against the block's direction with its own small chance, so
+    # that a counter at its end (the regressor's count at 1023) meets the
+    # other inputs at both values.
+    for start in range(256, WORDS, block):
+        rule = np.random.default_rng(start)
+        level = int(rule.integers(1, 7))
+        upward = bool(rule.integers(0, 2))
+        words = generator.integers(0, 2 ** 64, size=(level, block), dtype=np.uint64)
+        value = words[0]
+        for extra in range(1, level):
+            value = value & words[extra]
+        flipped = generator.integers(0, 8) == 0
+        if upward != bool(flipped):
+            value = ~value
+        result[start:start + block] = value
     # Counterexamples of earlier proofs take the first bits of every input
     if _vectors:
         first = np.uint64(0)
@@ -402,9 +419,15 @@ def main():
     parser.add_argument("--prefix", default="eco2", help="first part of new cell and net names")
     parser.add_argument("--ignore", nargs="*", default=[],
                         help="endpoints (INSTANCE/PIN, * allowed) that scan insertion rewired")
+    parser.add_argument("--words", type=int, default=256,
+                        help="64-bit words of random patterns a net (256, or more with blocks of shared bias)")
     parser.add_argument("--exact", help="endpoints (INSTANCE/PIN, * allowed, one a line) whose cones are copied whole, "
                         "with no net taken from the old netlist by its signature")
     arguments = parser.parse_args()
+    global WORDS
+    if arguments.words % 256 or arguments.words < 256:
+        raise ValueError("--words takes a multiple of 256")
+    WORDS = arguments.words
     if arguments.vectors:
         read_vectors(arguments.vectors)
 

@@ -164,7 +164,7 @@ ECO3_CHIP_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdce
   $(ECO3_LANE)/final/uruk_lane_typ.lib
 
 $(ECO3_CHIP)/cones.hash: $(ECO3_CHIP)/synth.v $(ECO3_START) FORCE
-	@$(STAGE_HASH) $@ flow/eco3/cones.py eco/eco3/vectors.txt eco/eco3/exact.txt $(ECO3_CHIP)/synth.v \
+	@$(STAGE_HASH) $@ flow/eco3/cones.py eco/eco3/vectors.txt $(ECO3_CHIP)/synth.v \
 	  $(ECO2_CHIP)/final/uruk_chip.v \
 	  $(ECO2_CHIP)/final.def $(ECO3_LANE)/final/uruk_lane_typ.lib
 
@@ -173,7 +173,7 @@ $(ECO3_CHIP)/edits.tcl: $(ECO3_CHIP)/cones.hash
 	/usr/bin/time -f "cones %e s" -a -o $(ECO3_CHIP)/logs/times.txt \
 	  python3 flow/eco3/cones.py --prefix eco3 --new $(ECO3_CHIP)/synth.v --old $(ECO2_CHIP)/final/uruk_chip.v \
 	  --def $(ECO2_CHIP)/final.def --lib $(ECO3_CHIP_LIBS) --ignore $(ECO1_SCAN_ENDPOINTS) --vectors eco/eco3/vectors.txt \
-	  --exact eco/eco3/exact.txt \
+	  --words 2048 \
 	  --tcl $@.tmp --report $(ECO3_CHIP)/reports/cones.txt --cut $(ECO3_CHIP)/cut > $(ECO3_CHIP)/logs/cones.log 2>&1 \
 	  || { tail -n 20 $(ECO3_CHIP)/logs/cones.log; exit 1; }
 	mv $@.tmp $@
@@ -213,14 +213,14 @@ $(ECO3_CHIP)/reports/start_cells.txt: $(ECO3_START)
 	mv $@.tmp $@
 
 $(ECO3_CHIP)/timing1.hash: $(ECO3_CHIP)/repair.odb $(ECO3_CHIP)/reports/start_cells.txt FORCE
-	@$(STAGE_HASH) $@ flow/eco3/chip_timing.tcl flow/chip/extract.tcl $(CHIP_ROUTED_COMMON) $(ECO3_CHIP)/repair.odb \
+	@$(STAGE_HASH) $@ flow/eco3/chip_timing.tcl flow/eco3/keep_places.tcl flow/chip/extract.tcl $(CHIP_ROUTED_COMMON) $(ECO3_CHIP)/repair.odb \
 	  $(ECO3_CHIP)/reports/start_cells.txt
 
 $(ECO3_CHIP)/timing1.odb: $(ECO3_CHIP)/timing1.hash
 	$(call openroad_stage,eco3/chip,flow/eco3/chip_timing.tcl,timing1,$(ECO3_CHIP_ENV) ECO3_ROUND=1,8)
 
 $(ECO3_CHIP)/timing.hash: $(ECO3_CHIP)/timing1.odb FORCE
-	@$(STAGE_HASH) $@ flow/eco3/chip_timing.tcl flow/chip/extract.tcl $(CHIP_ROUTED_COMMON) $(ECO3_CHIP)/timing1.odb \
+	@$(STAGE_HASH) $@ flow/eco3/chip_timing.tcl flow/eco3/keep_places.tcl flow/chip/extract.tcl $(CHIP_ROUTED_COMMON) $(ECO3_CHIP)/timing1.odb \
 	  $(ECO3_CHIP)/reports/start_cells.txt
 
 $(ECO3_CHIP)/timing.odb: $(ECO3_CHIP)/timing.hash
@@ -233,8 +233,15 @@ $(ECO3_CHIP)/unchain.hash: $(ECO3_CHIP)/timing.odb FORCE
 $(ECO3_CHIP)/unchain.odb: $(ECO3_CHIP)/unchain.hash
 	$(call openroad_stage,eco3/chip,flow/eco3/chip_unchain.tcl,unchain,$(ECO3_CHIP_ENV),8)
 
-$(ECO3_CHIP)/final.hash: $(ECO3_CHIP)/unchain.odb FORCE
-	@$(STAGE_HASH) $@ flow/eco3/chip_final.tcl $(CHIP_ROUTED_COMMON) $(ECO3_CHIP)/unchain.odb
+$(ECO3_CHIP)/slew.hash: $(ECO3_CHIP)/unchain.odb FORCE
+	@$(STAGE_HASH) $@ flow/eco3/chip_slew.tcl flow/eco3/keep_places.tcl flow/chip/extract.tcl $(CHIP_ROUTED_COMMON) \
+	  $(ECO3_CHIP)/unchain.odb $(ECO3_CHIP)/reports/start_cells.txt
+
+$(ECO3_CHIP)/slew.odb: $(ECO3_CHIP)/slew.hash
+	$(call openroad_stage,eco3/chip,flow/eco3/chip_slew.tcl,slew,$(ECO3_CHIP_ENV),8)
+
+$(ECO3_CHIP)/final.hash: $(ECO3_CHIP)/slew.odb FORCE
+	@$(STAGE_HASH) $@ flow/eco3/chip_final.tcl $(CHIP_ROUTED_COMMON) $(ECO3_CHIP)/slew.odb
 
 $(ECO3_CHIP)/final.odb: $(ECO3_CHIP)/final.hash
 	$(call openroad_stage,eco3/chip,flow/eco3/chip_final.tcl,final,$(ECO3_CHIP_ENV))
