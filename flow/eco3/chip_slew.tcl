@@ -1,12 +1,12 @@
-# ECO 3 chip: slew and capacitance repair on the routed extraction
+# ECO 3 chip: slew repair on the routed extraction
 #
 # The repair stage's repair_design saw each changed net as the patch had
 # routed it. Its own routing then took net _13519_ from 0.170 to 0.183 pF,
 # behind a nor2b_1 with loads 370 um away, and sign-off found 2.684 ns of
 # slew there against the limit of 2.507 ns (seven pins over, with the D
-# input of u_decoder.metric_addr[1] at 2.516 ns). This stage repairs slew
-# and capacitance once more, on the extraction of the unchained database,
-# with the same margins, and routes only the nets that it changes.
+# input of u_decoder.metric_addr[1] at 2.516 ns). This stage buffers such
+# nets on the extraction of the unchained database and routes only the nets
+# that it changes.
 
 source flow/common/views.tcl
 source flow/common/stage_report.tcl
@@ -43,6 +43,7 @@ proc eco3_slacks {label} {
     return $line
 }
 set report [list [eco3_slacks before]]
+set_max_transition [expr {0.9 * 2.5074}] [current_design]
 report_check_types -max_slew -max_capacitance -violators > build/eco3/chip/reports/slew_before.txt
 
 set block [ord::get_db_block]
@@ -77,28 +78,55 @@ foreach bterm [$block getBTerms] {
 global_route
 global_route -start_incremental
 
-# Clock cells, gates, macros and pads stay as they are, and so does a start
-# cell that has no room for a larger master
-foreach name [eco3_crowded_start_cells $block $before $start_places [ord::microns_to_dbu 1.92]] {
-    [$block findInst $name] setDoNotTouch 1
-}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    set clock_cell 0
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
-            set clock_cell 1
-        }
+# A buffer beside the driver of each net whose pins come within 10% of
+# the slew limit, the board-facing pads and ports aside, takes over all its
+# loads.
+# (repair_design here also mended four fanouts with buf_1 cells, one of
+# them into the sequencer's sym_index tree, which left setup at -0.561 ns;
+# sign-off counts no fanout miss on these nets.)
+set stream [open build/eco3/chip/reports/slew_before.txt]
+set lines [split [read $stream] "\n"]
+close $stream
+set section ""
+set nets [dict create]
+foreach line $lines {
+    if {[string match "max slew*" $line]} {
+        set section slew
+    } elseif {[string match "max capacitance*" $line] || [string match "max fanout*" $line]} {
+        set section other
     }
-    if {$clock_cell || ![string match sg13g2_* $master] || [string match sg13g2_IOPad* $master] \
-            || [string match sg13g2_*gcp* $master]} {
-        $inst setDoNotTouch 1
+    if {$section ne "slew" || ![string match "*VIOLATED*" $line]} {
+        continue
+    }
+    set name [lindex $line 0]
+    if {[string match u_pads.* $name] || [string first / $name] < 0} {
+        continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        error "ECO slew: no pin $name"
+    }
+    set net [get_nets -of_objects $pin]
+    if {[llength [get_ports -quiet -of_objects $net]] == 0} {
+        dict set nets [get_full_name $net] $net
     }
 }
-repair_design -slew_margin 10 -cap_margin 10
-foreach inst [$block getInsts] {
-    $inst setDoNotTouch 0
+set buffers 0
+dict for {name net} $nets {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $driver] != 1 || [llength $loads] == 0} {
+        error "ECO slew: net $name has no single driver or no loads"
+    }
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco3_slew_$buffers -net_name eco3_slew_net_$buffers
+    puts "ECO slew: sg13g2_buf_4 eco3_slew_$buffers before the [llength $loads] loads of $name"
+    incr buffers
+}
+if {$buffers == 0} {
+    error "ECO slew: no net within 10% of the slew limit in build/eco3/chip/reports/slew_before.txt"
 }
 eco3_keep_start_places $block $before $start_places
 
@@ -132,9 +160,6 @@ foreach inst $changed_cells {
             dict set changed [$net getName] $net
         }
     }
-}
-if {[llength $changed_cells] == 0} {
-    error "ECO slew: repair_design changed no cell"
 }
 dict for {name net} $changed {
     set wire [$net getWire]
@@ -177,6 +202,7 @@ lappend report "ECO slew: [llength $changed_cells] cells new or resized ([llengt
 set stream [open build/eco3/chip/reports/slew.txt w]
 puts $stream [join $report "\n"]
 close $stream
+set_max_transition 2.5074 [current_design]
 report_check_types -max_slew -max_capacitance -violators > build/eco3/chip/reports/slew_after.txt
 report_checks -path_delay max -scenes slow -group_path_count 5 -digits 3 >> build/eco3/chip/reports/slew_after.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 >> build/eco3/chip/reports/slew_after.txt
