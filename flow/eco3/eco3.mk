@@ -240,8 +240,15 @@ $(ECO3_CHIP)/slew.hash: $(ECO3_CHIP)/unchain.odb FORCE
 $(ECO3_CHIP)/slew.odb: $(ECO3_CHIP)/slew.hash
 	$(call openroad_stage,eco3/chip,flow/eco3/chip_slew.tcl,slew,$(ECO3_CHIP_ENV),8)
 
-$(ECO3_CHIP)/final.hash: $(ECO3_CHIP)/slew.odb FORCE
-	@$(STAGE_HASH) $@ flow/eco3/chip_final.tcl $(CHIP_ROUTED_COMMON) $(ECO3_CHIP)/slew.odb
+$(ECO3_CHIP)/split.hash: $(ECO3_CHIP)/slew.odb FORCE
+	@$(STAGE_HASH) $@ flow/eco3/chip_split.tcl flow/eco3/clock_slews.tcl flow/chip/extract.tcl $(CHIP_ROUTED_COMMON) \
+	  $(ECO3_CHIP)/slew.odb $(ECO3_LANE_VIEWS)
+
+$(ECO3_CHIP)/split.odb: $(ECO3_CHIP)/split.hash
+	$(call openroad_stage,eco3/chip,flow/eco3/chip_split.tcl,split,$(ECO3_CHIP_ENV),8)
+
+$(ECO3_CHIP)/final.hash: $(ECO3_CHIP)/split.odb FORCE
+	@$(STAGE_HASH) $@ flow/eco3/chip_final.tcl $(CHIP_ROUTED_COMMON) $(ECO3_CHIP)/split.odb
 
 $(ECO3_CHIP)/final.odb: $(ECO3_CHIP)/final.hash
 	$(call openroad_stage,eco3/chip,flow/eco3/chip_final.tcl,final,$(ECO3_CHIP_ENV))
@@ -265,12 +272,12 @@ eco3: eco3-lane-final eco3-lane-formal eco3-chip-final eco3-chip-formal
 
 # The committed [frozen] tables must be these patches'
 .PHONY: eco3-frozen
-eco3-frozen: $(ECO3_LANE)/patch.odb $(ECO3_CHIP)/patch.odb flow/eco3/frozen.py
+eco3-frozen: $(ECO3_LANE)/patch.odb $(ECO3_CHIP)/split.odb flow/eco3/frozen.py
 	@mkdir -p $(ECO3)/reports
 	python3 flow/eco3/frozen.py uruk_lane $(ECO2_LANE)/final.odb $(ECO3_LANE)/reports/cones.txt $(ECO3_LANE)/edits.tcl \
 	  $(ECO3_LANE)/reports/gates.txt > $(ECO3)/reports/uruk_lane_eco3.frozen.toml
 	python3 flow/eco3/frozen.py uruk_chip $(ECO3_START) $(ECO3_CHIP)/reports/cones.txt $(ECO3_CHIP)/edits.tcl \
-	  $(ECO3_CHIP)/reports/gates.txt > $(ECO3)/reports/uruk_chip_eco3.frozen.toml
+	  $(ECO3_CHIP)/reports/gates.txt $(ECO3_CHIP)/reports/split.txt > $(ECO3)/reports/uruk_chip_eco3.frozen.toml
 	@for level in uruk_lane uruk_chip; do \
 	  cmp -s $(ECO3)/reports/$${level}_eco3.frozen.toml signoff/$${level}_eco3.frozen.toml \
 	  || { diff $(ECO3)/reports/$${level}_eco3.frozen.toml signoff/$${level}_eco3.frozen.toml | head -20; \
