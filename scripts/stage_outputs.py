@@ -96,6 +96,8 @@ ECO3_STAGES = [
     ("eco3/chip", "timing2", ["timing.odb"]),
     ("eco3/chip", "unchain", ["unchain.odb"]),
     ("eco3/chip", "slew", ["slew.odb"]),
+    ("eco3/chip", "split", ["split.odb"]),
+    ("eco3/chip", "payback", ["payback.odb"]),
     ("eco3/chip", "final", ["final.odb", "final.def", "final/uruk_chip.v", "final/uruk_chip.spef"]),
     ("eco3/chip", "stream", ["final.gds"]),
 ]

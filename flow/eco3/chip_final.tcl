@@ -6,7 +6,7 @@ source flow/common/stage_report.tcl
 source flow/chip/setup.tcl
 
 chip_read_libs
-read_db build/eco3/chip/split.odb
+read_db build/eco3/chip/payback.odb
 set ::clock_tree_built 1
 set ::chip_mode func
 chip_read_constraints flow/chip/uruk_chip.sdc 0

@@ -3,8 +3,8 @@
 # Sign-off found 69 clock pins over its 150 ps at the typical corner (169 ps
 # at worst), all behind or at a clone of the new gates. A clone whose sinks
 # come within 10% of the limit gets a twin on the same enable, test enable
-# and clock net, which takes the half of its sinks on the far side of the
-# cluster. A clone whose own clock pin comes within 10%, at the end of a
+# and clock net (or a net of the same tree where one has eight loads),
+# which takes the half of its sinks on the far side of the cluster. A clone whose own clock pin comes within 10%, at the end of a
 # long tree net where it took a leaf buffer's place, moves a third of the
 # way towards that net's driver. Only the nets that change are routed
 # again.
@@ -87,6 +87,71 @@ global_route -start_incremental
 set touched [dict create]
 set report {}
 
+# The net that a twin's enable or test enable takes: its clone's, or where
+# that has eight loads, the nearest net of the same buffer tree (the net
+# that the buffers repeat and every net below it) with a load to spare
+proc eco3_loads {net} {
+    set loads [expr {[dict exists $::added_loads [$net getName]] ? [dict get $::added_loads [$net getName]] : 0}]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+proc eco3_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+proc eco3_spare_net {net place} {
+    if {[eco3_loads $net] < 8} {
+        dict incr ::added_loads [$net getName]
+        return $net
+    }
+    set root $net
+    for {set step 0} {$step < 64} {incr step} {
+        set driver [eco3_driver $root]
+        if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set root [[[$driver getInst] findITerm A] getNet]
+    }
+    lassign $place px py
+    set best ""
+    set best_distance ""
+    set frontier [list $root]
+    while {[llength $frontier]} {
+        set next {}
+        foreach candidate $frontier {
+            set driver [eco3_driver $candidate]
+            if {[eco3_loads $candidate] < 8 && $driver ne ""} {
+                lassign [$driver getAvgXY] found dx dy
+                set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $candidate
+                    set best_distance $distance
+                }
+            }
+            foreach iterm [$candidate getITerms] {
+                if {![$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                    lappend next [[[$iterm getInst] findITerm X] getNet]
+                }
+            }
+        }
+        set frontier $next
+    }
+    if {$best eq ""} {
+        error "ECO split: no net of the tree of [$root getName] with a load to spare"
+    }
+    dict incr ::added_loads [$best getName]
+    puts "ECO split: a twin's pin takes [$best getName] in place of [$net getName] (full), [expr {$best_distance / 1000.0}] um away"
+    return $best
+}
+
 # Twins: the sinks split at the median along the cluster's longer side
 set twins 0
 set added_loads [dict create]
@@ -107,7 +172,6 @@ foreach name [lsort [dict keys $to_split]] {
             incr input_loads
         }
     }
-    dict incr added_loads [$input getName]
     # A full clock net gives the twin a sibling leaf of the same tap, the
     # nearest with a load to spare (a higher net of the tree would clock
     # the twin's flops a buffer early)
@@ -148,6 +212,8 @@ foreach name [lsort [dict keys $to_split]] {
         }
         puts "ECO split: the twin of $name takes [$twin_input getName], [expr {$best / 1000.0}] um away, since [$input getName] is full"
         dict incr added_loads [$twin_input getName]
+    } else {
+        dict incr added_loads [$input getName]
     }
     if {[llength $sinks] < 2} {
         error "ECO split: $name has [llength $sinks] sink"
@@ -161,7 +227,9 @@ foreach name [lsort [dict keys $to_split]] {
     set twin [odb::dbInst_create $block $gate_master $twin_name]
     [$twin findITerm CLK] connect $twin_input
     foreach term {GATE SCE} {
-        [$twin findITerm $term] connect [[$gate findITerm $term] getNet]
+        set twin_net [eco3_spare_net [[$gate findITerm $term] getNet] [$gate getLocation]]
+        [$twin findITerm $term] connect $twin_net
+        dict set touched [$twin_net getName] $twin_net
     }
     set net [odb::dbNet_create $block eco3_gclk_twin_$twins]
     $net setSigType CLOCK

@@ -247,8 +247,17 @@ $(ECO3_CHIP)/split.hash: $(ECO3_CHIP)/slew.odb FORCE
 $(ECO3_CHIP)/split.odb: $(ECO3_CHIP)/split.hash
 	$(call openroad_stage,eco3/chip,flow/eco3/chip_split.tcl,split,$(ECO3_CHIP_ENV),8)
 
-$(ECO3_CHIP)/final.hash: $(ECO3_CHIP)/split.odb FORCE
-	@$(STAGE_HASH) $@ flow/eco3/chip_final.tcl $(CHIP_ROUTED_COMMON) $(ECO3_CHIP)/split.odb
+# 600 um2, 0.0145% of the core, takes the flat utilization from 53.0035% to
+# about 52.989%, where the patch alone had left it
+$(ECO3_CHIP)/payback.hash: $(ECO3_CHIP)/split.odb FORCE
+	@$(STAGE_HASH) $@ flow/eco3/chip_payback.tcl flow/eco2/edit.tcl flow/chip/extract.tcl $(CHIP_ROUTED_COMMON) \
+	  $(ECO3_CHIP)/split.odb $(ECO3_CHIP)/reports/start_cells.txt
+
+$(ECO3_CHIP)/payback.odb: $(ECO3_CHIP)/payback.hash
+	$(call openroad_stage,eco3/chip,flow/eco3/chip_payback.tcl,payback,$(ECO3_CHIP_ENV) ECO3_PAYBACK_UM2=600 ECO3_PAYBACK_CELLS=170,8)
+
+$(ECO3_CHIP)/final.hash: $(ECO3_CHIP)/payback.odb FORCE
+	@$(STAGE_HASH) $@ flow/eco3/chip_final.tcl $(CHIP_ROUTED_COMMON) $(ECO3_CHIP)/payback.odb
 
 $(ECO3_CHIP)/final.odb: $(ECO3_CHIP)/final.hash
 	$(call openroad_stage,eco3/chip,flow/eco3/chip_final.tcl,final,$(ECO3_CHIP_ENV))
