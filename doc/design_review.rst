@@ -553,7 +553,11 @@ the ECO's run record.
      - medium
      - ``flow/eco3/cones.py`` moves each register behind its gate and
        checks every endpoint by simulation; the cut netlists are proved
-       equal by ABC; the RTL is proved equal to release 1.2's.
+       equal by ABC; the RTL is proved equal to release 1.2's. The proof
+       found the chip's first patch wrong where 256 words of random
+       patterns had taken an old net that differs only in a rare pattern;
+       with 2,048 words, in blocks whose bias every input shares, it passes
+       at all 15,184 endpoints.
      - ``make eco3-lane-formal eco3-chip-formal``;
        ``flow/eco3/rtl_equiv.sh``; sign-off's ``equiv`` and ``rtl``.
    * - P10

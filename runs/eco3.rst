@@ -232,48 +232,106 @@ gated area could not be paid back in full by cells with 1.5 ns of slack
 (125 of 385 um2); the chip, which removes eight times as many hold
 multiplexers, carries the rest, and the flat utilization is judged there.
 
-Chip: where it stands
----------------------
+Chip: how the patch was made correct
+------------------------------------
 
-A first build of ``make eco3-chip-final`` ran to a final database: 53 gates as 322 clones
-(99 in a leaf buffer's place, 33 leaf buffers left without sinks taken out),
-1,268 cells of new data inputs and enables, 2,432 start cells removed,
--3,199 um2 net at the patch. The repair stage met hold but left setup
--0.519 ns short (the core clear's buffer tree, which now also feeds the
-gates' enables, and the phase loop's operand multiplexer, whose copied cone
-sits further from its sources). Two timing rounds with the start cells on
-those paths free to size up (20 resized) reached -0.055 ns, and taking out
-the inner cells of repair_timing's serial rebuffer chains (35 cells within
-10 um of each other on one net) +0.014 ns setup and +0.020 ns hold at the
-fast corner on the flow's extraction.
-
-That chip was not correct. ``make eco3-chip-formal`` proves the cut
-netlists of the patch against the new synthesis with ABC, and it found
-endpoints whose copied cones differ in input patterns that the random
-simulation of cones.py never gave: first the regressor's u count at 1023,
-whose bit 9 took an old net that differs only there, then outputs of the
-soft mapper, the reciprocal's denominator and result and the phase loop's
+A first build of ``make eco3-chip-final`` ran to a final database, but
+``make eco3-chip-formal``, which proves the cut netlists of the patch
+against the new synthesis with ABC, found endpoints whose copied cones
+differed from the new netlist in input patterns that the random simulation
+of ``cones.py`` never gave: first the regressor's u count at 1023, whose
+bit 9 took an old net that differs only there, then outputs of the soft
+mapper, the reciprocal's denominator and result and the phase loop's
 operand and detect registers. Feeding the counterexamples back
-(``eco/eco3/vectors.txt``) moved the failure from endpoint to endpoint
-(eight rounds), so cones.py now copies the new cones of the registers that
-failed whole, down to registers, macros and ports (``--exact
-eco/eco3/exact.txt``, eight registers), and takes no net of the old
-netlist by its signature inside them. With that, ABC proves the cut
-netlists equal at all 15,184 endpoints (2,277 cells added and 3,051 removed
-by cones.py, against 1,268 and 2,432 before).
+(``eco/eco3/vectors.txt``, 15 vectors) moved the failure from endpoint to
+endpoint over eight rounds. Copying the cones of the eight failing
+registers whole made the proof pass, but at 2,599 cells added and 3,183
+removed, over the goals of 2,000 and 3,000, and its detailed route of 5,867
+nets was still at 2,363 violations when it was stopped.
 
-The patch stage on those edits (2,599 cells added, 3,183 removed, -111 um2
-net) first crashed in the incremental global router's update of the dirty
-routes (signal 11), after 3,084 nets without pins had been destroyed while
-it held them; they now go after the global route, which then completed. Its
-detailed route of the 5,867 changed nets still had 2,363 violations after
-its third iteration (the earlier patch routed 4,818 nets clean) when the run
-was stopped for this landing. The chip's repair, timing rounds, final
-database and sign-off, its power against the target, and the chip's idle
-and second-activity figures are therefore open, and release 1.3 is not cut.
-The area is open too: at -111 um2 in the chip and +365 um2 in each lane,
-the flat utilization would end at about 53.015%, over the 53% target,
-before the repair's buffers, so the next round must pay back about 700 um2.
+The cause was the simulation: 256 words of patterns whose bias each input
+draws on its own reach a wide conjunction, such as ten count bits all at 1,
+too seldom. ``cones.py --words 2048`` (the chip's stage; the lane keeps 256
+words, and its edits stay byte for byte those of its sign-off) adds blocks
+of patterns whose bias every input shares, all mostly 1 or all mostly 0 at
+one to six levels, with a few inputs against the block. With them the
+random simulation picks no wrong net, and ABC proves the cut netlists equal
+at all 15,184 endpoints with no cone copied whole: ``cones.py`` adds 1,236
+cells and removes 2,435, and ``eco/eco3/exact.txt`` is gone.
+
+Chip: stages and result
+-----------------------
+
+Each stage is a script on the database of the one before, and each routes
+only the nets that it changes.
+
+=========== ====================================================== ==================
+stage       what it does                                           setup, hold (ns)
+=========== ====================================================== ==================
+patch       53 gates as 322 clones (99 in a leaf buffer's place,   \-
+            33 leaf buffers left without sinks taken out), 1,558
+            cells added, 2,567 removed, -3,502 um2; 4,767 nets
+            routed, 0 violations
+repair      ``repair_design`` (166 buffers on 78 nets) and setup   -3.800 before,
+            repair; one delay cell before ``u_regressor.u_count``  -0.737, +0.023
+            ``[8]``'s scan input, 0.001 ns inside the hold margin,
+            where ``repair_timing -hold`` stopped with RSZ-3009
+timing 1, 2 sizing only, resized start cells kept in place         -0.088, then
+                                                                   -0.046
+unchain     38 inner cells of repair_timing's serial rebuffer      +0.063, +0.022
+            chains taken out
+slew        a ``sg13g2_buf_4`` beside the drivers of four nets     +0.063, +0.022
+            within 10% of the slew limit
+split       a twin for 16 gate clones, 3 clones moved toward their +0.071, +0.022
+            clock net's driver
+payback     102 start cells downsized in place, 602 um2            +0.068, +0.023
+=========== ====================================================== ==================
+
+Slacks are those of the flow's own extraction at the slow corner for setup
+and the fast corner for hold. Four of the stages, or their present form,
+exist because sign-off runs or the own area check on earlier final
+databases found what the flow had not looked at:
+
+* Frozen placement: the first timing rounds let ``detailed_placement`` move
+  eight start cells that ``repair_timing`` had sized up, by a row or a few
+  sites. The rounds now hold every start cell with less than four free
+  sites to its right, and a resized start cell stays where it was
+  (``flow/eco3/keep_places.tcl``). With buffering allowed, ``repair_timing``
+  then stopped with RSZ-0074 on nets whose global route it could not
+  rebuild (``_23286_``, then ``_23774_``, also after a fresh
+  ``global_route``), so the rounds size only; the earlier rounds' gains
+  were sizes too (16 of their 18 changes).
+* Slew: the repair stage's own routing took net ``_13519_`` from 0.170 to
+  0.183 pF behind a ``nor2b_1`` whose loads stand 370 um away, and sign-off
+  found 2.684 ns there against 2.507 ns. ``repair_design`` on the routed
+  extraction mended it but also four fanouts with ``buf_1`` cells, one of
+  them into the sequencer's ``sym_index`` tree, which left setup at
+  -0.561 ns, so the slew stage places one ``buf_4`` beside each driver
+  instead.
+* Clock slew: sign-off found 69 clock pins over its 150 ps at the typical
+  corner (169 ps at worst), each behind a clone that clocks seven or eight
+  flops over about 40 by 35 um, or at a clone on the end of a long tree
+  net. The split stage gives each clone within 10% of the limit a twin on
+  the same enables, which takes the far half of its sinks (one twin hangs
+  on a sibling leaf of the same tap, 16 um away, since the clone's own leaf
+  had eight loads), and moves a clone whose own clock pin is within 10% a
+  third of the way to its net's driver. On the flow's extraction no clock
+  pin is then above 134.7 ps (118 were above 135 ps before). The twins'
+  first enables and test enables hung on their clones' nets, and sign-off
+  then counted nine to eleven loads on five enable buffers against the
+  fanout limit of 8, so a twin now takes the nearest net of the same buffer
+  tree with a load to spare (21 of its pins did).
+* Area: at the split stage the own area check read 53.0035% flat, 145 um2
+  over the target, from the repair's buffers, the twins and the lanes' own
+  +365 um2 each. The payback stage downsizes start cells in place, the
+  largest savings first, until 600 um2 are recovered. A first version,
+  which looked at each cell's output slack alone, slowed a driver of
+  ``u_sample_buffer.u_sram1``'s ``A_DIN[3]`` to 0.670 ns against the SRAM's
+  0.595 ns at sign-off, and in a second round it rerouted an input net on
+  the phase loop's operand path and left -0.008 ns. A candidate now
+  drives no macro, clock pin or more than four loads, every net on its
+  pins has 1.0 ns of setup slack at its driver, and its output keeps
+  0.75 ns after the swap with no new slew or capacitance miss.
 
 The ECO 2 record's -0.339 ns before the chip repair
 ---------------------------------------------------
@@ -329,8 +387,12 @@ and 99.02% of branches, and 27 of 30 mutants over all modules and 18 of 20
 in control logic caught. The survivors are in logic that ECO 3 does not
 change: ``u_spi.u_registers.core_wait`` and the lane's ``start_init``
 without their resets (5 and 8), a constant bit of the reciprocal's
-compressor (14), and the condition that ends ``core_wait`` stuck at 0 (95).
-No test was added for them in this step.
+compressor (14), the condition that ends ``core_wait`` stuck at 0 (95) and
+``norm_valid`` without its clear (104, control). Each was made by hand in a
+scratch copy of the RTL, and the whole bench and a probe aimed at it passed
+on every copy. None of them shows at the pins within the specification's
+clocks and resets, so no test was added; the verification notes give the
+reason for each ("Survivors of ECO 3's draw").
 
 CI
 --

@@ -5,9 +5,15 @@
 # 53.0035% (own area check on the split stage's database, 145 um2 over the
 # 53% target). Start cells with 1.0 ns of setup slack take the next
 # smaller drive of their master where they stand, the largest savings
-# first, each kept only if its output keeps 0.75 ns and no slew or
+# first, where every net of the cell has that slack at its driver (a first
+# round that looked at the outputs only rerouted an input net on the phase
+# loop's operand path and left -0.008 ns), each kept only if its output
+# keeps 0.75 ns and no slew or
 # capacitance limit breaks, until ECO3_PAYBACK_UM2 is recovered. A cell
-# that drives more than four loads or a clock pin is left alone.
+# that drives more than four loads, a clock pin or a macro is left alone:
+# the first round slowed a driver of u_sample_buffer.u_sram1's A_DIN[3] to
+# 0.670 ns at sign-off against the SRAM's 0.595 ns, which the flow, with
+# the swapped cell's net on placement estimates, had not seen.
 
 source flow/common/views.tcl
 source flow/common/stage_report.tcl
@@ -86,16 +92,35 @@ foreach inst [$block getInsts] {
     }
     set skip 0
     set slack 1e9
+    # Every net of the cell is routed again, so each net's driver, whose
+    # slack covers all its loads, must have the margin
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        if {![$iterm isOutputSignal]} {
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver $other
+                }
+            }
+            if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+                set skip 1
+                continue
+            }
+            set driver_slack [get_property [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]] slack_max]
+            if {$driver_slack eq "" || $driver_slack eq "INF" || $driver_slack < 1.0} {
+                set skip 1
+            }
             continue
         }
         if {[$net getSigType] eq "CLOCK" || [string match clknet* [$net getName]] || [eco_net_loads $net] > 4} {
             set skip 1
         }
         foreach load [$net getITerms] {
-            if {[[$load getMTerm] getName] in {CLK GATE}} {
+            if {[[$load getMTerm] getName] in {CLK GATE} || [[[$load getInst] getMaster] isBlock]} {
                 set skip 1
             }
         }
