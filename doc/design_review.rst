@@ -493,8 +493,9 @@ the ECO's run record.
        more with an enable are gated; a clone stands beside or in place of
        a leaf buffer so that few stand alone; the saving is measured on the
        layouts.
-     - The chip's sign-off goal ``power_mw`` at most 43.99 mW (not yet run;
-       the lanes give 0.787 mW of the 4.89 mW).
+     - The chip's sign-off goal ``power_mw`` at most 43.99 mW: 43.464 mW
+       in the whole sign-off of commit 8ef08c7, 5.420 mW below release
+       1.2, of which the lanes give 0.786 mW.
    * - P3
      - The kit has one gate size, which drives a whole leaf slowly, and a
        leaf with an SRAM clock pin could end behind a register's enable.
@@ -510,15 +511,17 @@ the ECO's run record.
      - Clones stand level with the leaf buffers on their parent nets where
        the kit's fanout limit leaves a sink; the flat insertion and skew are
        measured after the patch in both modes.
-     - ``make eco3-own-clocks eco3-own-clocks-scan``.
+     - ``make eco3-own-clocks eco3-own-clocks-scan``: insertion 3.067 ns
+       and skew 0.553 ns in both modes on ECO 3's chip (3.053 and 0.542 at
+       release 1.2).
    * - P5
      - Gating an SRAM's address and data flops moves the mean that its clock
        pin is held to by up to 0.098 ns.
      - medium
      - No SRAM clock pin is moved by the patch; the offsets are measured on
        the chip's final layout.
-     - The own clocks check's SRAM table (at most 0.1 ns), on ECO 3's chip
-       (not yet run).
+     - The own clocks check's SRAM table (at most 0.1 ns), on ECO 3's chip:
+       0.081 ns at most, in both modes.
    * - P6
      - An enable loses the gate's delay to the gate's own clock pin, with
        +0.117 ns of setup left at 1.2, and hold repair on an enable eats its
@@ -567,8 +570,11 @@ the ECO's run record.
      - Downsizing keeps 1.5 ns of setup slack in the lane (69 cells) and
        1.0 ns at the chip, and no clock cell is downsized; the chip's timing
        rounds size start cells up on failing paths only.
-     - The patch reports; goal ``cells_resized``; the lane's sign-off
-       (setup +0.333 ns).
+     - The patch reports; goal ``cells_resized`` (69 in the lane, 124 at
+       the chip, at most 200); the lane's sign-off (setup +0.333 ns) and
+       the chip's (+0.024 ns, with the fill's bound of 0.005 ns); the
+       chip's payback stage keeps 1.0 ns of slack on every net of a
+       downsized cell, after a first version slowed an SRAM data input.
    * - P11
      - The release sequence grows by two ECO chains and two sign-offs, and
        the plan gives no time.

@@ -51,6 +51,10 @@ chip, ECO 1 release 1.2 run  GDS, SIGNOFF OPEN       bbf73be      +0.117   0    
 lane, ECO 2 release 1.2 run  GDS, SIGNOFF PASS       bbf73be      +0.267   0       +0.050 fast   0        0      339,264 release_1_2.rst
 chip, ECO 2 release 1.2 run  GDS, SIGNOFF OPEN       bbf73be      +0.117   0       +0.047 fast   0        0      632,456 release_1_2.rst
 lane, ECO 3 whole sign-off   GDS, SIGNOFF PASS       b762ce8      +0.333   0       +0.027 fast   0        0      339,509 eco3.rst
+chip, ECO 3 slew stage       GDS, run stopped        635d159      \-       \-      \-            0        \-     \-      eco3.rst
+chip, ECO 3 split stage      GDS, run stopped        8d6621e      \-       \-      \-            0        \-     \-      eco3.rst
+chip, ECO 3 first payback    GDS, run stopped        3a54456      \-       \-      \-            0        \-     \-      eco3.rst
+chip, ECO 3 whole sign-off   GDS, SIGNOFF FAIL       8ef08c7      +0.024   0       +0.022 fast   0        0      631,555 eco3.rst
 ============================ ======================= ============ ======== ======= ============= ======== ====== ======= ============================
 
 ``dens.``: only the kit's density rules failed, before the GDS had fill.

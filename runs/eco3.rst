@@ -52,15 +52,15 @@ chip unit           cells sequential    clock network     total
 clock tree, top     \-    \-            8.690             9.274
 =================== ===== ============= ================= =====
 
-================ ===== ========== ============= ============= =====
-lane unit        cells sequential clock network combinational total
-================ ===== ========== ============= ============= =====
-``u_bank``       85    0.227      0             0             2.903
-``u_scaler``     335   1.457      0             0             1.457
-``u_cmac``       234   1.071      0             0             1.071
-row files        1,234 0.051      0.054         0             0.105
-top level        51,890 2.207     2.727         3.677         8.611
-================ ===== ========== ============= ============= =====
+================ ====== ========== ============= ============= =====
+lane unit        cells  sequential clock network combinational total
+================ ====== ========== ============= ============= =====
+``u_bank``       85     0.227      0             0             2.903
+``u_scaler``     335    1.457      0             0             1.457
+``u_cmac``       234    1.071      0             0             1.071
+row files        1,234  0.051      0.054         0             0.105
+top level        51,890 2.207      2.727         3.677         8.611
+================ ====== ========== ============= ============= =====
 
 (The lane's combinational logic is in its top level, where synthesis
 flattened the multipliers.)
@@ -206,22 +206,22 @@ The whole sign-off of run ``build/signoff/uruk_lane_eco3_full`` (with
 
    SIGNOFF PASS uruk_lane_eco3: 30 passed; not applicable: rebuilt, levels, faults, record
 
-============================== ============ ============
-figure                         ECO 2        ECO 3
-============================== ============ ============
-power, workload (mW)           14.175       13.782
-clock network                  3.131        3.172
-sequential                     5.012        4.569
-combinational                  3.356        3.365
-macro (the bank)               2.676        2.676
-with SRAM accesses counted     16.482       16.089
-setup, hold (ns)               +0.267/+0.050 +0.333/+0.027
-clock slew (ps, limit 150)     93.0         137.9
-IR drop                        0.022%       0.022%
-cells added, removed, resized  27, 2, 182   287, 377, 69
-nets rerouted                  645          1,314
-gatesim, mutants               18/18, 86.7%/75% 18/18, 86.7%/85%
-============================== ============ ============
+============================== ================= =================
+figure                         ECO 2             ECO 3
+============================== ================= =================
+power, workload (mW)           14.175            13.782
+clock network                  3.131             3.172
+sequential                     5.012             4.569
+combinational                  3.356             3.365
+macro (the bank)               2.676             2.676
+with SRAM accesses counted     16.482            16.089
+setup, hold (ns)               +0.267/+0.050     +0.333/+0.027
+clock slew (ps, limit 150)     93.0              137.9
+IR drop                        0.022%            0.022%
+cells added, removed, resized  27, 2, 182        287, 377, 69
+nets rerouted                  645               1,314
+gatesim, mutants               18/18, 86.7%/75%  18/18, 86.7%/85%
+============================== ================= =================
 
 By unit, the scaler went from 1.457 to 1.230 mW and the lane's top level
 from 8.611 to 8.352 mW; the new clones draw 0.055 mW in all. The saving of
@@ -265,32 +265,43 @@ Chip: stages and result
 Each stage is a script on the database of the one before, and each routes
 only the nets that it changes.
 
-=========== ====================================================== ==================
-stage       what it does                                           setup, hold (ns)
-=========== ====================================================== ==================
-patch       53 gates as 322 clones (99 in a leaf buffer's place,   \-
-            33 leaf buffers left without sinks taken out), 1,558
-            cells added, 2,567 removed, -3,502 um2; 4,767 nets
-            routed, 0 violations
-repair      ``repair_design`` (166 buffers on 78 nets) and setup   -3.800 before,
-            repair; one delay cell before ``u_regressor.u_count``  -0.737, +0.023
-            ``[8]``'s scan input, 0.001 ns inside the hold margin,
-            where ``repair_timing -hold`` stopped with RSZ-3009
-timing 1, 2 sizing only, resized start cells kept in place         -0.088, then
-                                                                   -0.046
-unchain     38 inner cells of repair_timing's serial rebuffer      +0.063, +0.022
-            chains taken out
-slew        a ``sg13g2_buf_4`` beside the drivers of four nets     +0.063, +0.022
-            within 10% of the slew limit
-split       a twin for 16 gate clones, 3 clones moved toward their +0.071, +0.022
-            clock net's driver
-payback     102 start cells downsized in place, 602 um2            +0.068, +0.023
-=========== ====================================================== ==================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60 28
+
+   * - stage
+     - what it does
+     - setup, hold (ns)
+   * - patch
+     - 53 gates as 322 clones (99 in a leaf buffer's place, 33 leaf buffers left without sinks taken out), 1,558 cells added, 2,567 removed, -3,502 um2; 4,767 nets routed, 0 violations
+     - \-
+   * - repair
+     - ``repair_design`` (166 buffers on 78 nets) and setup repair; one delay cell before ``u_regressor.u_count[8]``'s scan input, 0.001 ns inside the hold margin, where ``repair_timing -hold`` stopped with RSZ-3009
+     - -3.800 before; -0.737, +0.023
+   * - timing 1, 2
+     - sizing only, resized start cells kept in place
+     - -0.088, then -0.046
+   * - unchain
+     - 38 inner cells of repair_timing's serial rebuffer chains taken out
+     - +0.063, +0.022
+   * - slew
+     - a ``sg13g2_buf_4`` beside the drivers of four nets within 10% of the slew limit
+     - +0.063, +0.022
+   * - split
+     - a twin for 16 gate clones, 3 clones moved toward their clock net's driver
+     - +0.071, +0.022
+   * - payback
+     - 109 start cells downsized in place, 601 um2
+     - +0.024, +0.022
 
 Slacks are those of the flow's own extraction at the slow corner for setup
 and the fast corner for hold. Four of the stages, or their present form,
 exist because sign-off runs or the own area check on earlier final
-databases found what the flow had not looked at:
+databases found what the flow had not looked at. Those sign-off runs were
+each stopped once the failing check had printed: one on the layout of the
+working tree before commit 7dce76e (electrical slew, frozen placement), one
+at 635d159 (clock slew), one at 8d6621e (enable fanout) and one at 3a54456
+(an SRAM input's slew).
 
 * Frozen placement: the first timing rounds let ``detailed_placement`` move
   eight start cells that ``repair_timing`` had sized up, by a row or a few
@@ -332,6 +343,97 @@ databases found what the flow had not looked at:
   drives no macro, clock pin or more than four loads, every net on its
   pins has 1.0 ns of setup slack at its driver, and its output keeps
   0.75 ns after the swap with no new slew or capacitance miss.
+
+Chip: result
+------------
+
+The whole sign-off of run ``build/signoff/uruk_chip_eco3_full`` (with
+``--record``, commit 8ef08c7, ``-j 8``) ended::
+
+   SIGNOFF FAIL uruk_chip_eco3 (not signed off): 30 passed; failed: routing; not applicable: rebuilt, faults, record
+
+Its one failing item is ``routing:top_layer``, the same 32 pad ports' pins
+on their TopMetal2 bond pads as at every chip release, run again here under
+signoff 1.6d. The pending list had no row for ``uruk_chip_eco3`` in that
+run, so the item printed as failed rather than open; the row, whose reason
+starts with 'tool:', is now in ``signoff/pending`` as for the other chip
+configurations, and ``make eco3-own-layers`` stands in (it passes: highest
+layer Metal5 on both levels). Every other check passed, the goals among
+them.
+
+============================== ============== ==============
+figure                         ECO 2          ECO 3
+============================== ============== ==============
+power, workload (mW)           48.884         43.464 (-11.1%)
+with SRAM accesses counted     53.59          48.17
+setup (slow), hold (fast)      +0.117, +0.047 +0.024, +0.022
+flat setup, hold (own)         +0.117, +0.047 +0.024, +0.022
+fill's bound (own)             -0.007, +0.001 -0.005, +0.001
+clock insertion, skew (own)    3.053, 0.542   3.067, 0.553 (both modes)
+SRAM clock against flops (own) 0.072          0.081
+clock slew (ps, limit 150)     116.6          134.7
+utilization, flat (own)        52.999%        52.989%
+hold buffers (own)             1.14%          1.14%
+IR drop                        0.22%          0.20%
+scan shift (own)               5,119 cycles   5,119 cycles
+cells added, removed, resized  26, 0, 32      1,821, 2,567, 124
+nets rerouted                  \-             8,158
+bench, gatesim                 17/17, 24/24   17/17, 24/24
+coverage, lines and branches   99.59%, 98.98% 99.61%, 99.02%
+mutants, all and control       27, 17         27, 18
+============================== ============== ==============
+
+The own checks ran on this final database: ``make eco3-own-clocks
+eco3-own-clocks-scan eco3-own-timing eco3-own-area eco3-own-layers
+eco3-own-scan eco3-own-fourstate eco3-own-workload`` (1,580 cycles per
+symbol and pass at T = 8 and 1,579 at T = 16, on RTL and the final
+netlists), ``eco3-own-bench10``, ``eco3-own-bench-eco1`` and
+``eco3-own-bench-eco2`` (the 1.0, ECO 1 and ECO 2 benches as they stand, on
+ECO 3's RTL and final netlists; the last had passed 12 of its 24 runs, none
+failed, at this record), ``eco3-own-fill-timing`` and
+``eco3-antenna-strict`` (two gates marked, the worst ratio 209.1 against
+the 220 that may stand). ``make handoff-eco3`` built ECO 3's hand-off
+views, the lane's new views among them (``build/handoff_eco3``), and passed
+its 20 checks against the two sign-off runs. The ECO 2 column's own figures
+are those of ``runs/eco2.rst``.
+
+By class and unit, at the typical corner in function on the workload, from
+``flow/eco3/breakdown.py`` on the two whole sign-offs (mW):
+
+=================== ====== ====== =======
+class               ECO 2  ECO 3  change
+=================== ====== ====== =======
+clock network       9.231  8.850  -0.381
+sequential          11.143 6.898  -4.245
+combinational       0.120  0.112  -0.008
+macro (two lanes)   28.356 27.570 -0.786
+pad                 0.034  0.034  0
+total               48.884 43.464 -5.420
+=================== ====== ====== =======
+
+=================== ====== ======
+unit                ECO 2  ECO 3
+=================== ====== ======
+``u_regressor``     4.824  3.818
+``u_phase_loop``    1.795  0.648
+``u_reciprocal``    1.438  0.917
+``u_decoder``       1.012  0.905
+``u_sample_buffer`` 0.675  0.530
+``u_sequencer``     0.571  0.276
+``u_soft_mapper``   0.322  0.080
+``u_interleaver``   0.297  0.178
+``u_spi``           0.169  0.136
+``u_ingress``       0.101  0.101
+clock tree, top     9.274  8.257
+two lanes           28.350 27.564
+=================== ====== ======
+
+The plan expected 4.0 mW from the chip's gates and 1.0 mW from the lanes'.
+The chip's registers gave 4.245 mW of sequential power and the clock
+network 0.381 mW net of the gates' own clock power; the lanes gave 0.786 mW.
+The clock network saves little because each gate clone draws clock power of
+its own and most clones stand beside their leaf buffer rather than in its
+place.
 
 The ECO 2 record's -0.339 ns before the chip repair
 ---------------------------------------------------
@@ -376,7 +478,19 @@ and on ``+test=cfo,r25_t8``, the second activity, which the gating was not
 designed on, 15.505 and 15.521 mW against 15.849 and 15.867 mW, 0.690 mW
 less (``signoff/uruk_chip_eco3_cfo.toml``). The lanes' gating was chosen on
 the workload's activity, as was the chip's.
-The chip-level figures of ECO 3 wait for its chip.
+
+On ECO 3's final chip (commit 8ef08c7), ``--only power`` on those two
+configurations gave 23.639 mW in the idle window, 22.6% below ECO 2's
+30.552 mW, and 47.646 mW on ``+test=cfo,r25_t8``, 9.7% below ECO 2's
+52.784 mW (runs ``build/signoff/uruk_chip_eco3_idle`` and
+``build/signoff/uruk_chip_eco3_cfo``). A flat run of the idle window on
+ECO 3's own final netlists of both levels gave the lanes the same 5.790 and
+5.805 mW and 23.254 mW in all (30.166 mW flat at ECO 2), which confirms
+the lanes' figures taken from ECO 2's chip netlist. The idle saving is the larger one,
+since the gated registers hold for almost every idle cycle. That the cfo
+run saves less than the workload's 11% is read from its longer busy share
+(a frame of 64 symbols in eight passes), in which the gated registers load
+more often; it was not broken down by unit.
 
 Chip bench, coverage and mutants on the RTL
 -------------------------------------------
@@ -405,22 +519,49 @@ remain. A run of ``.ci/run`` from a clean clone at commit 8c4a374, with an
 empty HOME, passed all 15 steps in 1,114 s, ECO 3's mutants (1,114 s at
 -j 6) being the whole run's length; ECO 3's other group took 813 s (its RTL
 proof 59 s, unit benches 418 s, lane bench 99 s, chip bench with coverage
-237 s). The mutants now run at -j 8, which was not timed. One flat power
-simulation shared the machine.
+237 s). With the mutants at -j 8, CI took 797 s at the landing of
+da55154.
+
+Release 1.3: the first step of its run
+--------------------------------------
+
+``make -j3 signoff`` took 17,052 s at release 1.2 and ECO 3 adds two stage
+chains and two sign-offs, so the release run is split into two steps, each
+within a session, that resume from what ``build/`` holds
+(``scripts/release_run.sh COMMIT DIR layouts``, then ``... signoff``). The
+first step cloned the repository at 7dce76e into an empty folder and ran
+``make -j2 eco3`` (under ``nice``, beside this session's other runs): every
+layout of 1.0, ECO 1, ECO 2 and ECO 3 with the formal checks, 7,225 s,
+stopping with an error (RSZ-3006) in that commit's ECO 3 slew stage, which the later commits replace.
+Started again at 8ef08c7, it checked the clone out at that commit and
+redid only the ECO 3 chip's stages from the slew stage on (1,439 s).
+
+``scripts/stage_outputs.py --eco3`` on that ``build/`` against release
+1.2's record: the final databases of the 1.0 lane (``e03658fe...``) and
+chip (``a72f3117...``), ECO 1 (``5689d4b8...``) and ECO 2's lane
+(``a44372c1...``) and chip (``476c37a8...``) are equal, and 59 of the 75
+outputs in all. Of the others, the five GDS files are made only by ``make
+signoff``, the ``synth.v`` and SPEF files differ by source paths and date
+lines as at release 1.2 (not compared here without them), and the lane's
+``global_route.odb`` differs while every later lane database is equal. The
+ECO 3 databases of the step equal those of the development build byte for
+byte (lane final ``cc3cccf3...``, chip final ``0fc03856...``). The second
+step, ``make signoff`` with the ``--release`` runs of ``uruk_lane_eco3``
+and ``uruk_chip_eco3`` and ``make handoff``, is open.
 
 Not done in this step
 ---------------------
 
-* The chip's detailed route, repair, sign-off, own checks, power, idle and
-  second-activity figures, and its area payback (above). Its committed
-  ``[frozen]`` table was written from the first build's patch and must be
-  written again (``make eco3-frozen`` fails until then).
 * A second step that also gates the valid-qualified pipeline registers of
   the reciprocal, the phase loop's product stage and the regressor's
   multiplier (332 bits behind 7 gates, about 1.28 mW expected) was written
   and passed the unit benches and the top bench on RTL. Its registers hold
   between uses instead of recomputing, so the register-by-register proof no
   longer covers them and an output proof is needed; a first miter timed out
-  after 1,200 s on the regressor. It is not in the patch.
-* The release run of 1.3 and the equality of releases 1.0 to 1.2 on this
-  commit.
+  after 1,200 s on the regressor. Since the first attempt met the target,
+  it is not in the patch.
+* The release run of 1.3: its first step (``scripts/release_run.sh ...
+  layouts``) built every layout from a clean clone, the second (``make
+  signoff``, the ``--release`` runs, the hand-off and the comparison with
+  release 1.2's record) is open, and so is the equality of releases 1.0 to
+  1.2 on the release commit.

@@ -41,6 +41,20 @@ uruk_chip_eco2,setup_slack_ns,0.116905
 uruk_chip_eco2,synth_cells,39175
 uruk_chip_eco2,timed_endpoints,22516
 uruk_chip_eco2,wire_length_um,2.32385e+06
+uruk_chip_eco3,bench_cycles_per_symbol,1580
+uruk_chip_eco3,cell_area_um2,631555
+uruk_chip_eco3,core_area_um2,4.1291e+06
+uruk_chip_eco3,die_area_um2,7.58584e+06
+uruk_chip_eco3,excepted_endpoints,2386
+uruk_chip_eco3,exceptions,22
+uruk_chip_eco3,hold_slack_ns,0.022256
+uruk_chip_eco3,max_delays_ns,100.39
+uruk_chip_eco3,period_ns,8.695
+uruk_chip_eco3,power_mw,43.4643
+uruk_chip_eco3,setup_slack_ns,0.024093
+uruk_chip_eco3,synth_cells,37765
+uruk_chip_eco3,timed_endpoints,23192
+uruk_chip_eco3,wire_length_um,2.4119e+06
 uruk_lane,bench_cycles_per_symbol,1580
 uruk_lane,cell_area_um2,339280
 uruk_lane,core_area_um2,790091

@@ -411,7 +411,8 @@ eco3-own-fourstate: eco3-rtl
 # Flat timing with the ECO GDS's metal fill, apart from eco3-own as for 1.0
 eco3-own-fill-timing:
 	OWN_CHIP_DB=$(ECO3_CHIP)/final.odb OWN_FILL_GDS=$(ECO3_CHIP)/final.gds OWN_LANE_DB=$(ECO3_LANE)/final.odb \
-	  OWN_CHIP_SIGNOFF=$(ECO3_CHIP_SIGNOFF_OUT) OWN_FILL_OUT=$(ECO3_OWN)/fill scripts/own/fill_timing.sh
+	  OWN_CHIP_SIGNOFF=$(ECO3_CHIP_SIGNOFF_OUT) OWN_LANE_SIGNOFF=$(ECO3_LANE_SIGNOFF_OUT) OWN_FILL_OUT=$(ECO3_OWN)/fill \
+	  scripts/own/fill_timing.sh
 
 # The stricter antenna deck of the kit's notes, once on the chip's GDS; it
 # reports what it marks and judges nothing (ratios up to 220 may stand)

@@ -8,7 +8,7 @@ decoder feeds its extrinsic information back for the next pass. The design
 has two levels: the hardened RLS lane `uruk_lane`, placed twice, and the top
 `uruk_chip` with eight SRAMs and a 64-pad ring.
 
-![routed chip](runs/chip_routed.png)
+![routed chip, ECO 3](runs/eco3_routed.png)
 
 ## Releases
 
@@ -18,8 +18,9 @@ has two levels: the hardened RLS lane `uruk_lane`, placed twice, and the top
 | 1.1 | 6f73a98 | ECO 1 on the 1.0 chip: `TRAIN_LEN` (0x0A), 8 or 16 training symbols | lane as 1.0; ECO chip SIGNOFF FAIL on the same row |
 | 1.2 | bbf73be | ECO 2 on the 1.0 lane and the ECO 1 chip: the P restart that keeps the RLS update in range at high SNR | lane and ECO 2 lane SIGNOFF PASS; ECO 2 chip SIGNOFF FAIL on the same 'tool:' row |
 
-Release 1.3 (ECO 3, clock gates for power) is not cut: its chip is not yet
-built (see Status). No release is signed off as a whole: only
+Release 1.3 (ECO 3, clock gates for power) is not cut: its release run's
+first step (layouts, from a clean clone) has run, its second (`make
+signoff`, `--release`, hand-off) is open. No release is signed off as a whole: only
 SIGNOFF PASS at every level, with every own script passing, is. Records:
 `runs/release.rst`, `runs/release_1_1.rst`, `runs/release_1_2.rst`,
 `runs/eco1.rst`, `runs/eco2.rst`, `runs/eco3.rst`; the README of release 1.1
@@ -29,46 +30,47 @@ is kept whole in `runs/readme_release_1_1.md`.
 
 1.0 from its release run, ECO 1 from the release 1.1 run, ECO 2 from its
 development build (commit a321a5e), whose sign-off figures the release 1.2
-run repeated, ECO 3 from its development build at the commit in Status.
+run repeated, ECO 3 from its development build: lane at b762ce8, chip at
+8ef08c7, whose layouts the release run's first step repeated byte for byte.
 
 | target | limit | 1.0 | ECO 1 | ECO 2 | ECO 3 |
 |---|---|---|---|---|---|
-| cycles per symbol and pass, workload | at most 1,600 | 1,580 | 1,580 (T = 8), 1,579 (T = 16) | as ECO 1 | 1,580 (bench on RTL and lane netlist) |
+| cycles per symbol and pass, workload | at most 1,600 | 1,580 | 1,580 (T = 8), 1,579 (T = 16) | as ECO 1 | 1,580 (T = 8), 1,579 (T = 16), RTL and netlists |
 | gain and decision feedback latency | 12 and 6 cycles | 11 and 4 | 11 and 4 | 11 and 4 | 11 and 4 (latency unit bench) |
-| bench, RTL and netlists, bit-exact | every run | 12 of 12; gatesim 24 of 24 | as 1.0 | chip 17 of 17, lane 12 of 12; gatesim 18/18, 24/24 | chip 17 of 17 on RTL; lane 12 of 12, gatesim 18 of 18 |
-| coverage, lines and branches | 90% | 99.59%, 98.95% | 99.59%, 98.97% | 99.59%, 98.98% | chip 99.61%, 99.02% (RTL); lane 100%, 100% |
-| mutants, all and control | 26 of 30, 14 of 20 | 28, 16 | 28, 16 | 27, 17 | chip 27, 18 (survivors 5, 8, 14, 95 in unchanged logic); lane 86.7%, 85% |
-| sign-off | SIGNOFF PASS | lane PASS; chip OPEN ('tool:' row) | chip OPEN | lane PASS (30); chip OPEN (30) | lane SIGNOFF PASS (30); chip not run |
-| workload power, check, typical, function | ECO 3: chip at most 43.99 mW | chip 48.93 mW, lane 14.157 | chip 48.96 | chip 48.88, lane 14.175 | lane 13.782 (-2.8%); chip not measured |
-| power with SRAM accesses counted | reported | chip 53.64 mW | - | lane 16.48 | lane 16.09 |
-| setup (slow), hold (fast), chip | 0 or more | +0.116, +0.043 ns | +0.117, +0.047 | +0.117, +0.047 | - |
+| bench, RTL and netlists, bit-exact | every run | 12 of 12; gatesim 24 of 24 | as 1.0 | chip 17 of 17, lane 12 of 12; gatesim 18/18, 24/24 | chip 17 of 17, gatesim 24 of 24; lane 12 of 12, 18 of 18 |
+| coverage, lines and branches | 90% | 99.59%, 98.95% | 99.59%, 98.97% | 99.59%, 98.98% | chip 99.61%, 99.02%; lane 100%, 100% |
+| mutants, all and control | 26 of 30, 14 of 20 | 28, 16 | 28, 16 | 27, 17 | chip 27, 18 (five survivors, equivalent at the pins); lane 86.7%, 85% |
+| sign-off | SIGNOFF PASS | lane PASS; chip OPEN ('tool:' row) | chip OPEN | lane PASS (30); chip OPEN (30) | lane PASS (30); chip SIGNOFF FAIL, 30 passed, the 'tool:' item alone (its pending row added since) |
+| workload power, check, typical, function | ECO 3: chip at most 43.99 mW | chip 48.93 mW, lane 14.157 | chip 48.96 | chip 48.88, lane 14.175 | chip 43.46 (-11.1%), lane 13.782; idle 23.64 (30.55), cfo run 47.65 (52.78) |
+| power with SRAM accesses counted | reported | chip 53.64 mW | - | chip 53.59, lane 16.48 | chip 48.17, lane 16.09 |
+| setup (slow), hold (fast), chip | 0 or more | +0.116, +0.043 ns | +0.117, +0.047 | +0.117, +0.047 | +0.024, +0.022 |
 | setup, hold, lane | 0 or more | +0.258, +0.045 ns | as 1.0 | +0.267, +0.050 | +0.333, +0.027 |
-| clock insertion and skew, flat | 3.5 ns, 0.6 ns | 3.043, 0.535 | 3.053, 0.542 | 3.053, 0.542 both modes | lane clock slew 137.9 ps (limit 150) |
-| SRAM clock against its flops | 0.1 ns | 0.074 | 0.072 | 0.072 | - |
-| core utilization, flat | 53% | 52.97% | 52.997% | 52.999% | - |
-| static IR drop, chip and lane | 2% and 1% | 0.22%, 0.022% | 0.22% | 0.22%, 0.022% | lane 0.022% |
-| scan shift, both chains | pattern out | 5,113 cycles | 5,115 | 5,119 | - |
-| ECO cells added, removed, resized | tens to hundreds | - | 249, 132, 0 | lane 27, 2, 182; chip 26, 0, 32 | lane 287, 377, 69 |
+| clock insertion and skew, flat | 3.5 ns, 0.6 ns | 3.043, 0.535 | 3.053, 0.542 | 3.053, 0.542 both modes | 3.067, 0.553 both modes; slew 134.7 ps |
+| SRAM clock against its flops | 0.1 ns | 0.074 | 0.072 | 0.081 |
+| core utilization, flat | 53% | 52.97% | 52.997% | 52.999% | 52.989% |
+| static IR drop, chip and lane | 2% and 1% | 0.22%, 0.022% | 0.22% | 0.20%, 0.022% |
+| scan shift, both chains | pattern out | 5,113 cycles | 5,115 | 5,119 |
+| ECO cells added, removed, resized | tens to hundreds | - | 249, 132, 0 | lane 27, 2, 182; chip 26, 0, 32 | chip 1,821, 2,567, 124; lane 287, 377, 69 |
 | `LAMBDA` 2 to 16, `P_INIT` 0 and 2, 30 and 40 dB | 20 of 20 frames | missed at 111 of 128 | as 1.0 | missed at 1 of 128 | as ECO 2 (function unchanged) |
-| CI | about 20 minutes | 629 s | 948 s | 1,234 s at the last landing | 1,114 s in a run of `.ci/run` at 8c4a374 (15 passed; ECO 3's mutants the longest step, now at -j 8) |
+| CI | about 20 minutes | 629 s | 948 s | 1,234 s at the last landing | 797 s at the last landing |
 
 ## Status
 
-ECO 3's lane figures are from its whole sign-off at commit b762ce8, whose
-layout the later commits leave as it is; `runs/eco3.rst` says what ran.
+ECO 3's figures are from its development build (lane b762ce8, chip
+8ef08c7); `runs/eco3.rst` says what ran.
 
 Closed:
 - Releases 1.0, 1.1 and 1.2, as recorded, with hand-off views of each (`make handoff`).
-- ECO 3's breakdown, plan and review; its RTL patch (1,032 chip and 148 lane register bits behind 53 and 9 gates), proved register by register equal to release 1.2's RTL (`make eco3-rtl-equiv`); four bench tests added.
-- ECO 3's lane: scripted stages on ECO 2's lane, SIGNOFF PASS (30 passed), 13.782 mW against 14.175.
+- ECO 3's breakdown, plan and review; its RTL patch (1,032 chip and 148 lane register bits behind 53 and 9 gates), proved register by register equal to release 1.2's RTL; four bench tests added.
+- ECO 3's lane (SIGNOFF PASS) and chip: 43.46 mW on the workload against the 43.99 mW target, every own check passing, hand-off views (`make handoff-eco3`).
 
 Open:
-- ECO 3's chip: the formal check of its patch now passes (the failing registers' cones are copied whole, `eco/eco3/exact.txt`), but the patch's detailed route of 5,867 nets was stopped at 2,363 violations for this landing; its repair, sign-off, power against the 43.99 mW target (the lanes give 0.787 mW of the 4.89 mW), area payback (about 700 um2 short of 53% flat), idle and second-activity figures and release 1.3 are open.
-- `routing:top_layer`, a pending 'tool:' row: the command counts the 32 pad pins on TopMetal2 bond pads as nets above Metal5; `make own-layers` stands in.
+- Release 1.3: step 1 of `scripts/release_run.sh` (every layout from a clean clone at 8ef08c7, 1,439 s after a first start at 7dce76e) equals the development build, and releases 1.0 to 1.2's final databases equal release 1.2's record; step 2 (`make signoff`, the `--release` runs, the hand-off) is open.
+- `routing:top_layer`, a pending 'tool:' row on every chip configuration: the command counts the 32 pad pins on TopMetal2 bond pads as nets above Metal5; `make own-layers` (and `eco3-own-layers`) stands in.
 - `LAMBDA` 16 with `P_INIT` 2 loses 1 of 20 frames at some points from 21 dB up; the operating range tells the host not to use it above 20 dB.
 
 Known weaknesses:
-- The chip bench's runs take 110 s of RTL simulation in ECO 2's sign-off (ECO 3's bench 180 s at -j 4), over the 40 s that sign-off's help gives; the bench is locked.
+- The chip bench's runs take 110 s of RTL simulation in ECO 2's sign-off (138 s in ECO 3's), over the 40 s that sign-off's help gives; the bench is locked.
 - Downsized start cells are no change that `[frozen]` can name; the goal `cells_resized` counts them.
 - The fill's effect on timing is a bound with the fill grounded (`make own-fill-timing`); the stricter antenna deck is an own script outside sign-off.
 - `rtl` compares functional mode only; test mode rests on the bench's `test_mode` runs, the scan shift and scan-mode timing.
