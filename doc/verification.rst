@@ -253,31 +253,31 @@ the latched L and T, and the register image that every test checks includes
 T = 8 as the table under Bench runs gives them, and thirteen more, most at T = 16,
 against the cases that the model writes into ``eco/cases``:
 
-=============== ==============================================================
-test            what it shows
-=============== ==============================================================
-``t16_l32``     the shortest frame at T = 16, measured as the workload is:
-                1,579 cycles per symbol and pass
-``t16_l24``     ``FRAME_LEN`` = 24 at T = 16: a 384-word frame ends as
-                ``SHORT_FRAME`` and is not processed, the 512-word frame
-                decodes as 32 symbols
-``t16_l28``,    ``FRAME_LEN`` = 28 and 31, taken as 32
+================ ==============================================================
+test             what it shows
+================ ==============================================================
+``t16_l32``      the shortest frame at T = 16, measured as the workload is:
+                 1,579 cycles per symbol and pass
+``t16_l24``      ``FRAME_LEN`` = 24 at T = 16: a 384-word frame ends as
+                 ``SHORT_FRAME`` and is not processed, the 512-word frame
+                 decodes as 32 symbols
+``t16_l28``,     ``FRAME_LEN`` = 28 and 31, taken as 32
 ``t16_l31``
-``t16_f128``    128 symbols, four passes, with reads while busy
-``t16_cfo``,    the model's frequency-offset and out-of-range cases at T = 16,
-``t16_clamp``,  and the 24-symbol case with ``TRAIN_LEN`` written 12
+``t16_f128``     128 symbols, four passes, with reads while busy
+``t16_cfo``,     the model's frequency-offset and out-of-range cases at T = 16,
+``t16_clamp``,   and the 24-symbol case with ``TRAIN_LEN`` written 12
 ``t8_w24``
-``t16_spi``     ``TRAIN_LEN``: reset value, the write rule over 0 to 255, the
-                full decode of 0x0A against its neighbours and aliases, the
-                1.0 bench's unused-address probes, and each reset
-``t16_latch``   a ``TRAIN_LEN`` write in each phase of a frame, and while a
-                frame latched at T = 8 waits in the other buffer
-``t16_reset``   core, ingress and ``rst_n`` resets with T = 16 set
-``t16_noisy``   a 32-symbol frame at T = 16 and 6 dB with ``LLR_SCALE`` = 32,
-                where the decoder's state metrics stay close together
+``t16_spi``      ``TRAIN_LEN``: reset value, the write rule over 0 to 255, the
+                 full decode of 0x0A against its neighbours and aliases, the
+                 1.0 bench's unused-address probes, and each reset
+``t16_latch``    a ``TRAIN_LEN`` write in each phase of a frame, and while a
+                 frame latched at T = 8 waits in the other buffer
+``t16_reset``    core, ingress and ``rst_n`` resets with T = 16 set
+``t16_noisy``    a 32-symbol frame at T = 16 and 6 dB with ``LLR_SCALE`` = 32,
+                 where the decoder's state metrics stay close together
 ``test_mode_cs`` in ``test_mode``, a read shifted with ``spi_cs_n`` high all
-                along is not taken and returns 0
-=============== ==============================================================
+                 along is not taken and returns 0
+================ ==============================================================
 
 Sign-off allows twelve runs, so one run can execute a list of tests in order
 (``+test=spi,swap``). Before each test after the first, the bench lets a
