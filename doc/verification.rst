@@ -761,11 +761,10 @@ clock of its own in Verilator. No scan test was added: the chains exist
 only in the layout, and the scan shift of ``scripts/own/scan_shift.sh``
 covers them on the final netlists. On ECO 3's final netlists of both
 levels (commit 8ef08c7) the chip's whole sign-off passed gatesim (24 of
-24), and ``make eco3-own-bench10 eco3-own-bench-eco1 eco3-own-workload``
-passed the 1.0 and ECO 1 benches as they stand (24 of 24 runs each, RTL
-and netlists) and the workload (1,580 and 1,579 cycles per symbol and pass)
-on the RTL and on the netlists; ``make eco3-own-bench-eco2`` had passed 12
-of its 24 runs, none failed, when this was written. The latency unit bench keeps the
+24), and ``make eco3-own-bench10 eco3-own-bench-eco1 eco3-own-bench-eco2
+eco3-own-workload`` passed the 1.0, ECO 1 and ECO 2 benches as they stand
+(24 of 24 runs each, RTL and netlists) and the workload (1,580 and 1,579
+cycles per symbol and pass) on the RTL and on the netlists. The latency unit bench keeps the
 sequencer's pass and symbol counters on the free clock, since it drives
 ``dec_done`` at the clock edge, which a gated register would sample
 differently.

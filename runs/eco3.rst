@@ -389,8 +389,7 @@ eco3-own-scan eco3-own-fourstate eco3-own-workload`` (1,580 cycles per
 symbol and pass at T = 8 and 1,579 at T = 16, on RTL and the final
 netlists), ``eco3-own-bench10``, ``eco3-own-bench-eco1`` and
 ``eco3-own-bench-eco2`` (the 1.0, ECO 1 and ECO 2 benches as they stand, on
-ECO 3's RTL and final netlists; the last had passed 12 of its 24 runs, none
-failed, at this record), ``eco3-own-fill-timing`` and
+ECO 3's RTL and final netlists, 24 of 24 runs each), ``eco3-own-fill-timing`` and
 ``eco3-antenna-strict`` (two gates marked, the worst ratio 209.1 against
 the 220 that may stand). ``make handoff-eco3`` built ECO 3's hand-off
 views, the lane's new views among them (``build/handoff_eco3``), and passed
