@@ -46,13 +46,13 @@ run repeated, ECO 3 from its development build: lane at b762ce8, chip at
 | setup (slow), hold (fast), chip | 0 or more | +0.116, +0.043 ns | +0.117, +0.047 | +0.117, +0.047 | +0.024, +0.022 |
 | setup, hold, lane | 0 or more | +0.258, +0.045 ns | as 1.0 | +0.267, +0.050 | +0.333, +0.027 |
 | clock insertion and skew, flat | 3.5 ns, 0.6 ns | 3.043, 0.535 | 3.053, 0.542 | 3.053, 0.542 both modes | 3.067, 0.553 both modes; slew 134.7 ps |
-| SRAM clock against its flops | 0.1 ns | 0.074 | 0.072 | 0.081 |
+| SRAM clock against its flops | 0.1 ns | 0.074 | 0.072 | 0.072 | 0.081 |
 | core utilization, flat | 53% | 52.97% | 52.997% | 52.999% | 52.989% |
-| static IR drop, chip and lane | 2% and 1% | 0.22%, 0.022% | 0.22% | 0.20%, 0.022% |
-| scan shift, both chains | pattern out | 5,113 cycles | 5,115 | 5,119 |
+| static IR drop, chip and lane | 2% and 1% | 0.22%, 0.022% | 0.22% | 0.22%, 0.022% | 0.20%, 0.022% |
+| scan shift, both chains | pattern out | 5,113 cycles | 5,115 | 5,119 | 5,119 |
 | ECO cells added, removed, resized | tens to hundreds | - | 249, 132, 0 | lane 27, 2, 182; chip 26, 0, 32 | chip 1,821, 2,567, 124; lane 287, 377, 69 |
 | `LAMBDA` 2 to 16, `P_INIT` 0 and 2, 30 and 40 dB | 20 of 20 frames | missed at 111 of 128 | as 1.0 | missed at 1 of 128 | as ECO 2 (function unchanged) |
-| CI | about 20 minutes | 629 s | 948 s | 1,234 s at the last landing | 797 s at the last landing |
+| CI | about 20 minutes | 629 s | 948 s | 1,234 s at the last landing | 652 s at the landing of 9c06448 |
 
 ## Status
 
