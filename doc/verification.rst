@@ -178,7 +178,7 @@ next ``seq_start``. The next derotation follows the u pass of that
 also drops the update, and the next frame's first update follows its own
 error product.
 
-We checked this once on a copy of the RTL with the mutant and a copy of the
+This was checked once on a copy of the RTL with the mutant and a copy of the
 bench that reads inside the design, which is not kept, since the sign-off
 bench sees only the pins. In the 12 runs the lanes' e at each of their 60,850
 weight loads equals the RTL's ``err_im``, and the earliest weight load comes
@@ -354,9 +354,9 @@ Second draw on ECO 1
 --------------------
 
 The draw with ``--seed 2`` on the patched RTL (28 of 30 over all modules, 15
-of 20 in control logic) left seven survivors, all in the 1.0 logic. We made
-each of them by hand in a copy of the patched RTL and built the ECO bench on
-it with the sign-off's Verilator options. Every one of them passed the twelve
+of 20 in control logic) left seven survivors, all in the 1.0 logic. Each of
+them was made by hand in a copy of the patched RTL, and the ECO bench was built
+on it with the sign-off's Verilator options. Every one of them passed the twelve
 runs. Two change what the pins show and are now caught by two new tests, four
 are equivalent, and one differs only in ``TAP_*`` after ``rst_n``, where the
 register map gives no value. Line numbers are those of the patched copy. The
@@ -421,7 +421,7 @@ the best state normalizes below zero and its metric wraps to near 255.
 
 In the twelve runs this selection happened twice in about 5,500 steps (a
 probe in a copy of the RTL), both times with the best state in class 1, so
-the floor did not change. We ran the model with the RTL's class minima and
+the floor did not change. The model ran with the RTL's class minima and
 floor over every case in ``tests/cases`` and ``eco/cases``, and no step
 changed its floor. At 6 dB with ``LLR_SCALE`` = 32 the metrics stay close
 together and the wrong floor is common. The new case ``t16_noisy`` (seed
@@ -453,7 +453,7 @@ cycles), so the write clear sets both pointers to 0 while the read side is
 still held, and the next word is written over word 0 before it can be read.
 ``rst_n`` clears both sides at once and releases ``clk`` first.
 
-We proved this on a miter of the FIFO and the mutant (SymbiYosys, ``abc
+This is proved on a miter of the FIFO and the mutant (SymbiYosys, ``abc
 pdr``, multiclock) with one data bit, since the bits are independent. In the
 miter ``clk`` toggles at every step and ``rd_en`` is 1. ``smp_clk`` has a
 period of at least two ``clk`` cycles and may stop, so the proof covers the

@@ -17,7 +17,7 @@ Flow
 
 The tree is the builder's, from the clk pad in the south-west corner, with
 leaf clusters of at most 8 sinks within 60 um, ``sg13g2_buf_2`` to
-``sg13g2_buf_8`` and a ``sg13g2_buf_16`` root. No trunk of our own was
+``sg13g2_buf_8`` and a ``sg13g2_buf_16`` root. No trunk of the project's own was
 placed. The builder found 46 clock nets, with the 41 clock gates and the
 lanes on the macro branch of clk. Tree buffers over fanout 8 are split as in
 the lane (none were needed here). The lanes' Liberty gives their clock pin a

@@ -59,7 +59,7 @@ on the rounding path from ``round_bias[10]`` into ``scaler_a1[18]``, which
 holds about 8 ns of logic. The flow had repaired setup only on placement
 estimates, which had read +0.052 ns. Global-route parasitics read the same
 lane 0.9 ns worse (-0.890 ns, TNS -348 ns) than the nominal extraction of
-the routed lane (+0.203 ns). We now repair with a margin of 0.15 ns after the
+the routed lane (+0.203 ns). The flow now repairs with a margin of 0.15 ns after the
 tree and again on the global routes, where the pessimism leaves margin
 without a round on the routed database. The worst setup path is now the
 ``seq_init`` port into ``bank_address[6]``, at +0.266 ns.
