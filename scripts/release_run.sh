@@ -6,17 +6,19 @@
 #       in DIR/build, then make -j2 eco3: the layouts of 1.0, ECO 1, ECO 2
 #       and ECO 3 with their formal checks
 #   scripts/release_run.sh COMMIT DIR signoff
-#       make -j3 signoff (each level's whole sign-off with --record, then
+#       make -j2 signoff (each level's whole sign-off with --record, then
 #       every own check of the four), signoff run --release on ECO 3's lane
 #       and chip, each as soon as its level's sign-off with --record has
 #       run, make handoff, then every stage output's SHA-256 in
-#       DIR/stage_hashes.txt, compared with the release 1.2 record
+#       DIR/stage_hashes.txt, compared with the last release's record
+#       (RELEASE_RECORD, runs/release_1_3_stage_hashes.txt)
 #
 # A step started again, or a later step, reuses DIR/repo and DIR/build:
 # make redoes only the stages whose inputs changed in content. A clone at
 # another commit is checked out at COMMIT if its tree is clean, and the
 # move is logged. REFERENCE_BUILD, if set, names a build folder whose lane
-# GDS files strmcmp compares with this run's. The exit status is that of
+# GDS files strmcmp compares with this run's. A step starts only with
+# RELEASE_MIN_FREE_GB (40) free in DIR. The exit status is that of
 # the first command that failed; every command of the step runs.
 set -u
 commit=$1 dir=$2 part=$3
@@ -24,6 +26,14 @@ case $part in layouts|signoff) ;; *) echo "release_run: step is layouts or signo
 source_repo=$(git -C "$(dirname "$0")/.." rev-parse --show-toplevel)
 mkdir -p "$dir/build"
 dir=$(cd "$dir" && pwd)
+# Free space first: release 1.3's second step filled the disk that it shares
+# with other build folders and lost three sign-offs; a step writes about 25 GB
+need=${RELEASE_MIN_FREE_GB:-40}
+free=$(df --output=avail -BG "$dir" | tail -n 1 | tr -dc 0-9)
+if [ -z "$free" ] || [ "$free" -lt "$need" ]; then
+  echo "release_run: ${free:-unknown} GB free in $dir, $need GB needed" | tee -a "$dir/steps.txt"
+  exit 2
+fi
 if [ ! -e "$dir/repo" ]; then
   git clone -q "$source_repo" "$dir/repo" && git -C "$dir/repo" checkout -q "$commit" || exit 2
   ln -s "$dir/build" "$dir/repo/build"
@@ -76,18 +86,22 @@ release_after uruk_lane_eco3_release signoff/uruk_lane_eco3.toml build/signoff/u
 watchers="$!"
 release_after uruk_chip_eco3_release signoff/uruk_chip_eco3.toml build/signoff/uruk_chip_eco3_full &
 watchers="$watchers $!"
-step signoff make -j3 signoff
+# Two jobs, not three: with every layout built by the first step, make -j3
+# started three chip sign-offs at once, and beside the lane's --release run
+# the kernel's OOM killer ended one of them (48 GB, release 1.3's run)
+step signoff make -j2 signoff
 touch "$dir/signoff.done"
 step handoff make handoff
 for watcher in $watchers; do
   wait "$watcher" || { [ $status -eq 0 ] && status=1; }
 done
 
-# Releases 1.0 to 1.2 as release 1.2's record defines equality: final
+# Earlier releases as release 1.2's record defines equality: final
 # databases equal, a lane GDS equal as a layout, SPEF files but for their
 # date and synth.v but for its source paths
 python3 scripts/stage_outputs.py --eco3 build > "$dir/stage_hashes.txt" || { [ $status -eq 0 ] && status=1; }
-: > "$dir/release_1_2_compare.txt"
+record=${RELEASE_RECORD:-runs/release_1_3_stage_hashes.txt}
+: > "$dir/record_compare.txt"
 while IFS=$'\t' read -r level stage file want; do
   case $level in ''|'#'*|level) continue ;; esac
   have=$(awk -F'\t' -v f="$file" '$3 == f {print $4}' "$dir/stage_hashes.txt")
@@ -106,9 +120,9 @@ while IFS=$'\t' read -r level stage file want; do
           && verdict="DIFFERENT, equal but for source paths" ;;
     esac
   fi
-  echo "$file release 1.2 $want, $verdict" >> "$dir/release_1_2_compare.txt"
-done < runs/release_1_2_stage_hashes.txt
-grep -c ', same' "$dir/release_1_2_compare.txt" | sed 's/^/release_run: same as release 1.2: /' | tee -a "$dir/steps.txt"
-grep 'final.odb' "$dir/release_1_2_compare.txt" | tee -a "$dir/steps.txt"
+  echo "$file $record $want, $verdict" >> "$dir/record_compare.txt"
+done < "$record"
+grep -c ', same' "$dir/record_compare.txt" | sed "s|^|release_run: same as $record: |" | tee -a "$dir/steps.txt"
+grep 'final.odb' "$dir/record_compare.txt" | tee -a "$dir/steps.txt"
 echo "release_run: exit $status" | tee -a "$dir/steps.txt"
 exit $status
