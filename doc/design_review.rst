@@ -579,8 +579,12 @@ the ECO's run record.
      - The release sequence grows by two ECO chains and two sign-offs, and
        the plan gives no time.
      - low
-     - The sequence is timed by stage in the run record.
-     - The release run's log.
+     - The sequence is timed by stage in the run record; the release run
+       is split into two steps that resume from ``build/``.
+     - ``runs/release_1_3.rst`` ("Times"): step 1 1,439 s; step 2 lost
+       three chip sign-offs to an OOM kill and a full disk and was ended by
+       the same commands; the script now runs ``make -j2 signoff`` and
+       starts only with 40 GB free.
    * - P12
      - A gate's latch has no reset, so an enable from unreset data would
        give unknown clocks after reset.

@@ -355,7 +355,7 @@ Second draw on ECO 1
 
 The draw with ``--seed 2`` on the patched RTL (28 of 30 over all modules, 15
 of 20 in control logic) left seven survivors, all in the 1.0 logic. Each of
-them was made by hand in a copy of the patched RTL, and the ECO bench was built
+them was applied to a copy of the patched RTL, and the ECO bench was built
 on it with the sign-off's Verilator options. Every one of them passed the twelve
 runs. Two change what the pins show and are now caught by two new tests, four
 are equivalent, and one differs only in ``TAP_*`` after ``rst_n``, where the
@@ -571,8 +571,8 @@ used. The update pass takes ``p_re`` and ``p_im`` from ``P_INIT`` while
 than U + 1,048, by which every word of the pass has been written (unit
 interfaces, "Lane"). That u pass issues its own reads before it uses
 ``bank_rdata``. In the twelve runs every bank write, weight write and lane
-output is the same as on the RTL in every cycle. The argument is by hand,
-backed by those runs.
+output is the same as on the RTL in every cycle. The argument is written out, not
+machine-checked, and backed by those runs.
 
 Proofs of the equivalent survivors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -774,7 +774,7 @@ Survivors of ECO 3's draw
 
 The mutants check on ECO 3's RTL (run ``build/signoff/uruk_chip_eco3.mutants_try``,
 27 of 30 and 18 of 20) left five survivors, all in logic that the patch
-does not change. Each was made by hand in a scratch copy of ECO 3's RTL and
+does not change. Each was applied to a scratch copy of ECO 3's RTL and
 the whole bench (its twelve runs) was built on it with the sign-off's
 Verilator options. Every copy passed all twelve runs, and so did a scratch
 probe test aimed at each one, which printed the internal state to show that

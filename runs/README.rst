@@ -55,6 +55,13 @@ chip, ECO 3 slew stage       GDS, run stopped        635d159      \-       \-   
 chip, ECO 3 split stage      GDS, run stopped        8d6621e      \-       \-      \-            0        \-     \-      eco3.rst
 chip, ECO 3 first payback    GDS, run stopped        3a54456      \-       \-      \-            0        \-     \-      eco3.rst
 chip, ECO 3 whole sign-off   GDS, SIGNOFF FAIL       8ef08c7      +0.024   0       +0.022 fast   0        0      631,555 eco3.rst
+lane, release 1.3 run        GDS, SIGNOFF PASS       9c06448      +0.258   0       +0.045 fast   0        0      339,280 release_1_3.rst
+chip, release 1.3 run        GDS, SIGNOFF OPEN       9c06448      +0.116   0       +0.043 fast   0        0      631,161 release_1_3.rst
+chip, ECO 1 release 1.3 run  GDS, SIGNOFF OPEN       9c06448      +0.117   0       +0.047 fast   0        0      632,335 release_1_3.rst
+lane, ECO 2 release 1.3 run  GDS, SIGNOFF PASS       9c06448      +0.267   0       +0.050 fast   0        0      339,264 release_1_3.rst
+chip, ECO 2 release 1.3 run  GDS, SIGNOFF OPEN       9c06448      +0.117   0       +0.047 fast   0        0      632,456 release_1_3.rst
+lane, ECO 3 release 1.3 run  GDS, SIGNOFF PASS       9c06448      +0.333   0       +0.027 fast   0        0      339,509 release_1_3.rst
+chip, ECO 3 release 1.3 run  GDS, SIGNOFF OPEN       9c06448      +0.024   0       +0.022 fast   0        0      631,555 release_1_3.rst
 ============================ ======================= ============ ======== ======= ============= ======== ====== ======= ============================
 
 ``dens.``: only the kit's density rules failed, before the GDS had fill.

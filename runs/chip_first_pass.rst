@@ -9,7 +9,7 @@ off whole in both modes at every corner against the routed lane's views::
 
 The stages are the root Makefile's ``chip-cts``, ``chip-route`` and
 ``chip-final``, and ``chip-signoff`` runs the command. This first pass ran
-each stage by hand in that order, so the stage stamps were not written and
+each stage as a separate command in that order, so the stage stamps were not written and
 make will redo the stages once.
 
 Flow

@@ -501,7 +501,7 @@ in control logic caught. The survivors are in logic that ECO 3 does not
 change: ``u_spi.u_registers.core_wait`` and the lane's ``start_init``
 without their resets (5 and 8), a constant bit of the reciprocal's
 compressor (14), the condition that ends ``core_wait`` stuck at 0 (95) and
-``norm_valid`` without its clear (104, control). Each was made by hand in a
+``norm_valid`` without its clear (104, control). Each was applied to a
 scratch copy of the RTL, and the whole bench and a probe aimed at it passed
 on every copy. None of them shows at the pins within the specification's
 clocks and resets, so no test was added; the verification notes give the
@@ -519,7 +519,7 @@ empty HOME, passed all 15 steps in 1,114 s, ECO 3's mutants (1,114 s at
 -j 6) being the whole run's length; ECO 3's other group took 813 s (its RTL
 proof 59 s, unit benches 418 s, lane bench 99 s, chip bench with coverage
 237 s). With the mutants at -j 8, CI took 797 s at the landing of
-da55154.
+da55154 and 652 s at that of 9c06448.
 
 Release 1.3: the first step of its run
 --------------------------------------
@@ -545,8 +545,11 @@ lines as at release 1.2 (not compared here without them), and the lane's
 ``global_route.odb`` differs while every later lane database is equal. The
 ECO 3 databases of the step equal those of the development build byte for
 byte (lane final ``cc3cccf3...``, chip final ``0fc03856...``). The second
-step, ``make signoff`` with the ``--release`` runs of ``uruk_lane_eco3``
-and ``uruk_chip_eco3`` and ``make handoff``, is open.
+step, at 9c06448, ran the sign-offs with ``--record``, the ``--release``
+runs of ``uruk_lane_eco3`` (SIGNOFF PASS, 30 passed) and
+``uruk_chip_eco3`` (SIGNOFF FAIL, 30 passed, failed: routing, the 'tool:'
+row), every own check and ``make handoff``; an OOM kill and a full disk
+interrupted it, and the same commands finished it (``release_1_3.rst``).
 
 Not done in this step
 ---------------------
@@ -559,8 +562,7 @@ Not done in this step
   longer covers them and an output proof is needed; a first miter timed out
   after 1,200 s on the regressor. Since the first attempt met the target,
   it is not in the patch.
-* The release run of 1.3: its first step (``scripts/release_run.sh ...
-  layouts``) built every layout from a clean clone, the second (``make
-  signoff``, the ``--release`` runs, the hand-off and the comparison with
-  release 1.2's record) is open, and so is the equality of releases 1.0 to
-  1.2 on the release commit.
+* The release run of 1.3 did not run as one ``make signoff``: its second
+  step lost three chip sign-offs, one to the kernel's OOM killer and two
+  to a full disk, and was finished by the same commands run one by one
+  (``release_1_3.rst``).

@@ -17,13 +17,15 @@ has two levels: the hardened RLS lane `uruk_lane`, placed twice, and the top
 | 1.0 | 12023f0 (tag v1.0, layout of 99019b0) | both levels from RTL to GDS | lane SIGNOFF PASS; chip SIGNOFF FAIL on its one pending 'tool:' row (`routing`) |
 | 1.1 | 6f73a98 | ECO 1 on the 1.0 chip: `TRAIN_LEN` (0x0A), 8 or 16 training symbols | lane as 1.0; ECO chip SIGNOFF FAIL on the same row |
 | 1.2 | bbf73be | ECO 2 on the 1.0 lane and the ECO 1 chip: the P restart that keeps the RLS update in range at high SNR | lane and ECO 2 lane SIGNOFF PASS; ECO 2 chip SIGNOFF FAIL on the same 'tool:' row |
+| 1.3 | 9c06448 | ECO 3 on ECO 2's lane and chip: clock gates for power, 43.46 mW on the workload against 48.88 | ECO 3 lane SIGNOFF PASS; ECO 3 chip SIGNOFF FAIL on the same 'tool:' row |
 
-Release 1.3 (ECO 3, clock gates for power) is not cut: its release run's
-first step (layouts, from a clean clone) has run, its second (`make
-signoff`, `--release`, hand-off) is open. No release is signed off as a whole: only
+Release 1.3's run (`runs/release_1_3.rst`) took two steps: every layout
+from a clean clone, then the sign-offs, `--release` runs and hand-off,
+which an OOM kill and a full disk interrupted and which were finished by
+the same commands. No release is signed off as a whole: only
 SIGNOFF PASS at every level, with every own script passing, is. Records:
 `runs/release.rst`, `runs/release_1_1.rst`, `runs/release_1_2.rst`,
-`runs/eco1.rst`, `runs/eco2.rst`, `runs/eco3.rst`; the README of release 1.1
+`runs/release_1_3.rst`, `runs/eco1.rst`, `runs/eco2.rst`, `runs/eco3.rst`; the README of release 1.1
 is kept whole in `runs/readme_release_1_1.md`.
 
 ## Targets
@@ -31,7 +33,7 @@ is kept whole in `runs/readme_release_1_1.md`.
 1.0 from its release run, ECO 1 from the release 1.1 run, ECO 2 from its
 development build (commit a321a5e), whose sign-off figures the release 1.2
 run repeated, ECO 3 from its development build: lane at b762ce8, chip at
-8ef08c7, whose layouts the release run's first step repeated byte for byte.
+8ef08c7, whose layouts and sign-off figures the release 1.3 run repeated.
 
 | target | limit | 1.0 | ECO 1 | ECO 2 | ECO 3 |
 |---|---|---|---|---|---|
@@ -40,7 +42,7 @@ run repeated, ECO 3 from its development build: lane at b762ce8, chip at
 | bench, RTL and netlists, bit-exact | every run | 12 of 12; gatesim 24 of 24 | as 1.0 | chip 17 of 17, lane 12 of 12; gatesim 18/18, 24/24 | chip 17 of 17, gatesim 24 of 24; lane 12 of 12, 18 of 18 |
 | coverage, lines and branches | 90% | 99.59%, 98.95% | 99.59%, 98.97% | 99.59%, 98.98% | chip 99.61%, 99.02%; lane 100%, 100% |
 | mutants, all and control | 26 of 30, 14 of 20 | 28, 16 | 28, 16 | 27, 17 | chip 27, 18 (five survivors, equivalent at the pins); lane 86.7%, 85% |
-| sign-off | SIGNOFF PASS | lane PASS; chip OPEN ('tool:' row) | chip OPEN | lane PASS (30); chip OPEN (30) | lane PASS (30); chip SIGNOFF FAIL, 30 passed, the 'tool:' item alone (its pending row added since) |
+| sign-off | SIGNOFF PASS | lane PASS; chip OPEN ('tool:' row) | chip OPEN | lane PASS (30); chip OPEN (30) | lane PASS (30); chip OPEN (29, the 'tool:' row), `--release` FAIL on it alone |
 | workload power, check, typical, function | ECO 3: chip at most 43.99 mW | chip 48.93 mW, lane 14.157 | chip 48.96 | chip 48.88, lane 14.175 | chip 43.46 (-11.1%), lane 13.782; idle 23.64 (30.55), cfo run 47.65 (52.78) |
 | power with SRAM accesses counted | reported | chip 53.64 mW | - | chip 53.59, lane 16.48 | chip 48.17, lane 16.09 |
 | setup (slow), hold (fast), chip | 0 or more | +0.116, +0.043 ns | +0.117, +0.047 | +0.117, +0.047 | +0.024, +0.022 |
@@ -56,21 +58,19 @@ run repeated, ECO 3 from its development build: lane at b762ce8, chip at
 
 ## Status
 
-ECO 3's figures are from its development build (lane b762ce8, chip
-8ef08c7); `runs/eco3.rst` says what ran.
+Figures: ECO 3 from its development build (lane b762ce8, chip 8ef08c7),
+repeated by the release 1.3 run at 9c06448; `runs/eco3.rst` says what ran.
 
 Closed:
-- Releases 1.0, 1.1 and 1.2, as recorded, with hand-off views of each (`make handoff`).
-- ECO 3's breakdown, plan and review; its RTL patch (1,032 chip and 148 lane register bits behind 53 and 9 gates), proved register by register equal to release 1.2's RTL; four bench tests added.
-- ECO 3's lane (SIGNOFF PASS) and chip: 43.46 mW on the workload against the 43.99 mW target, every own check passing, hand-off views (`make handoff-eco3`).
+- Releases 1.0 to 1.3, as recorded, with hand-off views of each (`make handoff`).
+- ECO 3 (power recovery): breakdown, plan and review; its RTL patch (1,032 chip and 148 lane register bits behind 53 and 9 gates), proved register by register equal to release 1.2's RTL; four bench tests added; lane SIGNOFF PASS; chip 43.46 mW on the workload against the 43.99 mW target, every own check passing.
 
 Open:
-- Release 1.3: step 1 of `scripts/release_run.sh` (every layout from a clean clone at 8ef08c7, 1,439 s after a first start at 7dce76e) equals the development build, and releases 1.0 to 1.2's final databases equal release 1.2's record; step 2 (`make signoff`, the `--release` runs, the hand-off) is open.
-- `routing:top_layer`, a pending 'tool:' row on every chip configuration: the command counts the 32 pad pins on TopMetal2 bond pads as nets above Metal5; `make own-layers` (and `eco3-own-layers`) stands in.
+- `routing:top_layer`, a pending 'tool:' row on every chip configuration: the command counts the 32 pad pins on TopMetal2 bond pads as nets above Metal5 (the same 32 items in every run of release 1.3's, under signoff 1.6d); `make own-layers` (and `eco3-own-layers`) stands in.
 - `LAMBDA` 16 with `P_INIT` 2 loses 1 of 20 frames at some points from 21 dB up; the operating range tells the host not to use it above 20 dB.
 
 Known weaknesses:
-- The chip bench's runs take 110 s of RTL simulation in ECO 2's sign-off (138 s in ECO 3's), over the 40 s that sign-off's help gives; the bench is locked.
+- The chip bench's runs take 110 s of RTL simulation in ECO 2's sign-off (138 s in ECO 3's, 145 s in its release run), over the 40 s that sign-off's help gives; the bench is locked.
 - Downsized start cells are no change that `[frozen]` can name; the goal `cells_resized` counts them.
 - The fill's effect on timing is a bound with the fill grounded (`make own-fill-timing`); the stricter antenna deck is an own script outside sign-off.
 - `rtl` compares functional mode only; test mode rests on the bench's `test_mode` runs, the scan shift and scan-mode timing.
