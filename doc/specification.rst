@@ -683,3 +683,201 @@ Cell count and LANES
 lanes, the 256x64 at 4. It is set at the first synthesis to the value whose
 total cell count over all levels (without ABC buffers) comes nearest 32,000.
 The measured counts are in the run records.
+
+Derivative x4
+=============
+
+The derivative ``uruk_chip_x4`` is the receiver of release 1.3 (release 1.0
+with ECO 1, ECO 2 and ECO 3) built with ``LANES`` = 4, so that a symbol takes
+half the cycles. It keeps up with 24 ksym/s at four passes, or runs eight
+passes at 12 ksym/s. The package, pinout, clocks, modes, registers and
+targets are those of ``uruk_chip``. It is a new implementation from RTL on a
+larger outline of its own, and the 2-lane chip and its releases stay as they
+are.
+
+Levels and sources
+------------------
+
+============== ================================================ ==========
+level          contents                                         ``cells``
+============== ================================================ ==========
+uruk_lane_x4   one lane, rows 8k to 8k + 7 of P in a 256x64     28,000
+               bank (RM_IHPSG13_1P_256x64_c2_bm_bist), u and w
+               files of eight rows
+uruk_chip_x4   every unit and port of ``uruk_chip``, with lanes 54,000
+               ``g_lane[0..3].u_lane``
+============== ================================================ ==========
+
+The ``cells`` figure is the setting in each level's limits, of which the
+sign-off allows 1.5 times. The sources are release 1.3's RTL, with the lane
+and top modules renamed to ``uruk_lane_x4`` and ``uruk_chip_x4`` and the
+derivative's changes applied as one patch on that copy, so the changes read
+as one diff against release 1.3. No macro or top cell of the derivative
+shares a name with a different one of the 2-lane chip.
+
+Function
+--------
+
+The arithmetic is release 1.3's, word for word, and every output equals that
+of the 2-lane chip bit for bit.
+
+- **Row split.** Lane k holds rows 8k to 8k + 7 of P, as 256 words at bank
+  address 32 r + j for local row r and column j, and ``seq_row_base`` is 8k.
+  Each u_i is summed inside one lane, in the same order of terms as before.
+- **Four-way sums.** The top registers the four lanes' partial filter outputs
+  and partial x^H u, sums each set exactly and rounds only the sum, as it did
+  with two. A partial over 8 rows stays below 2^30 in magnitude, so the sums
+  of four fit the 35-bit and 36-bit adders with no loss. The filter output is
+  y = sat14(rnd((p0 + p1) + (p2 + p3), 13)), and the denominator
+  Dn = lambda_q + x0 + x1 + x2 + x3.
+- **Restart decision.** The reciprocal registers the OR of the four lanes'
+  range flags, or Dn below the clamp, when it takes Dn. The OR of four flags
+  over 8 rows each is the OR of two over 16 rows, so restarts come at the same
+  symbols. The flag is sampled as at release 1.3: a lane clears it in the
+  cycle after it registers ``seq_update``, and the next update pass starts
+  only after the u pass that gives Dn.
+- **Broadcast and u collection.** The regressor broadcasts x for 256 cycles
+  in the u pass (eight turns of the x file) and u for 512 cycles in the
+  update pass. Its u file is four quarters of eight entries, quarter k filled
+  from lane k's ``uo_valid`` in row order, and the update pass rotates the
+  quarters as one ring of 32.
+- **Tap readback.** ``TAP_INDEX`` bits 4:3 select the lane and bits 2:0 the
+  row within it. The sequencer sends the row on ``seq_tap_row`` (3 bits at
+  the lane) and takes the answer of the selected lane on its ``uo_tap``.
+
+The model runs with ``lanes`` = 4, and a model test shows that every output
+and every trace quantity outside the partials equals that of ``lanes`` = 2 on
+every locked case. The model has no schedule, so the bench shows the same on
+the RTL and the netlists.
+
+Symbol schedule
+---------------
+
+A lane owns 256 words. The update pass keeps release 1.3's order of
+operations and its timing relative to r. Its one scaler takes two products
+per word, r t' and then (P - s) / lambda, both after r has arrived, so the
+update pass is not read ahead: a read-ahead would not hide the gain wait, it
+would clear the range flag before the reciprocal samples it, and it would
+form row 0's gain and weight with the previous symbol's r and e.
+
+At release 1.3 the next u pass starts 1,048 cycles after ``seq_update``, 14
+after the last write of the update pass. In the derivative it starts in the
+first cycle in which the bank is free of the update pass, so that its first
+read follows the last write: the hold in the sequencer is the length of the
+write pipeline and no more.
+
+================ ============= ================================================
+phase            cycles        work
+================ ============= ================================================
+u pass           256           one read per word; filter output, decision and
+                               partial x^H u overlap it
+CMAC drain       8 at most     last products and last x^H u accumulate
+gain             11            last x^H u accumulate to r registered in every
+                               lane
+update pass      512           one read and one write per word; g_i, weight
+                               update and the next x overlap it
+write drain      10            last product through the scaler to the bank
+hold             1             the next u pass issues its first read
+decoder run      2D + 16       once a pass, shared over the frame
+================ ============= ================================================
+
+The budget is 800 cycles per symbol and pass (3,200 / ``LANES``). The
+workload's 24 symbols spread the decoder runs to about 2 cycles a symbol, so a
+symbol and pass takes about 273 + 523 + 2 = 798 cycles. If the measured
+figure missed 800, the fallback would be a second real-by-complex multiplier
+for the 1 / lambda scaling, with its cells counted against the lane's
+ceiling.
+
+Fixed latencies
+---------------
+
+The gain latency counts from the cycle in which the last lane's partial x^H u
+takes its final term to the cycle in which r is registered in every lane. It
+stays at most 12 cycles and is built as 11: lane output register 1, top input
+register 1, four-way sum with lambda 1, reciprocal 5, top output register 1,
+lane input register 1, gain register 1. The one cycle to spare is left for
+the four-way sum, should placed timing need it.
+
+The decision feedback latency counts from the registered filter output to
+the feedback register. It stays at most 6 cycles and is built as 4, as at
+release 1.3: derotation 2, slicer and soft symbol 1, feedback register 1.
+The four-way sum lies inside the derotation's first stage.
+
+Both are asserted in the derivative's unit testbenches.
+
+Floorplan
+---------
+
+Four lanes of about 850 by 900 um take the corners. The SRAM area is
+949,944 um2, ten macros: four 256x64 lane banks (784.5 x 118.8 um), two
+512x64 sample buffers (784.5 x 191.3 um), two 512x16 LLR memories
+(236.8 x 191.3 um) and two 256x64 forward-metric memories. Counted flat
+(standard cells and SRAMs over the core) the plan estimates about 0.60 mm2 of
+chip cells, 1.42 mm2 of lane cells and 0.95 mm2 of SRAM, so 53% utilization
+gives a core of about 2,370 um square. Each side adds 360 um, as for the
+2-lane chip (40 um of core ring and margin, the 180 um I/O cell, the 70 um
+bond pad and the 70 um seal-ring offset), for a die of about 3,090 um
+square. The floorplan script reads the measured areas after the lane's clock
+tree and rounds to the site and row grid. The measured outline is given at
+the RTL freeze below.
+
+::
+
+                       north pads: rst_n, SPI, status
+    +------------------------------------------------------------+
+    |  lane 0 (bank north)  | SPI regs   |  lane 1 (bank north)   |
+    |                       | reciprocal |                        |
+    |                       | phase loop |                        |
+    |-----------------------+ lane ports +------------------------|
+    | ingress  [sample 0]      regressor     [LLR 0][LLR 1]       |  east pads:
+    |          [sample 1]      sequencer     [fwd 0]              |  test
+    |  soft mapper                           [fwd 1]    decoder   |
+    |-----------------------+            +------------------------|
+    |  lane 2 (bank south)  | clock      |  lane 3 (bank south)   |
+    |                       | trunk      |                        |
+    +------------------------------------------------------------+
+    clk pad at the southwest corner, sample port on the south and west edges
+
+The lanes take the corners with their banks on the outer edges and their
+port edges towards a central cross, which holds no macro. The vertical arm,
+the core less two lane widths, holds the SPI registers, the reciprocal, the
+phase loop and the lane port registers, so that the four-way sums and the
+broadcast stay short. The horizontal arm, the core less two lane heights,
+holds the shared datapath. Each chip SRAM pair is stacked and mirrored so
+that both macros face one pin channel: the sample pair in the west next to
+the ingress and the sample pads, and in the east the forward-metric pair with
+the LLR pair above it, next to the decoder. The lanes are macros up to
+Metal5, so the top routes no signal over them, and lane 2 keeps a channel to
+the core's south and west edges for the clock trunk and the south-edge sample
+pads. The pad order is that of the 2-lane chip: 16 pads an edge, the clock at
+the southwest corner, the sample port on the west and south edges, SPI and
+status on the north edge and the test pins on the east edge.
+
+Clocks, power and test
+----------------------
+
+The clock trunk runs from the pad at the southwest corner to the centre of
+the cross, and from there to one tap for each lane and to the chip's sink
+groups. Each lane's ``clk`` pin sits at the end of its port edge next to the
+horizontal arm, so the farthest lane pin is about 3.1 mm of trunk from the
+pad. A lane tap leads by the lane's own insertion delay, as in the 2-lane
+chip.
+
+============================ ======== =====================================
+slow-corner budget, lanes    ns       note
+============================ ======== =====================================
+pad and root buffer          0.4
+trunk                        1.1      to the farthest lane pin, about 3.1 mm
+lane                         1.8      the lane's own insertion, latest flop
+spare                        0.2
+insertion                    3.5      at most, pad to every sink
+skew                         0.6      at most, flops and SRAM clock pins,
+                                      both modes
+============================ ======== =====================================
+
+The chip's own sinks keep the 2-lane chip's budget. The lane's grid ends on
+TopMetal1 with block pins there, and the top's TopMetal2 straps connect to
+them. The 3% static drop is shared as 1% inside a lane and 2% at the top.
+Scan is full on the two chains of the 2-lane chip. Each lane has one chain
+segment and lane k is on chain k mod 2, so each chain holds two lanes and
+about half the chip.
