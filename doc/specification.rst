@@ -764,7 +764,14 @@ At release 1.3 the next u pass starts 1,048 cycles after ``seq_update``, 14
 after the last write of the update pass. In the derivative it starts in the
 first cycle in which the bank is free of the update pass, so that its first
 read follows the last write: the hold in the sequencer is the length of the
-write pipeline and no more.
+write pipeline and no more. A lane registers ``seq_update`` one cycle after
+the port, loads word k for its first product 2k cycles later, and the
+scaler's last stage asks for the write of word k 11 cycles after that port
+cycle. The last of the 256 writes is asked for at ``seq_update`` + 521, and
+the macro takes it one cycle later. ``seq_start`` raises the first read of
+the next u pass from the port itself, so it may come at ``seq_update`` + 522
+and no earlier. The sequencer's hold counter is loaded with 520 for this,
+against 1,046 at release 1.3.
 
 ================ ============= ================================================
 phase            cycles        work
@@ -777,13 +784,14 @@ gain             11            last x^H u accumulate to r registered in every
 update pass      512           one read and one write per word; g_i, weight
                                update and the next x overlap it
 write drain      10            last product through the scaler to the bank
-hold             1             the next u pass issues its first read
 decoder run      2D + 16       once a pass, shared over the frame
 ================ ============= ================================================
 
-The budget is 800 cycles per symbol and pass (3,200 / ``LANES``). The
-workload's 24 symbols spread the decoder runs to about 2 cycles a symbol, so a
-symbol and pass takes about 273 + 523 + 2 = 798 cycles. If the measured
+The budget is 800 cycles per symbol and pass (3,200 / ``LANES``). From
+``seq_start`` to ``seq_update`` a symbol takes the u pass, the drain and the
+gain, 256 + 18 cycles, then 522 more until the next ``seq_start``, and the
+workload's 24 symbols spread the decoder runs to about 2 cycles a symbol, so
+a symbol and pass takes about 274 + 522 + 2 = 798 cycles. If the measured
 figure missed 800, the fallback would be a second real-by-complex multiplier
 for the 1 / lambda scaling, with its cells counted against the lane's
 ceiling.
