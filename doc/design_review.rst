@@ -619,3 +619,93 @@ the ECO's run record.
      - high
      - As P4.
      - As P4.
+
+Derivative x4: four lanes
+=========================
+
+The four-lane derivative (run record "Derivative x4") was planned in the
+architecture plan's last section, and that plan was reviewed before its work
+began, against the requirements, the plan and the released project. Rows X1
+to X8 are the review's findings, with the test or run that covers each in
+this project. Rows X9 onwards are findings of the derivative's own work. The
+figures of the runs are in the run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 30 32
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - X1
+     - Reading the update pass ahead does not hide the gain wait: the one
+       scaler takes two products per word after r, so a symbol would take
+       about 811 cycles against 800.
+     - serious
+     - No read-ahead. The sequencer's hold is cut to the write pipeline:
+       the next u pass starts at ``seq_update`` + 522, one cycle after the
+       last write is asked for (specification, Derivative x4, Symbol
+       schedule).
+     - The workload's ``FIGURE cycles_per_symbol`` on the RTL and the
+       final netlists; the sequencer unit bench with the new hold
+       (``x4/unit``).
+   * - X2
+     - A read-ahead would clear ECO 2's range flag before the reciprocal
+       samples it, and ``r40_t8`` would lose its restart.
+     - serious
+     - No read-ahead; the flag is sampled as at release 1.3.
+     - The lane unit bench's check that the sampled flag equals the OR of
+       the previous update's words; ECO 2's cases (``r40_t8``,
+       ``r40_t16``, ``r25_t8``, ``r25_t16``, ``r30_w24``) in the bench on
+       the RTL and netlists; the model test at ``lanes`` = 4.
+   * - X3
+     - A read-ahead would form row 0's gain and weight with the previous
+       symbol's r and e, and every tap check would fail.
+     - serious
+     - No read-ahead.
+     - Lane unit-bench assertions that the gain and weight products follow
+       the registered r and e, and that the u broadcast follows the last
+       ``uo_valid``; the bench's tap checks on every case.
+   * - X4
+     - The locked bench fails at four lanes with only its name and budget
+       changed: its lower bound of 1,536 bank cycles, ECO 3's readback
+       points, ECO 2's pass lengths and the four-state run's design file
+       are those of two lanes.
+     - serious
+     - ``x4/tb.patch``: those constants derived from ``LANES``, the top's
+       name and the four-state run's files changed, plus the derivative's
+       own tests; every changed line listed with its reason in its record.
+     - The derivative's bench on the RTL and netlists; the patch's record
+       (``x4/tb.rst``).
+   * - X5
+     - The drawn floorplan does not fit: four sample and forward-metric
+       SRAMs in one row exceed the core, and the arms did not add up.
+     - serious
+     - Each chip SRAM pair stacked and mirrored to face a shared pin
+       channel, the cross free of macros, the arms the core less two lane
+       widths and heights.
+     - The first floorplan's macro placement and global route
+       (``flow/x4/chip/floorplan.tcl``, run record).
+   * - X6
+     - A release run with the derivative does not fit a session.
+     - serious
+     - Make targets of its own (``make x4``, ``make x4-signoff``), at most
+       two chip sign-offs at once, a free-disk check before each step, and
+       every stage's time recorded.
+     - The derivative's stage times in the run record.
+   * - X7
+     - CI goes back over 20 minutes with the derivative's groups.
+     - minor
+     - ECO 3's mutants move to its whole sign-off in ``make signoff``, and
+       the derivative's take their place.
+     - CI's time at landing.
+   * - X8
+     - The farthest lane's clock insertion has almost no margin.
+     - minor
+     - Each lane's ``clk`` pin at the end of its port edge next to the
+       horizontal arm (the lane's pin at 15.9 um from its south-west
+       corner), the lane-sink budget of the specification, and a channel
+       past lane 2 for the trunk.
+     - The flat clock script in both modes on the derivative's layout.
