@@ -206,6 +206,7 @@ include flow/eco1/eco1.mk
 include flow/eco2/eco2.mk
 include flow/eco3/eco3.mk
 include flow/x4/x4.mk
+include flow/x4/lane.mk
 
 # ---------------------------------------------------------------------------
 # The project's own checks

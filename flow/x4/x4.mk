@@ -21,3 +21,44 @@ $(X4)/rtl.stamp: $(X4)/rtl.hash
 	mv $(X4)/rtl/uruk_chip.sv $(X4)/rtl/uruk_chip_x4.sv
 	patch -s -d $(X4) -p1 --no-backup-if-mismatch < x4/rtl.patch
 	touch $@
+
+X4_TB_FILES := $(shell find tb -type f | sort)
+
+$(X4)/tb.hash: $(ECO3)/tb.stamp FORCE
+	@mkdir -p $(X4)
+	@$(STAGE_HASH) $@ $(X4_TB_FILES) eco/tb.patch eco/eco2/tb.patch eco/eco2/unit.patch eco/eco3/tb.patch \
+	  eco/eco3/unit.patch x4/tb.patch
+
+$(X4)/tb.stamp: $(X4)/tb.hash
+	rm -rf $(X4)/tb
+	cp -r $(ECO3)/tb $(X4)/tb
+	patch -s -d $(X4) -p1 --no-backup-if-mismatch < x4/tb.patch
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Both levels from RTL to GDS, and their whole sign-offs with every own check
+
+# A step starts only with the disk space that it needs: X4_FREE_GB per
+# step, measured on the build folder's file system.
+X4_FREE_GB ?= 25
+x4_free_space = @avail=$$(df --output=avail -BG build/. | tail -n 1 | tr -dc 0-9); \
+  [ "$$avail" -ge $(X4_FREE_GB) ] || { echo "x4: $$avail GB free on build/, $(X4_FREE_GB) GB needed"; exit 2; }
+
+.PHONY: x4 x4-signoff x4-signoff-lane x4-signoff-chip x4-free-space
+x4-free-space:
+	$(x4_free_space)
+
+x4: x4-lane-final x4-chip-final
+
+# One chip-size sign-off at a time here; with make -j2 the lane's runs
+# beside the chip's layout, never beside a second chip sign-off.
+x4-signoff-lane: x4-lane-final x4-tb
+	$(x4_free_space)
+	signoff run signoff/uruk_lane_x4.toml -j 6 --record --out build/signoff/uruk_lane_x4_full
+
+x4-signoff-chip: x4-signoff-lane x4-chip-final x4-tb
+	$(x4_free_space)
+	signoff run signoff/uruk_chip_x4.toml -j 6 --record --out build/signoff/uruk_chip_x4_full
+
+x4-signoff: x4-signoff-chip
+	$(MAKE) -k x4-own

@@ -1,0 +1,9 @@
+# Lane LEF abstract for the top
+
+source flow/common/views.tcl
+
+read_db build/x4/lane/placed.odb
+
+# Pins, the TopMetal1 supply straps as pins, and obstructions over every
+# layer that the lane uses, bloated to the whole block.
+write_abstract_lef -bloat_occupied_layers build/x4/lane/uruk_lane_x4.lef
