@@ -85,7 +85,7 @@
       "+test=reset_core,t16_l32,rst_spi,restart_reset_core,frame_chain",
       "+test=t16_cfo,t16_clamp,readback",
       "+test=fifo,t8_w24,t16_spi,t16_noisy,busy_access",
-      "+test=reset_all,reset_core_short +seed=5 +verilator+rand+reset+2 +verilator+seed+5"
+      "+test=reset_all,reset_core_short,lane_taps,cycle_budget +seed=5 +verilator+rand+reset+2 +verilator+seed+5"
     ]
   },
   "spec": "doc/specification.rst",

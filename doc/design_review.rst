@@ -709,3 +709,17 @@ figures of the runs are in the run record.
        corner), the lane-sink budget of the specification, and a channel
        past lane 2 for the trunk.
      - The flat clock script in both modes on the derivative's layout.
+   * - X9
+     - The locked bench's list of lane-scaled constants leaves out the
+       frame overhead that ECO 2's restart stretch allows (1,000 cycles on
+       either side of the symbols). At four lanes the stretch of an update
+       pass, a decoder run and a u pass is 832 cycles, so no busy cycle lay
+       in it for every split, and ``restart_reset_chip``,
+       ``restart_reset_ingress`` and ``restart_reset_core`` failed their
+       guard on the x4 RTL, each with the frames after the reset matching
+       the model.
+     - minor
+     - ``OVERHEAD_MAX`` = 2000 / ``LANES``: 1,000 at two lanes as before,
+       500 at four, nine times the measured 50 to 59 cycles. It bounds an
+       assumption of the bench and checks nothing in the design.
+     - The three runs in the derivative's bench; ``x4/tb.rst``.
