@@ -120,11 +120,19 @@ $(X4_LANE)/cts.odb: $(X4_LANE)/cts.hash
 # Global and detailed routing; the detailed router runs on 8 threads
 x4-lane-route: $(X4_LANE)/routed.odb
 
-$(X4_LANE)/global_route.hash: $(X4_LANE)/cts.odb FORCE
+# The first global route and its repair, with repair's serial rebuffer
+# chains taken out, then a second route in a session of its own
+$(X4_LANE)/route_repair.hash: $(X4_LANE)/cts.odb FORCE
 	@$(STAGE_HASH) $@ flow/x4/lane/global_route.tcl $(X4_LANE_COMMON) $(X4_LANE)/cts.odb
 
+$(X4_LANE)/route_repair.odb: $(X4_LANE)/route_repair.hash
+	$(call openroad_stage,x4/lane,flow/x4/lane/global_route.tcl,route_repair)
+
+$(X4_LANE)/global_route.hash: $(X4_LANE)/route_repair.odb FORCE
+	@$(STAGE_HASH) $@ flow/x4/lane/global_route_final.tcl flow/x4/lane/unchain.tcl $(X4_LANE_COMMON) $(X4_LANE)/route_repair.odb
+
 $(X4_LANE)/global_route.odb: $(X4_LANE)/global_route.hash
-	$(call openroad_stage,x4/lane,flow/x4/lane/global_route.tcl,global_route)
+	$(call openroad_stage,x4/lane,flow/x4/lane/global_route_final.tcl,global_route)
 
 $(X4_LANE)/routed.hash: $(X4_LANE)/global_route.odb FORCE
 	@$(STAGE_HASH) $@ flow/x4/lane/detail_route.tcl $(X4_LANE_COMMON) $(X4_LANE)/global_route.odb
@@ -164,8 +172,8 @@ $(X4_LANE)/final/uruk_lane_x4_%.lib: $(X4_LANE)/final_views.hash
 	$(call openroad_stage,x4/lane,flow/x4/lane/final_view.tcl,final_view_$*,VIEW_CORNER=$*)
 
 # Whole sign-off of the routed lane, both modes and every corner
-x4-lane-signoff: lane-final
-	signoff run signoff/uruk_lane_x4.toml $(SIGNOFF_ARGS) --out build/signoff/uruk_lane_full
+x4-lane-signoff: x4-lane-final x4-tb
+	signoff run signoff/uruk_lane_x4.toml $(SIGNOFF_ARGS) --out build/signoff/uruk_lane_x4_full
 
 
 # Picture of the routed lane for the run record

@@ -2,6 +2,9 @@
 
 set path [expr {[info exists ::env(OWN_DB)] ? $::env(OWN_DB) : "build/lane/final.odb"}]
 set lane_path [expr {[info exists ::env(OWN_LANE_DB)] ? $::env(OWN_LANE_DB) : "build/lane/final.odb"}]
+set lane_name [expr {[info exists ::env(OWN_LANE_NAME)] ? $::env(OWN_LANE_NAME) : "uruk_lane"}]
+set chip_name [expr {[info exists ::env(OWN_CHIP_NAME)] ? $::env(OWN_CHIP_NAME) : "uruk_chip"}]
+set out [expr {[info exists ::env(OWN_OUT)] ? $::env(OWN_OUT) : "build/own/area"}]
 set hold_limit 8.0
 set utilization_target 53.0
 
@@ -28,7 +31,7 @@ proc content {block} {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
     if {[$master isBlock]} {
-      if {[$master getName] eq "uruk_lane"} {
+      if {[$master getName] eq $::lane_name} {
         dict lappend result lanes [$inst getName]
       } else {
         dict set result sram_area [expr {[dict get $result sram_area] + $area}]
@@ -53,6 +56,9 @@ proc content {block} {
 
 set own [content $block]
 set lanes [llength [dict get $own lanes]]
+if {[info exists ::env(OWN_LANE_COUNT)] && $level eq $chip_name && $lanes != $::env(OWN_LANE_COUNT)} {
+  error "area: $level holds $lanes $lane_name instances, not $::env(OWN_LANE_COUNT)"
+}
 set failures 0
 set figures {}
 
@@ -97,7 +103,7 @@ lappend figures [format "hold_buffer_pct\t%.2f" $hold_pct] [format "hold_buffer_
 # core is only reported, since its outline is set by the chip's floorplan.
 set utilization [expr {100.0 * ($cell_area + $sram_area) / [dict get $own core_area]}]
 lappend figures [format "utilization_pct\t%.1f" $utilization]
-if {$level eq "uruk_chip"} {
+if {$level eq $chip_name} {
   set verdict [expr {$utilization <= $utilization_target ? "PASS" : "FAIL"}]
   if {$verdict ne "PASS"} {
     incr failures
@@ -109,8 +115,8 @@ if {$level eq "uruk_chip"} {
     $level $utilization $cell_area $sram_area [dict get $own core_area] $utilization_target]
 }
 
-file mkdir build/own/area
-set stream [open build/own/area/$level.tsv w]
+file mkdir $out
+set stream [open $out/$level.tsv w]
 puts $stream "figure\tvalue"
 puts $stream [join $figures "\n"]
 close $stream

@@ -196,6 +196,56 @@ puts [format "%s sram_useful_skew %s: %d SRAM offsets over %.1f ns, largest %.3f
   $verdict $level $skewed $useful_skew_limit $worst_offset]
 puts "clocks: sinks in $out/${level}_sinks.tsv, hand-off report in $out/${level}_handoff.txt"
 
-if {$failures && !$report_only} {
-  error "clocks: $failures checks failed in $level"
+# Clock tree slews
+# OWN_SLEW_LIMIT (ns) holds the slew at every pin of every clock's tree, its
+# buffers, gates and muxes as well as the clock pins, to a limit, and a miss
+# fails even where only the report is asked for. With none, the worst
+# slew is only reported.
+set slew_limit [own_setting OWN_SLEW_LIMIT ""]
+set slew_failures 0
+if {$slew_limit ne ""} {
+  set tree_pins 0
+  set over 0
+  set worst_slew ""
+  set stream [open $out/${level}_${mode}_${corner}_clock_slews.tsv w]
+  puts $stream "pin\tcell\tslew_ns"
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin is_hierarchical] || ![sta::is_clock $pin]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      error "clocks: no slew at [get_full_name $pin]"
+    }
+    incr tree_pins
+    set name [get_full_name $pin]
+    puts $stream [format "%s\t%s\t%.4f" $name [get_property [get_cells -of_objects $pin] ref_name] $slew]
+    if {$worst_slew eq "" || $slew > [lindex $worst_slew 1]} {
+      set worst_slew [list $name $slew]
+    }
+    if {$slew_limit ne "none" && $slew > $slew_limit} {
+      incr over
+    }
+  }
+  close $stream
+  if {!$tree_pins} {
+    error "clocks: no clock tree pin in $level"
+  }
+  lassign $worst_slew worst_pin worst_value
+  if {$slew_limit eq "none"} {
+    puts [format "NOTE clock_slew %s %s %s: %.1f ps at %s, the worst of %d clock tree pins, not judged here" \
+      $level $mode $corner_name [expr {1000.0 * $worst_value}] $worst_pin $tree_pins]
+  } else {
+    set verdict [expr {$over ? "FAIL" : "PASS"}]
+    if {$over} {
+      incr slew_failures
+    }
+    puts [format "%s clock_slew %s %s %s: %.1f ps at %s, the worst of %d clock tree pins, %d over %.0f ps" \
+      $verdict $level $mode $corner_name [expr {1000.0 * $worst_value}] $worst_pin $tree_pins $over \
+      [expr {1000.0 * $slew_limit}]]
+  }
+}
+
+if {($failures && !$report_only) || $slew_failures} {
+  error "clocks: [expr {$failures + $slew_failures}] checks failed in $level"
 }

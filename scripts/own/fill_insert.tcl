@@ -3,6 +3,7 @@
 set source $::env(OWN_FILL_SOURCE)
 set shapes $::env(OWN_FILL_SHAPES)
 set target $::env(OWN_FILL_TARGET)
+set lane_name [expr {[info exists ::env(OWN_LANE_NAME)] ? $::env(OWN_LANE_NAME) : "uruk_lane"}]
 foreach path [list $source $shapes] {
   if {![file exists $path]} {
     error "fill insert: $path does not exist"
@@ -66,7 +67,7 @@ if {![dict size $expected]} {
 # Lane instances by the lower left corner of their outline, which names
 # their fill files
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "uruk_lane"} {
+  if {[[$inst getMaster] getName] eq $lane_name} {
     set outline [$inst getBBox]
     puts "FILL_LANE [$outline xMin]_[$outline yMin] [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"
   }

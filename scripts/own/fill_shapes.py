@@ -1,12 +1,13 @@
 """Metal fill squares of the chip GDS as box lists for the chip database and for each lane instance."""
 
+import os
 import sys
 from pathlib import Path
 
 import klayout.db as db
 
-TOP = "uruk_chip"
-LANE = "uruk_lane"
+TOP = os.environ.get("OWN_CHIP_NAME", "uruk_chip")
+LANE = os.environ.get("OWN_LANE_NAME", "uruk_lane")
 FILL = 22
 METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
 

@@ -109,7 +109,7 @@ sessions=""
 for variant in bare filled; do
   for mode in $modes; do
     for corner in slow fast; do
-      launch $out/$variant/${mode}_$corner.log env OWN_LEVEL=uruk_chip OWN_MODE=$mode OWN_CORNER=$corner \
+      launch $out/$variant/${mode}_$corner.log env OWN_LEVEL=${OWN_CHIP_NAME:-uruk_chip} OWN_MODE=$mode OWN_CORNER=$corner \
         OWN_PARASITICS=$out/$variant timeout 1800 sta -no_init -no_splash -threads 1 -exit scripts/own/fill_timing.tcl
     done
   done

@@ -4,12 +4,14 @@ proc own_setting {name default} {
   expr {[info exists ::env($name)] ? $::env($name) : $default}
 }
 
-set level [own_setting OWN_LEVEL uruk_chip]
+set lane_name [own_setting OWN_LANE_NAME uruk_lane]
+set chip_name [own_setting OWN_CHIP_NAME uruk_chip]
+set level [own_setting OWN_LEVEL $chip_name]
 set corner [own_setting OWN_CORNER slow]
 set mode [own_setting OWN_MODE func]
 set lane_signoff [own_setting OWN_LANE_SIGNOFF build/signoff/uruk_lane_full]
 set chip_signoff [own_setting OWN_CHIP_SIGNOFF build/signoff/uruk_chip_full]
-if {$level ni {uruk_lane uruk_chip}} {
+if {$level ni [list $lane_name $chip_name]} {
   error "flat design: unknown level $level"
 }
 if {$mode ni {func scan}} {
@@ -46,7 +48,7 @@ read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_$sram_name.lib
 # Netlists, linked flat
 set lane_run [signoff_run $lane_signoff [own_setting OWN_LANE_DB build/lane/final.odb]]
 read_verilog $lane_run/layout/final.v
-if {$level eq "uruk_chip"} {
+if {$level eq $chip_name} {
   set chip_run [signoff_run $chip_signoff [own_setting OWN_CHIP_DB build/chip/final.odb]]
   read_verilog $chip_run/layout/final.v
 }
@@ -75,15 +77,19 @@ proc read_parasitics {path {instance ""}} {
   }
 }
 set lane_instances {}
-if {$level eq "uruk_chip"} {
+if {$level eq $chip_name} {
   read_parasitics [expr {$parasitics eq "" ? "$chip_run/parasitics/$corner_name.spef" : "$parasitics/uruk_chip.spef"}]
   foreach inst [get_cells -hierarchical *] {
-    if {[get_property $inst ref_name] eq "uruk_lane"} {
+    if {[get_property $inst ref_name] eq $lane_name} {
       lappend lane_instances [get_full_name $inst]
     }
   }
   if {![llength $lane_instances]} {
-    error "flat design: no uruk_lane instance in the chip netlist"
+    error "flat design: no $lane_name instance in the chip netlist"
+  }
+  set lane_count [own_setting OWN_LANE_COUNT [llength $lane_instances]]
+  if {[llength $lane_instances] != $lane_count} {
+    error "flat design: [llength $lane_instances] $lane_name instances in the chip netlist, not $lane_count"
   }
   foreach instance $lane_instances {
     read_parasitics [lane_parasitics $instance] $instance
@@ -96,6 +102,7 @@ if {$level eq "uruk_chip"} {
 set ::env(SIGNOFF_MODE) $mode
 set ::env(SIGNOFF_CORNER) $corner_name
 set ::clock_tree_built 1
-read_sdc [dict get {uruk_lane flow/lane/uruk_lane.sdc uruk_chip flow/chip/uruk_chip.sdc} $level]
+read_sdc [dict get [list $lane_name [own_setting OWN_LANE_SDC flow/lane/uruk_lane.sdc] \
+  $chip_name [own_setting OWN_CHIP_SDC flow/chip/uruk_chip.sdc]] $level]
 set_propagated_clock [all_clocks]
 puts "flat design: $level, $mode mode, $corner_name, lanes [expr {[llength $lane_instances] ? $lane_instances : {none}}]"

@@ -11,7 +11,7 @@ for mode in func scan; do
   for corner in slow fast; do
     log=$out/${level}_${mode}_${corner}.log
     OWN_LEVEL=$level OWN_MODE=$mode OWN_CORNER=$corner timeout 1800 \
-      sta -no_init -no_splash -threads 4 -exit scripts/own/flat_timing.tcl > $log 2>&1
+      sta -no_init -no_splash -threads ${OWN_THREADS:-4} -exit scripts/own/flat_timing.tcl > $log 2>&1
     status=$?
     grep -E "^(PASS|FAIL) " $log
     if [ $status -ne 0 ]; then

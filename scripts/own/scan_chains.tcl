@@ -3,6 +3,7 @@
 set chip_path [expr {[info exists ::env(OWN_CHIP_DB)] ? $::env(OWN_CHIP_DB) : "build/chip/placed.odb"}]
 set lane_path [expr {[info exists ::env(OWN_LANE_DB)] ? $::env(OWN_LANE_DB) : "build/lane/final.odb"}]
 set out [expr {[info exists ::env(OWN_BUILD)] ? $::env(OWN_BUILD) : "build/own/scan"}]
+set lane_name [expr {[info exists ::env(OWN_LANE_NAME)] ? $::env(OWN_LANE_NAME) : "uruk_lane"}]
 file mkdir $out
 
 foreach path [list $chip_path $lane_path] {
@@ -48,7 +49,7 @@ proc scan_loads {net inverted} {
     set pin [[$iterm getMTerm] getName]
     if {$pin eq "SCD"} {
       lappend found [list flop $inst $inverted]
-    } elseif {$master eq "uruk_lane" && $pin eq "scan_in"} {
+    } elseif {$master eq $::lane_name && $pin eq "scan_in"} {
       lappend found [list lane $inst $inverted]
     } elseif {[string match sg13g2_IOPadOut* $master] && [scan_out_pad $inst]} {
       lappend found [list pad $inst $inverted]
@@ -207,7 +208,7 @@ close $summary
 set unchained {}
 set lane_instances {}
 foreach inst [$chip getInsts] {
-  if {[[$inst getMaster] getName] eq "uruk_lane"} {
+  if {[[$inst getMaster] getName] eq $lane_name} {
     lappend lane_instances [string map {\\ {}} [$inst getName]]
   } elseif {[$inst findITerm SCD] ne "NULL" && ![dict exists $chained [$inst getName]]} {
     lappend unchained [$inst getName]
@@ -215,6 +216,9 @@ foreach inst [$chip getInsts] {
 }
 if {[llength $unchained]} {
   lappend faults "[llength $unchained] chip flops on no chain, first [lindex $unchained 0]"
+}
+if {[info exists ::env(OWN_LANE_COUNT)] && [llength $lane_instances] != $::env(OWN_LANE_COUNT)} {
+  lappend faults "[llength $lane_instances] $lane_name instances, not $::env(OWN_LANE_COUNT)"
 }
 if {[llength $lane_flops] != $lane_scan_flops} {
   lappend faults "lane segment holds [llength $lane_flops] of the lane's $lane_scan_flops scan flops"

@@ -6,6 +6,8 @@ cd "$(dirname "$0")/../.."
 chip_db=${OWN_CHIP_DB:-build/chip/placed.odb}
 lane_db=${OWN_LANE_DB:-build/lane/final.odb}
 build=${OWN_BUILD:-build/own/scan}
+top=${OWN_CHIP_NAME:-uruk_chip}
+threads=${OWN_THREADS:-4}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p $build
 
@@ -37,11 +39,11 @@ if grep -q "^module sg13g2_slgcp_1(" $build/cells.v; then
   fail "the Liberty now models sg13g2_slgcp_1; drop the stand-in"
 fi
 
-# Build and run on 4 threads
+# Build on $threads threads and run
 srams="$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-timeout 2400 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-  -Wno-MULTIDRIVEN -DFUNCTIONAL --x-initial unique --x-assign unique --output-split 20000 \
+timeout 2400 verilator --binary --timing -j $threads --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  -Wno-MULTIDRIVEN -DFUNCTIONAL -DSCAN_TOP=$top --x-initial unique --x-assign unique --output-split 20000 \
   --Mdir $build/obj --top-module scan_shift_tb -o scan_shift \
   scripts/own/scan_shift_tb.sv $build/uruk_chip.v $build/uruk_lane.v $build/cells.v \
   tb/unit/models/sg13g2_slgcp_1.v $srams > $build/verilator.log 2>&1 \

@@ -1,6 +1,10 @@
 // Scan shift of the chip netlist through both chains, test_mode and scan_en high
 `timescale 1ns/1ps
 
+`ifndef SCAN_TOP
+`define SCAN_TOP uruk_chip
+`endif
+
 module scan_shift_tb;
 
   localparam real PERIOD = 40.0;
@@ -20,7 +24,7 @@ module scan_shift_tb;
 
   // Functional inputs stay quiet; the test clock muxes put smp_clk and
   // spi_sclk on clk.
-  uruk_chip dut (
+  `SCAN_TOP dut (
     .clk (clk),
     .rst_n (rst_n),
     .smp_clk (1'b0),
