@@ -30,15 +30,12 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental -congestion_report_file build/x4/lane/reports/congestion_repair.rpt
 
-# Antennas
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-check_placement -verbose
-check_antennas -report_file build/x4/lane/reports/global_route_antennas.log
-
-estimate_parasitics -global_routing
-report_stage lane global_route
-write_db build/x4/lane/global_route.odb
+# The serial rebuffer chains of this repair go in a session of its own
+# (flow/x4/lane/global_route_final.tcl): in this one the global router still
+# follows every net, and remove_buffers crashed it inside an incremental
+# route (signal 11 in removeNet) and broke it after one (GRT-0703).
+report_stage lane route_repair
+write_db build/x4/lane/route_repair.odb
