@@ -809,7 +809,10 @@ the four-way sum, should placed timing need it.
 The decision feedback latency counts from the registered filter output to
 the feedback register. It stays at most 6 cycles and is built as 4, as at
 release 1.3: derotation 2, slicer and soft symbol 1, feedback register 1.
-The four-way sum lies inside the derotation's first stage.
+The four-way sum lies inside the derotation's first stage: two levels of
+bitwise 3:2 compressors take the four partials to two rows, and the rounding
+adds those as it added the two partials of release 1.3, with one carry
+chain in the path.
 
 Both are asserted in the derivative's unit testbenches.
 
