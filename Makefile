@@ -207,6 +207,7 @@ include flow/eco2/eco2.mk
 include flow/eco3/eco3.mk
 include flow/x4/x4.mk
 include flow/x4/lane.mk
+include flow/x4/chip.mk
 include flow/x4/own.mk
 
 # ---------------------------------------------------------------------------

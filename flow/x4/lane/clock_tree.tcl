@@ -131,5 +131,5 @@ check_placement -verbose
 estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_latency -scenes slow
-report_stage lane clock_tree
+report_stage x4/lane clock_tree
 write_db build/x4/lane/clock_tree.odb

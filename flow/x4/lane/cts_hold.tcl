@@ -31,5 +31,5 @@ require_constrained
 # The stage's setup figure is the flow mode's, with scan_en timed at the
 # functional period. The functional mode's is in the global route's row.
 estimate_parasitics -placement
-report_stage lane cts
+report_stage x4/lane cts
 write_db build/x4/lane/cts.odb

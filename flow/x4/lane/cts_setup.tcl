@@ -35,5 +35,5 @@ check_placement -verbose
 require_constrained
 
 estimate_parasitics -placement
-report_stage lane cts_setup
+report_stage x4/lane cts_setup
 write_db build/x4/lane/cts_setup.odb

@@ -50,5 +50,5 @@ require_legal_macros
 require_constrained
 
 estimate_parasitics -placement
-report_stage lane placed
+report_stage x4/lane placed
 write_db build/x4/lane/placed.odb

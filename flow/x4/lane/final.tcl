@@ -23,7 +23,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
 write_spef build/x4/lane/final/uruk_lane_x4.spef
 read_corner_spef build/x4/lane/final/uruk_lane_x4.spef {slow fast}
-report_stage lane final
+report_stage x4/lane final
 
 # The stage row counts the fill cells too.
 set cells 0

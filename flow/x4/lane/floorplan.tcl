@@ -91,5 +91,5 @@ foreach inst [$block getInsts] {
 # beside the cells that they drive.
 place_lane_ports
 
-report_stage lane floorplan
+report_stage x4/lane floorplan
 write_db build/x4/lane/floorplan.odb

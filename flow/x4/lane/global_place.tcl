@@ -70,5 +70,5 @@ odb::dbNet_destroy $tied
 puts "Scan chain: [llength $flops] flops from scan_in to scan_out"
 require_constrained
 
-report_stage lane global_place
+report_stage x4/lane global_place
 write_db build/x4/lane/global_place.odb

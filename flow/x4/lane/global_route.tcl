@@ -37,5 +37,5 @@ global_route -end_incremental -congestion_report_file build/x4/lane/reports/cong
 # (flow/x4/lane/global_route_final.tcl): in this one the global router still
 # follows every net, and remove_buffers crashed it inside an incremental
 # route (signal 11 in removeNet) and broke it after one (GRT-0703).
-report_stage lane route_repair
+report_stage x4/lane route_repair
 write_db build/x4/lane/route_repair.odb

@@ -36,5 +36,5 @@ check_placement -verbose
 check_antennas -report_file build/x4/lane/reports/global_route_antennas.log
 
 estimate_parasitics -global_routing
-report_stage lane global_route
+report_stage x4/lane global_route
 write_db build/x4/lane/global_route.odb

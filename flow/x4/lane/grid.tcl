@@ -51,5 +51,5 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-report_stage lane grid
+report_stage x4/lane grid
 write_db build/x4/lane/grid.odb

@@ -30,5 +30,5 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 remove_rebuffer_chains
 
-report_stage lane resize
+report_stage x4/lane resize
 write_db build/x4/lane/resize.odb

@@ -43,5 +43,5 @@ if {[llength $unswapped]} {
   error "flops without a scan twin: [lrange $unswapped 0 9]"
 }
 
-report_stage lane scan
+report_stage x4/lane scan
 write_db build/x4/lane/scan.odb
