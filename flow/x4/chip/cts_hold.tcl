@@ -34,7 +34,9 @@ estimate_parasitics -placement
 # corner.
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -max_buffer_percent 30
 
-detailed_placement
+# Scan shift's first run left one hold buffer (hold19999) with no free site
+# within the legalizer's default reach (DPL-0036), so it may look further.
+detailed_placement -max_displacement {2000 400}
 check_placement -verbose
 
 # The scan mode leaves the lanes' rst_n unconstrained, which sign-off's own
