@@ -892,3 +892,24 @@ them. The 3% static drop is shared as 1% inside a lane and 2% at the top.
 Scan is full on the two chains of the 2-lane chip. Each lane has one chain
 segment and lane k is on chain k mod 2, so each chain holds two lanes and
 about half the chip.
+
+RTL freeze
+----------
+
+The derivative's RTL is frozen with ``x4/rtl.patch`` as it stands at this
+section's commit (unchanged since the regressor's registered rotation sum,
+commit 445d1f0), after the first full pass at both levels (run record
+"Derivative x4"). The outline that the die-area goal takes is the one built
+from the measured areas:
+
+================================ ==========================================
+die                              2,988.00 um square, 8,928,144 um2
+core                             2,268.00 um square (4,725 sites by 600
+                                 rows), 5,143,824 um2
+flat utilization, placed         52.4%
+flat utilization, routed         54.0% (first full pass; 53% is the target)
+lane                             850.00 x 793.80 um
+================================ ==========================================
+
+Later changes to the derivative's RTL need a reason from a report, a review
+or a failing test, named in the commit that makes them.

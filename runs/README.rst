@@ -62,6 +62,14 @@ lane, ECO 2 release 1.3 run  GDS, SIGNOFF PASS       9c06448      +0.267   0    
 chip, ECO 2 release 1.3 run  GDS, SIGNOFF OPEN       9c06448      +0.117   0       +0.047 fast   0        0      632,456 release_1_3.rst
 lane, ECO 3 release 1.3 run  GDS, SIGNOFF PASS       9c06448      +0.333   0       +0.027 fast   0        0      339,509 release_1_3.rst
 chip, ECO 3 release 1.3 run  GDS, SIGNOFF OPEN       9c06448      +0.024   0       +0.022 fast   0        0      631,555 release_1_3.rst
+x4 lane, first synthesis     synthesis               69b7847      \-       \-      \-            \-       \-     234,145 x4.rst
+x4 lane, first route         GDS, final stage        69b7847      -0.076   -0.076  -0.001 fast   0        \-     288,441 x4.rst
+x4 lane, chains out          GDS, SIGNOFF PASS       9218fb8      +0.102   0       +0.089 fast   0        0      288,484 x4.rst
+x4 chip, first synthesis     synthesis               f765a3a      \-       \-      \-            \-       \-     524,389 x4.rst
+x4 chip, first placement     detailed placement      f765a3a      -1.261   -15.83  -0.191 fast   \-       \-     \-      x4.rst
+x4 chip, phase loop fixed    detailed placement      97fcc64      -0.811   -15.94  -0.197 fast   \-       \-     \-      x4.rst
+x4 chip, regressor fixed     detailed placement      445d1f0      +0.059   0       -0.190 fast   0        \-     \-      x4.rst
+x4 chip, first full pass     GDS, whole sign-off     4dfdeed      -1.337   -30.51  +0.045 fast   0        @@DRC  669,911 x4.rst
 ============================ ======================= ============ ======== ======= ============= ======== ====== ======= ============================
 
 ``dens.``: only the kit's density rules failed, before the GDS had fill.

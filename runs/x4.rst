@@ -1,0 +1,259 @@
+Derivative x4: four lanes
+=========================
+
+The derivative ``uruk_chip_x4`` is release 1.3's receiver with four RLS
+lanes (specification, Derivative x4). This record follows it from its RTL to
+its first full pass at both levels and its RTL freeze. Figures name the run
+that made them; commits are those of this project's history.
+
+Sources and function
+--------------------
+
+The RTL is release 1.3's (``make eco3-rtl``) with the lane and top renamed
+and one patch, ``x4/rtl.patch`` (``make x4-rtl`` builds ``build/x4/rtl``).
+It changes 249 lines in seven files: the lane's word and row counters and
+row files (256 words, 8 rows, the 256x64 bank), ``seq_row_base`` = 8k, the
+reciprocal's and phase loop's four input registers and four-way sums, the
+restart OR of four flags, the regressor's broadcast lengths and its u file
+in four quarters, the tap readback over four lanes, and the sequencer's
+post-update hold (loaded with 520 for 1,046).
+
+The model test ``tests/model/test_lanes.py`` runs every locked case (nine in
+``tests/cases``, nine in ``eco/cases``, five in ``eco/eco2/cases``) at
+``lanes`` = 4 and 2 and finds every output and every trace quantity outside
+the partials equal, P included after every symbol; the five range cases
+restart as at two lanes. The largest partial at four lanes is 2^28 (x^H u in
+``r25_t8``), below the 2^30 that the sums rely on. It takes 28 s and fails
+on a wrong row split, a changed tap and an injected partial.
+
+The first run of the release 1.3 bench with only the top renamed (Verilator,
+commit f765a3a) decoded every case bit for bit at 798 cycles per symbol and
+pass on the workload; its only errors were the 2-lane cycle bounds and
+ECO 3's readback points, which ``x4/tb.patch`` then derived from ``LANES``
+(record ``x4/tb.rst``). A first run of that patch failed three of ECO 2's
+restart-reset runs on the overhead allowance of their reset window, which
+the locked list of lane-scaled constants had left out (design review, X9);
+with it derived too, the runs pass.
+
+First synthesis
+---------------
+
+=============== =========================== ========================= ==========================
+level           without ABC buffers         ORFS synthesis report     plan's estimate
+=============== =========================== ========================= ==========================
+uruk_lane_x4    17,486 cells (1,758 ties),  17,034 cells,             19,000 to 21,000
+                234,145 um2                 326,546 um2 with the bank (2-lane lane: 19,701 at
+                                                                      1.0, 18,762 at ECO 3)
+uruk_chip_x4    36,613 cells, 524,389 um2                             about 40,000
+=============== =========================== ========================= ==========================
+
+The lane is smaller than the 2-lane lane by its halved u and w files and
+counters. Both levels lie well under their ``cells`` ceilings (42,000 and
+81,000 as the check allows).
+
+Lane
+----
+
+The lane's outline follows the 2-lane lane's rule (bank on the north edge,
+logic band at 55% after 25% growth): 850.00 x 793.80 um, 204 rows. Its ports
+are on the west edge, with ``clk`` at the south end of that edge (15.9 um
+from the corner), so that each placed lane has its clock pin next to the
+chip's horizontal arm.
+
+Runs of ``make x4-lane-final`` (stage logs ``build/x4/lane/logs``):
+
+- Placed timing at the slow corner with scan flops, clock gates, OCV and
+  uncertainty: setup +0.083 ns in function, +13.3 ns in scan shift.
+- The first route overflowed one gcell of the CMAC's partial-product rows by
+  4 tracks in the incremental route after repair, at a placement density of
+  0.60. At 0.55 it routed with no overflow.
+- That routed lane missed setup by 0.076 ns (``round_bias[10]`` to
+  ``scaler_a1[10]``), through 37 ``buf_1`` in series, 4 ns, which
+  ``repair_timing`` had strung on one net at global route. The global-route
+  stage now ends after its repair, and a second stage takes out every run of
+  three or more serial rebuffer cells (6 chains, 105 cells) in a session of
+  its own (inside the repair's session ``remove_buffers`` crashed the global
+  router, and after it broke it), routes again and repairs by sizing only.
+  Setup came to +0.093 ns, with hold at the fast corner 0.006 ns short on
+  the bank's write data; a hold margin of 0.1 ns on global-route parasitics
+  (0.05 before) closed it.
+- Final (commit of this record's lane stages): setup +0.102 ns, hold +0.300
+  ns (slow) and +0.089 ns (fast), 19,680 cells before fill, utilization
+  59.7% of the lane's core, no routing violation, no antenna violation.
+
+=============== ====== =====================
+lane stage      time   result
+=============== ====== =====================
+synthesis       13 s
+floorplan       1.4 s
+scan            1.1 s
+grid            1.6 s
+global place    32 s
+resize          7.4 s
+detail place    5.7 s  setup +0.063 ns
+clock tree      28 s   insertion 1.23 to 1.61 ns
+setup repair    14 s   setup +0.155 ns
+hold repair     6.8 s  hold +0.050 ns (fast)
+route repair    108 s  setup -0.105 ns (global-route parasitics)
+global route    75 s   setup -0.078 ns (global-route parasitics)
+detail route    211 s  0 violations
+final           12 s   setup +0.102 ns, hold +0.089 ns
+stream, views   16 s
+=============== ====== =====================
+
+Placed timing and RTL changes
+-----------------------------
+
+Placed timing of the chip at the slow corner in function, with ideal
+clocks, scan flops, clock gates, OCV and uncertainty (``make
+x4-chip-timing``, report ``build/x4/chip/reports/placed_func.txt``), found
+two long paths in the RTL, each fixed in ``x4/rtl.patch`` while changes were
+cheap:
+
+- ``u_phase_loop.partial_im`` to ``operand_a_im``: -1.261 ns. The four-way
+  sum had been written as two pair adders ahead of the rounding adder, two
+  carry chains in series. Two levels of bitwise 3:2 compressors now take the
+  four partials to two rows that the rounding adds, as it added two partials
+  at release 1.3.
+- ``u_regressor.product`` to ``x_file`` and ``rotated_re``: -0.811 ns, the
+  only failing endpoints left (22). The counter-rotation's sum is registered
+  ahead of its rounding and saturation, so an x entry reaches the x file one
+  cycle later, long before the next u pass.
+
+After each change the bench's twelve runs and the unit benches passed on the
+RTL, at 798 cycles per symbol and pass. The lane met placed timing as first
+built (+0.083 ns).
+
+Floorplan
+---------
+
+``flow/x4/chip/floorplan.tcl`` sizes the outline from the measured areas at
+53% core utilization counted flat: 639,307 um2 of chip cells (measured after
+detailed placement in a first run on an outline from an estimate of 620,000
+um2), four lanes of 284,208 um2 (the x4 lane's cells after its clock tree,
+read from its database), and 949,907 um2 of SRAM in ten macros, 2,726,046
+um2 in all. Rounded to the site and row grid the core is 4,725 sites by 600
+rows, 2,268.00 um square, and the die, with 360 um a side as for the 2-lane
+chip, 2,988.00 um square. The 16 pads of an edge stand at a 147 um pitch in
+the 2-lane chip's order.
+
+- Lanes at the corners: lane 0 northwest (MY), lane 1 northeast (R0), lane
+  2 southwest (R180), lane 3 southeast (MX), banks on the outer north and
+  south edges, port edges facing the central cross, clock pins at the inner
+  ends next to the horizontal arm. Lanes 0 and 2 keep 45 um to the west
+  edge and lanes 2 and 3 45 um to the south edge for the clock trunk and the
+  south sample pads.
+- The vertical arm is 507.92 um wide and the horizontal arm 619.92 um high;
+  the cross holds no macro.
+- The sample pair is stacked about an 80 um pin channel in the west arm,
+  the forward-metric pair about an 80 um channel against the east edge with
+  the LLR pair above it, pins south over a 60 um channel, and the decoder
+  west of the LLR pair (design review, X5).
+- Soft blockages cover the SRAM pin channels, the gaps between the stacks
+  and the lanes, and the strips beside the metric pair and above the LLR
+  pair: a first trial without them put decoder logic on both sides of the
+  metric pair and overflowed the global route 2,081 times, 1,938 of them
+  over the macros.
+- The 400 registers that take the lanes' partial sums are held at the centre
+  of the cross during global placement.
+- Global-route adjustments of 0.3 on Metal2 and Metal3 and 0.1 above: with
+  the 2-lane chip's 0.65, 0.5 and 0.15 the same placement overflowed 4,812
+  times after three rounds, at 0.45, 0.4 and 0.15 five overflows were left
+  after 30 rounds, and at 0.3 and 0.1 the trial global route on the placed
+  database ended with no overflow in 10 rounds (Metal2 20.1%, Metal3 20.4%,
+  Metal4 14.4%, Metal5 5.1% used).
+- The floorplan check (``make x4-chip-check``, ``flow/x4/chip/check_floorplan.tcl``)
+  passes its seven checks; it failed on a scratch database with lane 0
+  turned and lane 3 moved.
+
+Partition port budgets. The lane keeps the 2-lane lane's budgets, 60% of the
+period to the top on every registered lane port. On the placed chip the
+farthest chip-side driver or load of a lane port lies 2.1 mm away
+(``seq_update`` to lane 3; ``test_mode``, a static pin, 2.9 mm), the median
+0.32 mm and 90% within 1.17 mm. With about 0.35 ns/mm of buffered wire and
+0.6 ns of clock-to-output and fan-out, the top needs about 1.9 ns of its 5.2
+ns there, and the lane's 3.2 ns after uncertainty hold its port buffer and
+register, so the budget stands as derived.
+
+Verification
+------------
+
+=============================== ============================================== =========
+check                           result                                          time
+=============================== ============================================== =========
+model test, lanes 4 against 2   23 locked cases equal in every output, P and    28 s
+(``tests/model/test_lanes.py``) trace; partials below 2^30
+unit benches (``x4/unit``)      15 benches pass, 27 fault runs fail as they     100 s
+                                must; seq_update to seq_start 522 cycles, first
+                                read one cycle after the last write; gain
+                                latency 11, decision feedback 4; 797.68 cycles
+                                per symbol and pass on w24 in the harness
+chip bench and coverage         ``signoff run signoff/uruk_chip_x4.toml --only  183 s
+                                lock,design,bench,coverage -j 3`` at 8e700ca:
+                                bench 17 of 17, coverage passes, figure
+                                ``bench_cycles_per_symbol`` = 798
+chip mutants                    ``--only mutants -j 6`` at 3e31ccc: passes      956 s
+                                (2 of 2), six survivors
+lane sign-off                   bench 12 of 12, gatesim 18 of 18, coverage,     876 s
+                                mutants pass (seven survivors), in the whole
+                                sign-off below
+=============================== ============================================== =========
+
+The four-state run of the derivative's bench passed on its RTL ("BENCH PASS:
+4001 cycles after release, no unknown control output"). In the sequencer
+unit bench, whose x build and decoder are stand-ins, a single-pass frame of
+24 symbols takes 800.8 cycles per symbol and pass, since the frame start is
+spread over one pass only; the target is set on the workload (24 symbols, 4
+passes), and on the RTL the 24-symbol single-pass frame ``full_scale`` takes
+19,187 busy cycles, 799.5 a symbol.
+
+Chip layout, first full pass
+----------------------------
+
+``make x4-chip-final`` from synthesis on the routed lane's views (chip
+stages on 4 threads, detailed route and ECO rounds on 8; logs in
+``build/x4/chip/logs``). Placed timing on the routed lane's views, slow
+corner, ideal clocks: setup -0.038 ns in function (within 5% of the period),
++0.855 ns in scan shift.
+
+=============== ====== ===========================================================
+chip stage      time   result
+=============== ====== ===========================================================
+synthesis       27 s   36,523 cells without ABC buffers, 522,810 um2
+floorplan       4 s
+scan, grid      8 s    chains 5,876 and 5,862 flops
+global place    134 s
+resize          31 s
+detail place    36 s   setup -0.038 ns (sign-off constraints)
+clock tree      108 s  lane clock pins at 1.825 to 1.833 ns, lane sinks 3.011 to
+                       3.258 ns; insertion 3.258 ns, skew 1.124 ns on global
+                       routes; trunk 38 cells, trims 502, trees 2,074
+setup repair    51 s   setup -0.260 ns
+hold repair     43 s   hold +0.042 ns (function), +0.051 ns (scan), both fast
+global route    180 s  no overflow; setup -0.874 ns (global-route parasitics)
+detail route    1,079 s  0 violations
+ECO, function   123 s  setup -1.359 ns on extraction before, -0.672 after; SRAM
+                       trims 10 cells
+ECO, scan       701 s  scan setup +4.480 ns, hold +0.043 ns
+ECO, polish     422 s  setup -2.108 ns before, -1.337 ns after
+final           29 s   setup -1.337 ns, TNS -30.5 ns, hold +0.045 ns (fast)
+stream          463 s  GDS with seal ring and fill
+=============== ====== ===========================================================
+
+The clock tree's SRAM rounds of the 2-lane chip are left out here: the first
+run of the stage crashed in the incremental global router at the first SRAM
+trim (signal 11 in ``addDirtyNet``, on one thread as on four), so the SRAMs
+keep their early clocks (2.16 to 2.75 ns against their flops' 3.0 to 3.3 ns)
+until the routed ECO's trims, which added only one or two cells an SRAM.
+The lane pins come at 1.83 ns against the budget's 1.5 ns for pad and trunk,
+and the lane sinks at 3.26 ns against 3.5 ns.
+
+What limits setup on the routed chip: every failing endpoint (53 on the
+final database's extraction) lies in the decoder's recursion (40, worst
+-1.34 ns, ``metric[33]`` to ``g_half[1].half_least[2]``) or the phase
+loop's derotation operands (13, -0.81 ns). On the decoder path the data
+take 9.2 ns, of which two weak gates on long nets take 1.7 ns
+(``o21ai_1`` on 0.080 pF, 0.99 ns; ``nand4_1`` on 0.041 pF, 0.68 ns), and
+the launching gate's branch of the recursion's gated clock comes 0.35 ns
+after the capturing one's. Both are closure work: sizing on the routed
+database and the gated branches' balance.

@@ -6,7 +6,9 @@ decision-feedback equalizer that recursive least squares adapts every symbol,
 a second-order phase loop derotates its output, and a 16-state max-log-MAP
 decoder feeds its extrinsic information back for the next pass. The design
 has two levels: the hardened RLS lane `uruk_lane`, placed twice, and the top
-`uruk_chip` with eight SRAMs and a 64-pad ring.
+`uruk_chip` with eight SRAMs and a 64-pad ring. The derivative `uruk_chip_x4`
+places four lanes `uruk_lane_x4` (ten SRAMs) for half the cycles a symbol,
+in the same package (`runs/x4.rst`).
 
 ![routed chip, ECO 3](runs/eco3_routed.png)
 
@@ -19,14 +21,10 @@ has two levels: the hardened RLS lane `uruk_lane`, placed twice, and the top
 | 1.2 | bbf73be | ECO 2 on the 1.0 lane and the ECO 1 chip: the P restart that keeps the RLS update in range at high SNR | lane and ECO 2 lane SIGNOFF PASS; ECO 2 chip SIGNOFF FAIL on the same 'tool:' row |
 | 1.3 | 9c06448 | ECO 3 on ECO 2's lane and chip: clock gates for power, 43.46 mW on the workload against 48.88 | ECO 3 lane SIGNOFF PASS; ECO 3 chip SIGNOFF FAIL on the same 'tool:' row |
 
-Release 1.3's run (`runs/release_1_3.rst`) took two steps: every layout
-from a clean clone, then the sign-offs, `--release` runs and hand-off,
-which an OOM kill and a full disk interrupted and which were finished by
-the same commands. No release is signed off as a whole: only
-SIGNOFF PASS at every level, with every own script passing, is. Records:
-`runs/release.rst`, `runs/release_1_1.rst`, `runs/release_1_2.rst`,
-`runs/release_1_3.rst`, `runs/eco1.rst`, `runs/eco2.rst`, `runs/eco3.rst`; the README of release 1.1
-is kept whole in `runs/readme_release_1_1.md`.
+No release is signed off as a whole: only SIGNOFF PASS at every level, with
+every own script passing, is. Records: `runs/release*.rst`, `runs/eco1.rst`
+to `runs/eco3.rst`, `runs/x4.rst`; the README of release 1.1 is kept whole
+in `runs/readme_release_1_1.md`.
 
 ## Targets
 
