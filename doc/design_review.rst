@@ -723,3 +723,47 @@ figures of the runs are in the run record.
        500 at four, nine times the measured 50 to 59 cycles. It bounds an
        assumption of the bench and checks nothing in the design.
      - The three runs in the derivative's bench; ``x4/tb.rst``.
+   * - X10
+     - The four-way sum of the filter output, written as two pair adders
+       ahead of the rounding adder, put two carry chains in series: placed
+       setup -1.261 ns into the phase loop's operands.
+     - serious
+     - Two levels of 3:2 compressors into the one rounding adder
+       (``x4/rtl.patch``, phase loop).
+     - Placed timing (run record, Placed timing and RTL changes); the bench
+       and the unit benches' phase-loop checks at the partials' edges.
+   * - X11
+     - The regressor's counter-rotation (sum, rounding, saturation and the
+       x file's input in one cycle) missed placed setup by 0.811 ns in the
+       four-lane floorplan.
+     - serious
+     - The sum registered ahead of its rounding; entries reach the x file
+       one cycle later.
+     - Placed timing; the bench's twelve runs and the regressor unit bench.
+   * - X12
+     - The decoder's recursion misses setup by 1.337 ns on the routed chip,
+       with weak gates on long nets and 0.35 ns of skew between the
+       recursion's two gated clock branches; the decoder's nets also break
+       the slew and load limits.
+     - serious
+     - Open: closure work (sizing on the routed database, the gated
+       branches' balance).
+     - The chip's whole sign-off (``slack``, ``electrical``) and the flat
+       timing script.
+   * - X13
+     - The clock tree's SRAM rounds crash the incremental global router
+       (signal 11 in ``addDirtyNet``), so the SRAMs keep early clocks until
+       the routed ECO, whose trims leave six SRAMs 0.10 to 0.146 ns from
+       their flops.
+     - moderate
+     - Open: the SRAM trims in a session without the incremental router,
+       or more trim cells in the routed ECO.
+     - The flat clock script (SRAM against its flops).
+   * - X14
+     - Flat utilization comes to 54.0% on the routed chip against 53%, the
+       outline having been sized from the placed chip cells (639,307 um2)
+       before the tree, repair and the ECO rounds added about 190,000 um2.
+     - moderate
+     - Open: recover area in closure, or size the core from the routed
+       area (about 2,290 um square, a 3,010 um die).
+     - The own area script (``make x4-own-area``).

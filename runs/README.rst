@@ -69,10 +69,11 @@ x4 chip, first synthesis     synthesis               f765a3a      \-       \-   
 x4 chip, first placement     detailed placement      f765a3a      -1.261   -15.83  -0.191 fast   \-       \-     \-      x4.rst
 x4 chip, phase loop fixed    detailed placement      97fcc64      -0.811   -15.94  -0.197 fast   \-       \-     \-      x4.rst
 x4 chip, regressor fixed     detailed placement      445d1f0      +0.059   0       -0.190 fast   0        \-     \-      x4.rst
-x4 chip, first full pass     GDS, whole sign-off     4dfdeed      -1.337   -30.51  +0.045 fast   0        @@DRC  669,911 x4.rst
+x4 chip, first full pass     GDS, whole sign-off     4dfdeed      -1.337   -30.51  +0.045 fast   0        M2Fil  669,911 x4.rst
 ============================ ======================= ============ ======== ======= ============= ======== ====== ======= ============================
 
 ``dens.``: only the kit's density rules failed, before the GDS had fill.
+``M2Fil``: one Metal2 density window failed with the fill in place.
 ``opens``: three clock nets open at a pin (at 243b678 in sign-off's router
 check, with six minimum-area faults on them; at 912ccc7 in its parasitics
 check); each run was stopped before drc and lvs. Rows without a DRC figure

@@ -257,3 +257,67 @@ take 9.2 ns, of which two weak gates on long nets take 1.7 ns
 the launching gate's branch of the recursion's gated clock comes 0.35 ns
 after the capturing one's. Both are closure work: sizing on the routed
 database and the gated branches' balance.
+
+Sign-off, first full pass
+-------------------------
+
+Whole sign-offs with ``--record`` (verdict lines in ``runs/x4_lane_signoff.txt``
+and ``runs/x4_chip_signoff.txt``):
+
+- ``signoff run signoff/uruk_lane_x4.toml -j 6 --record`` on the lane of
+  9218fb8, 876 s: SIGNOFF PASS uruk_lane_x4, 28 passed; setup +0.102 ns, hold
+  +0.089 ns, 10.37 mW, 17,033 synthesized cells, coverage 100% and 100%,
+  mutants 26 of 30 and 17 of 20, gatesim 18 of 18.
+- ``signoff run signoff/uruk_chip_x4.toml -j 6 --record`` on the chip of
+  4dfdeed, 3,657 s: SIGNOFF FAIL uruk_chip_x4 (not signed off): 25 passed;
+  failed: routing, drc, slack, electrical, levels.
+
+  - routing: the 32 pad pins on TopMetal2 bond pads that every chip
+    configuration shows; its pending 'tool:' row for ``uruk_chip_x4`` was
+    added after this run started (``make x4-own-layers`` stands in and
+    passes).
+  - slack: setup -1.337 ns, 53 of 11,000 endpoints, 30.51 ns in all (see
+    the chip layout section above).
+  - electrical: slew on 4 pins (worst 3.053 ns against 2.507) and load on 23
+    (worst 353.1 fF against 300), all on the decoder's nets, in both modes.
+  - drc: one density window, M2Fil.h (Metal2 with fill under 25% in the
+    800 um window at 1,600, 2,000 um, which holds lane 1's bank and the
+    north pads).
+  - levels: the lane's report predates the two RTL changes of the chip's
+    units (``phase_loop.sv``, ``regressor.sv``), which the lane's bench reads;
+    the lane's sign-off is run again on them below.
+  - Passed, among the rest: bench 17 of 17, gatesim 24 of 24, coverage
+    99.61% and 99.01%, mutants 27 of 30 and 17 of 20, lvs, ir (0.347%, at
+    most 2%), power 56.80 mW (clock 8.83, sequential 6.24, combinational
+    0.21, macro 41.48 with each lane at its own 10.37, pad 0.05), clocks
+    (skew 0.541 ns, clock slew 112.5 ps), crossings, equiv, rtl, grid.
+
+Own checks on the first full pass (``make x4-own``, logs in
+``build/x4/own``):
+
+==================================== ==================================================
+check                                result
+==================================== ==================================================
+flat timing, both levels, both modes chip function setup -1.337 ns (FAIL); hold +0.045
+                                     ns fast; scan +4.477 / +0.037 ns; lane +0.102 /
+                                     +0.089 ns, scan +12.939 / +0.089 ns
+flat clocks, function and scan       insertion 3.474 ns (at most 3.5), skew 0.539 and
+                                     0.565 ns (at most 0.6); lane 1.604 ns, 0.251 ns
+SRAM against its flops               chip FAIL, 6 SRAMs over 0.1 ns, largest 0.146 ns;
+                                     lane 0.097 ns
+clock slew, typical                  chip FAIL: 389.4 ps at the ``smp_clk`` mux input
+                                     behind its pad and 340.4 ps at the clock pad in
+                                     scan (36 and 27 pins over 150 ps, all on the pads'
+                                     side of the tree); lane 102.1 ps
+utilization, flat                    54.0% against 53% (FAIL); 52.4% placed
+hold buffers                         chip 1.37%, lane 1.42% (at most 8%)
+static IR drop                       chip 0.347% (sign-off)
+scan shift                           chains 5,876 and 5,862 flops, both shifted in
+                                     6,390 cycles at 40 ns
+four-state                           pass, 4,001 cycles after release
+layers                               both levels, highest layer Metal5
+TopMetal2 spacing                    184 TopMetal2 lines, none closer than 5 um
+fill's bound                         setup -0.014 ns, hold 0.000 ns with the fill tied
+                                     to ground; the check fails on the GDS before fill
+workload, final netlists and RTL     798 cycles per symbol and pass on both
+==================================== ==================================================

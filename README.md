@@ -32,27 +32,28 @@ in `runs/readme_release_1_1.md`.
 development build (commit a321a5e), whose sign-off figures the release 1.2
 run repeated, ECO 3 from its development build: lane at b762ce8, chip at
 8ef08c7, whose layouts and sign-off figures the release 1.3 run repeated.
+x4 from its first full pass (lane 9218fb8, chip 4dfdeed; `runs/x4.rst`).
 
-| target | limit | 1.0 | ECO 1 | ECO 2 | ECO 3 |
-|---|---|---|---|---|---|
-| cycles per symbol and pass, workload | at most 1,600 | 1,580 | 1,580 (T = 8), 1,579 (T = 16) | as ECO 1 | 1,580 (T = 8), 1,579 (T = 16), RTL and netlists |
-| gain and decision feedback latency | 12 and 6 cycles | 11 and 4 | 11 and 4 | 11 and 4 | 11 and 4 (latency unit bench) |
-| bench, RTL and netlists, bit-exact | every run | 12 of 12; gatesim 24 of 24 | as 1.0 | chip 17 of 17, lane 12 of 12; gatesim 18/18, 24/24 | chip 17 of 17, gatesim 24 of 24; lane 12 of 12, 18 of 18 |
-| coverage, lines and branches | 90% | 99.59%, 98.95% | 99.59%, 98.97% | 99.59%, 98.98% | chip 99.61%, 99.02%; lane 100%, 100% |
-| mutants, all and control | 26 of 30, 14 of 20 | 28, 16 | 28, 16 | 27, 17 | chip 27, 18 (five survivors, equivalent at the pins); lane 86.7%, 85% |
-| sign-off | SIGNOFF PASS | lane PASS; chip OPEN ('tool:' row) | chip OPEN | lane PASS (30); chip OPEN (30) | lane PASS (30); chip OPEN (29, the 'tool:' row), `--release` FAIL on it alone |
-| workload power, check, typical, function | ECO 3: chip at most 43.99 mW | chip 48.93 mW, lane 14.157 | chip 48.96 | chip 48.88, lane 14.175 | chip 43.46 (-11.1%), lane 13.782; idle 23.64 (30.55), cfo run 47.65 (52.78) |
-| power with SRAM accesses counted | reported | chip 53.64 mW | - | chip 53.59, lane 16.48 | chip 48.17, lane 16.09 |
-| setup (slow), hold (fast), chip | 0 or more | +0.116, +0.043 ns | +0.117, +0.047 | +0.117, +0.047 | +0.024, +0.022 |
-| setup, hold, lane | 0 or more | +0.258, +0.045 ns | as 1.0 | +0.267, +0.050 | +0.333, +0.027 |
-| clock insertion and skew, flat | 3.5 ns, 0.6 ns | 3.043, 0.535 | 3.053, 0.542 | 3.053, 0.542 both modes | 3.067, 0.553 both modes; slew 134.7 ps |
-| SRAM clock against its flops | 0.1 ns | 0.074 | 0.072 | 0.072 | 0.081 |
-| core utilization, flat | 53% | 52.97% | 52.997% | 52.999% | 52.989% |
-| static IR drop, chip and lane | 2% and 1% | 0.22%, 0.022% | 0.22% | 0.22%, 0.022% | 0.20%, 0.022% |
-| scan shift, both chains | pattern out | 5,113 cycles | 5,115 | 5,119 | 5,119 |
-| ECO cells added, removed, resized | tens to hundreds | - | 249, 132, 0 | lane 27, 2, 182; chip 26, 0, 32 | chip 1,821, 2,567, 124; lane 287, 377, 69 |
-| `LAMBDA` 2 to 16, `P_INIT` 0 and 2, 30 and 40 dB | 20 of 20 frames | missed at 111 of 128 | as 1.0 | missed at 1 of 128 | as ECO 2 (function unchanged) |
-| CI | about 20 minutes | 629 s | 948 s | 1,234 s at the last landing | 652 s at the landing of 9c06448 |
+| target | limit | 1.0 | ECO 1 | ECO 2 | ECO 3 | x4 |
+|---|---|---|---|---|---|---|
+| cycles per symbol and pass, workload | at most 1,600 | 1,580 | 1,580 (T = 8), 1,579 (T = 16) | as ECO 1 | 1,580 (T = 8), 1,579 (T = 16), RTL and netlists | 798 (limit 800), RTL and netlists |
+| gain and decision feedback latency | 12 and 6 cycles | 11 and 4 | 11 and 4 | 11 and 4 | 11 and 4 (latency unit bench) | 11 and 4 |
+| bench, RTL and netlists, bit-exact | every run | 12 of 12; gatesim 24 of 24 | as 1.0 | chip 17 of 17, lane 12 of 12; gatesim 18/18, 24/24 | chip 17 of 17, gatesim 24 of 24; lane 12 of 12, 18 of 18 | chip 17 of 17, gatesim 24 of 24; lane 12 of 12, 18 of 18 |
+| coverage, lines and branches | 90% | 99.59%, 98.95% | 99.59%, 98.97% | 99.59%, 98.98% | chip 99.61%, 99.02%; lane 100%, 100% | chip 99.61%, 99.01%; lane 100%, 100% |
+| mutants, all and control | 26 of 30, 14 of 20 | 28, 16 | 28, 16 | 27, 17 | chip 27, 18 (five survivors, equivalent at the pins); lane 86.7%, 85% | chip 27, 17 (six survivors); lane 26, 17 (seven) |
+| sign-off | SIGNOFF PASS | lane PASS; chip OPEN ('tool:' row) | chip OPEN | lane PASS (30); chip OPEN (30) | lane PASS (30); chip OPEN (29, the 'tool:' row), `--release` FAIL on it alone | lane PASS (28); chip FAIL (25 passed; failed: routing, the 'tool:' row, drc, slack, electrical, levels) |
+| workload power, check, typical, function | ECO 3: chip at most 43.99 mW | chip 48.93 mW, lane 14.157 | chip 48.96 | chip 48.88, lane 14.175 | chip 43.46 (-11.1%), lane 13.782; idle 23.64 (30.55), cfo run 47.65 (52.78) | chip 56.80, lane 10.37 |
+| power with SRAM accesses counted | reported | chip 53.64 mW | - | chip 53.59, lane 16.48 | chip 48.17, lane 16.09 | not measured |
+| setup (slow), hold (fast), chip | 0 or more | +0.116, +0.043 ns | +0.117, +0.047 | +0.117, +0.047 | +0.024, +0.022 | -1.337, +0.045 |
+| setup, hold, lane | 0 or more | +0.258, +0.045 ns | as 1.0 | +0.267, +0.050 | +0.333, +0.027 | +0.102, +0.089 |
+| clock insertion and skew, flat | 3.5 ns, 0.6 ns | 3.043, 0.535 | 3.053, 0.542 | 3.053, 0.542 both modes | 3.067, 0.553 both modes; slew 134.7 ps | 3.474, 0.539 and 0.565 |
+| SRAM clock against its flops | 0.1 ns | 0.074 | 0.072 | 0.072 | 0.081 | 0.146 (6 over) |
+| core utilization, flat | 53% | 52.97% | 52.997% | 52.999% | 52.989% | 54.0% (missed) |
+| static IR drop, chip and lane | 2% and 1% | 0.22%, 0.022% | 0.22% | 0.22%, 0.022% | 0.20%, 0.022% | @@IR |
+| scan shift, both chains | pattern out | 5,113 cycles | 5,115 | 5,119 | 5,119 | 6,390 cycles |
+| ECO cells added, removed, resized | tens to hundreds | - | 249, 132, 0 | lane 27, 2, 182; chip 26, 0, 32 | chip 1,821, 2,567, 124; lane 287, 377, 69 | - |
+| `LAMBDA` 2 to 16, `P_INIT` 0 and 2, 30 and 40 dB | 20 of 20 frames | missed at 111 of 128 | as 1.0 | missed at 1 of 128 | as ECO 2 (function unchanged) | as ECO 2 (same function) |
+| CI | about 20 minutes | 629 s | 948 s | 1,234 s at the last landing | 652 s at the landing of 9c06448 | @@CI |
 
 ## Status
 
@@ -60,19 +61,21 @@ Figures: ECO 3 from its development build (lane b762ce8, chip 8ef08c7),
 repeated by the release 1.3 run at 9c06448; `runs/eco3.rst` says what ran.
 
 Closed:
-- Releases 1.0 to 1.3, as recorded, with hand-off views of each (`make handoff`).
-- ECO 3 (power recovery): breakdown, plan and review; its RTL patch (1,032 chip and 148 lane register bits behind 53 and 9 gates), proved register by register equal to release 1.2's RTL; four bench tests added; lane SIGNOFF PASS; chip 43.46 mW on the workload against the 43.99 mW target, every own check passing.
+- Releases 1.0 to 1.3, as recorded, with hand-off views of each (`make handoff`); ECO 3 at 43.46 mW against 43.99.
+- Derivative x4 to RTL freeze and a first full pass: specification, model test, RTL and bench patches, unit benches, 798 cycles per symbol and pass, lane SIGNOFF PASS.
+
+Open, derivative x4 (first pass, `runs/x4.rst`):
+- Chip setup -1.337 ns (decoder recursion, phase loop), slew and load on the decoder's nets, flat utilization 54.0% against 53%, SRAM clocks up to 0.146 ns from their flops, clock slew over 150 ps on the pads' side of the tree (own check), one Metal2 density window; the lane's sign-off predated two RTL changes of chip units (`levels`).
+- Mutant survivors: lane seven, chip six, answered in `doc/verification.rst` as far as done there.
 
 Open:
-- `routing:top_layer`, a pending 'tool:' row on every chip configuration: the command counts the 32 pad pins on TopMetal2 bond pads as nets above Metal5 (the same 32 items in every run of release 1.3's, under signoff 1.6d); `make own-layers` (and `eco3-own-layers`) stands in.
+- `routing:top_layer`, a pending 'tool:' row on every chip configuration, x4 too: the command counts the 32 pad pins on TopMetal2 bond pads as nets above Metal5 (the same 32 items in every run of release 1.3's, under signoff 1.6d); `make own-layers` (and `eco3-own-layers`) stands in.
 - `LAMBDA` 16 with `P_INIT` 2 loses 1 of 20 frames at some points from 21 dB up; the operating range tells the host not to use it above 20 dB.
 
 Known weaknesses:
 - The chip bench's runs take 110 s of RTL simulation in ECO 2's sign-off (138 s in ECO 3's, 145 s in its release run), over the 40 s that sign-off's help gives; the bench is locked.
-- Downsized start cells are no change that `[frozen]` can name; the goal `cells_resized` counts them.
 - The fill's effect on timing is a bound with the fill grounded (`make own-fill-timing`); the stricter antenna deck is an own script outside sign-off.
 - `rtl` compares functional mode only; test mode rests on the bench's `test_mode` runs, the scan shift and scan-mode timing.
-- About 76,600 cells after synthesis against the planned 32,000, which set the die at 2,754 um.
 
 ## Tools
 
@@ -86,14 +89,14 @@ with NumPy and the IHP SG13G2 kit (`$PDK_ROOT`).
 
     bash .ci/run
 
-It installs what it uses, makes ECO 3's patched copies of the RTL and the
-bench, and runs its steps in four groups side by side: the model tests, the
-unit benches and `signoff run --only lock,design,bench` (with coverage on
-the chip) of release 1.0; ECO 3's RTL proof against release 1.2, its unit
-benches, lane bench and chip bench with coverage; ECO 3's mutants; and the
-lane and chip to placement with `signoff run --early` and the floorplan
-check. The 1.0 chip's mutants run in its whole sign-off (`make signoff`).
-Logs are in `build/ci`.
+It installs what it uses, makes the patched copies of ECO 3 and the
+derivative, and runs its steps in six groups side by side: the model tests,
+unit benches and `signoff run --only lock,design,bench` (coverage on the
+chip) of release 1.0; ECO 3's RTL proof, unit benches and benches; the
+derivative's unit benches and benches; the derivative's chip mutants; and
+the lane and chip of 1.0 and of the derivative to placement with `--early`
+and the floorplan check. The 1.0 and ECO 3 chips' mutants run in their
+whole sign-offs (`make signoff`). Logs are in `build/ci`.
 
 ## Build
 
@@ -103,6 +106,7 @@ Logs are in `build/ci`.
     make eco2 eco2-signoff          # ECO 2 on the 1.0 lane and the ECO 1 chip
     make eco3 eco3-signoff          # ECO 3 on ECO 2's lane and chip
     make handoff                    # hand-off views of 1.0, ECO 1, ECO 2 and ECO 3 and their checks
+    make x4 x4-signoff              # the derivative to GDS, both sign-offs recorded, its own checks
     make eco1-proofs                # proofs of ECO 1's mutant survivors
     make own-bad                    # each own check on a bad input
     python3 -m model sweep          # the operating-range sweep (about 30 minutes on 6 processes)
