@@ -283,9 +283,12 @@ and ``runs/x4_chip_signoff.txt``):
   - drc: one density window, M2Fil.h (Metal2 with fill under 25% in the
     800 um window at 1,600, 2,000 um, which holds lane 1's bank and the
     north pads).
-  - levels: the lane's report predates the two RTL changes of the chip's
-    units (``phase_loop.sv``, ``regressor.sv``), which the lane's bench reads;
-    the lane's sign-off is run again on them below.
+  - levels: the lane's report predated the two RTL changes of the chip's
+    units (``phase_loop.sv``, ``regressor.sv``), which the lane's bench reads.
+    The lane's whole sign-off was run again on them (``--record``, 874 s,
+    the same lane layout): SIGNOFF PASS uruk_lane_x4, 28 passed, IR drop
+    0.018%; ``signoff run signoff/uruk_chip_x4.toml --only levels`` then
+    passed (1 of 1).
   - Passed, among the rest: bench 17 of 17, gatesim 24 of 24, coverage
     99.61% and 99.01%, mutants 27 of 30 and 17 of 20, lvs, ir (0.347%, at
     most 2%), power 56.80 mW (clock 8.83, sequential 6.24, combinational

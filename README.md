@@ -49,7 +49,7 @@ x4 from its first full pass (lane 9218fb8, chip 4dfdeed; `runs/x4.rst`).
 | clock insertion and skew, flat | 3.5 ns, 0.6 ns | 3.043, 0.535 | 3.053, 0.542 | 3.053, 0.542 both modes | 3.067, 0.553 both modes; slew 134.7 ps | 3.474, 0.539 and 0.565 |
 | SRAM clock against its flops | 0.1 ns | 0.074 | 0.072 | 0.072 | 0.081 | 0.146 (6 over) |
 | core utilization, flat | 53% | 52.97% | 52.997% | 52.999% | 52.989% | 54.0% (missed) |
-| static IR drop, chip and lane | 2% and 1% | 0.22%, 0.022% | 0.22% | 0.22%, 0.022% | 0.20%, 0.022% | @@IR |
+| static IR drop, chip and lane | 2% and 1% | 0.22%, 0.022% | 0.22% | 0.22%, 0.022% | 0.20%, 0.022% | 0.347%, 0.018% |
 | scan shift, both chains | pattern out | 5,113 cycles | 5,115 | 5,119 | 5,119 | 6,390 cycles |
 | ECO cells added, removed, resized | tens to hundreds | - | 249, 132, 0 | lane 27, 2, 182; chip 26, 0, 32 | chip 1,821, 2,567, 124; lane 287, 377, 69 | - |
 | `LAMBDA` 2 to 16, `P_INIT` 0 and 2, 30 and 40 dB | 20 of 20 frames | missed at 111 of 128 | as 1.0 | missed at 1 of 128 | as ECO 2 (function unchanged) | as ECO 2 (same function) |
