@@ -324,3 +324,41 @@ fill's bound                         setup -0.014 ns, hold 0.000 ns with the fil
                                      to ground; the check fails on the GDS before fill
 workload, final netlists and RTL     798 cycles per symbol and pass on both
 ==================================== ==================================================
+
+RTL freeze
+----------
+
+The derivative's RTL is frozen with ``x4/rtl.patch`` as at commit 445d1f0,
+the RTL of the first full pass above, and the specification's section
+"Derivative x4" states it with the outline that the die-area goal takes:
+die 2,988.00 um square (8,928,144 um2), core 2,268.00 um square, flat
+utilization 52.4% placed and 54.0% routed. Later RTL changes need a reason
+from a report, a review or a failing test.
+
+Machine time
+------------
+
+``make x4`` builds both levels from RTL to GDS; ``make x4-signoff`` runs the
+lane's and then the chip's whole sign-off with ``--record`` (one chip-size
+sign-off at a time, each step only with ``X4_FREE_GB``, 25 GB by default,
+free on the build folder's file system; the check stopped with status 2 on
+a demand of 100,000 GB) and then every own check (``make -k x4-own``). Every
+stage appends its time to ``build/x4/lane/logs/times.txt`` or
+``build/x4/chip/logs/times.txt``. In this pass: the lane about 530 s to its
+views, the chip about 3,400 s from synthesis to GDS (1,079 s of it in
+detailed routing and 1,245 s in the three ECO rounds), the lane's sign-off
+876 s, the chip's 3,657 s, and the own checks about 1,500 s run one after
+another on 2 threads.
+
+Open after the first pass
+-------------------------
+
+- Chip setup -1.337 ns in the decoder's recursion and the phase loop's
+  operands, with slew and load misses on the decoder's nets (review X12).
+- SRAM clock pins up to 0.146 ns from their flops' mean (review X13); the
+  own clock-slew check's pins over 150 ps on the pads' side of the tree.
+- Flat utilization 54.0% against 53% (review X14).
+- One Metal2 density window (M2Fil.h) in the chip's GDS.
+- ``routing:top_layer``, the pending 'tool:' row, as on every chip.
+- Mutant survivors: seven on the lane, six on the chip (lists in the
+  sign-off excerpts).
