@@ -362,3 +362,12 @@ Open after the first pass
 - ``routing:top_layer``, the pending 'tool:' row, as on every chip.
 - Mutant survivors: seven on the lane, six on the chip (lists in the
   sign-off excerpts).
+
+CI
+--
+
+.ci/run on a clean clone of 43ee29b with an empty HOME: 23 steps passed in
+950 s, the derivative's mutants the longest step (949 s at -j 8); the
+derivative's chip to placement took 468 s and its chip bench with coverage
+227 s. ECO 3's mutants left CI for its whole sign-off in make signoff
+(1,114 s at -j 6 in a run of the script at 8c4a374), as the 1.0 chip's had.

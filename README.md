@@ -53,7 +53,7 @@ x4 from its first full pass (lane 9218fb8, chip 4dfdeed; `runs/x4.rst`).
 | scan shift, both chains | pattern out | 5,113 cycles | 5,115 | 5,119 | 5,119 | 6,390 cycles |
 | ECO cells added, removed, resized | tens to hundreds | - | 249, 132, 0 | lane 27, 2, 182; chip 26, 0, 32 | chip 1,821, 2,567, 124; lane 287, 377, 69 | - |
 | `LAMBDA` 2 to 16, `P_INIT` 0 and 2, 30 and 40 dB | 20 of 20 frames | missed at 111 of 128 | as 1.0 | missed at 1 of 128 | as ECO 2 (function unchanged) | as ECO 2 (same function) |
-| CI | about 20 minutes | 629 s | 948 s | 1,234 s at the last landing | 652 s at the landing of 9c06448 | @@CI |
+| CI | about 20 minutes | 629 s | 948 s | 1,234 s at the last landing | 652 s at the landing of 9c06448 | 950 s, a clean clone of 43ee29b |
 
 ## Status
 
