@@ -689,7 +689,8 @@ figures of the runs are in the run record.
      - The first floorplan's macro placement and global route
        (``flow/x4/chip/floorplan.tcl``, run record).
    * - X6
-     - A release run with the derivative does not fit a session.
+     - A release run with the derivative takes about 10 hours, too long
+       for one uninterrupted step of the machine.
      - serious
      - Make targets of its own (``make x4``, ``make x4-signoff``), at most
        two chip sign-offs at once, a free-disk check before each step, and
