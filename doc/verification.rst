@@ -831,3 +831,250 @@ on ``test_mode`` being static, as the specification gives them; they were
 not simulated beyond that. No run of the bench applies ``rst_n`` while a
 core read waits (``reset_chip`` resets in the address byte); the probe that
 did so is not kept, since it kills no mutant, and this stays a listed gap.
+
+Derivative x4 mutants
+=====================
+
+The derivative's mutants were drawn twice on the RTL of commit 3e31ccc. The
+lane's whole sign-off (``signoff run signoff/uruk_lane_x4.toml``, run
+``build/signoff/uruk_lane_x4_full``) plants each mutant in lane 0 of the chip
+(``dut.g_lane[0].u_lane``) and runs the nine runs of the lane's design
+description, the workload and ECO 2's range tests. It caught 26 of 30 mutants
+over all modules and 17 of 20 in control logic. The chip's check
+(``signoff run signoff/uruk_chip_x4.toml --only mutants``, run
+``build/signoff/x4_chip_mutants``) runs the twelve runs of
+``designs/uruk_chip_x4.json`` and caught 27 of 30, with two more proved
+equivalent and one set aside, and 17 of 20, with one more proved equivalent.
+Both pass their bars. The seven lane survivors are those of release 1.3's
+lane sign-off, at the same lines of the lane module.
+
+Each survivor was made by hand in a scratch copy of the RTL of commit 445d1f0,
+whose ``x4/rtl.patch`` changes only the phase loop and the regressor after
+3e31ccc, so every survivor stands on the same line. A change to the lane
+module reaches all four lanes, where the chip's draw changes lane 2 only, and
+a register that loses its reset becomes a plain flip-flop that takes its D
+input at every edge of ``clk``, reset or not. On each copy the top-level bench
+(``build/x4/tb``) was built with Verilator 5.046 and its twelve runs were run
+with ``+verilator+seed+1 +verilator+rand+reset+1`` ahead of their plusargs, as
+the mutants check runs them, and the unit benches ran with ``X4_RTL`` set to
+the copy (``bash x4/unit/run_all.sh``). The unchanged copy passed all twelve
+runs, every unit bench and every fault run.
+
+Where a copy passed both, a scratch probe ran two chips side by side under the
+top-level bench, which drives and checks the first. Both are instances of one
+copy of the RTL in which the changed module holds the RTL and the mutant
+behind a variable that is set in the second chip only, so that the simulator
+schedules the two chips alike. The probe compares the five output pins of the
+two chips 2 ps after every edge of ``clk``, ``smp_clk`` and ``spi_sclk``, and
+each lane's outputs at every falling edge of ``clk``. A difference in
+``part_y_re``, ``part_y_im`` or ``part_xhu`` counts only while ``part_valid``
+is high, and one in ``uo_re`` or ``uo_im`` only with ``uo_valid`` or
+``uo_tap``, since the top takes them only then. The probe also counts the
+cycles in which the changed register differs between the chips, which shows
+whether the runs reach the mutant. Both chips start from all-zero registers
+(``+verilator+rand+reset+0``), since two random starts differ in registers
+that have no reset, and a register that has lost its reset starts at a
+non-zero value in the second chip, as a power-up may leave it. The probe of
+the RTL against itself showed no difference in the twelve runs, and the probe
+of survivor 23, which the bench catches, showed 11,772 to 48,140 pin
+differences in each of seven runs. Where the twelve runs do not reach a
+mutant, a scratch copy of the lane unit bench cut a u pass with the core
+reset and with ``rst_n`` at each of 32 consecutive words (160 to 191) of a
+row in the w24 trace, with the four mutated lanes checked against the model.
+The probes and the copies are not kept.
+
+No test was added. Of the lane survivors, 14, 23 and 97 are caught by the
+derivative's unit benches, 23 also by seven of the top-level bench's twelve
+runs, and 15, 26, 99 and 102 do not show at the pins. The six chip survivors
+do not show at the pins either. The first table holds the lane's survivors
+and the second the chip's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - survivor
+     - change
+     - answer
+   * - 14, all
+     - ``uruk_lane_x4.sv:86``: t' saturates above 1,048,447 instead of
+       1,048,575 in its real part
+     - caught by the unit benches, see `Saturation bound of t`_
+   * - 15, all
+     - ``uruk_lane_x4.sv:560``: ``u_store_row`` has no reset
+     - equivalent, see `Lane registers without reset`_
+   * - 23, all
+     - ``uruk_lane_x4.sv:114``: bit 1 of ``start_p_init`` stuck at 1, so
+       ``P_INIT`` 0 acts as 2 and 1 as 3
+     - caught by the top-level bench and the lane unit bench, see
+       `P_INIT in the lane's runs`_
+   * - 26, all
+     - ``uruk_lane_x4.sv:729``: ``after_kind`` has no reset
+     - equivalent, see `Lane registers without reset`_
+   * - 97, control
+     - ``uruk_lane_x4.sv:904``: the range condition of the imaginary part
+       reads 010 or 101 in bits 39:37 instead of 011 or 100
+     - caught by the lane unit bench in two of its seven runs (stress_sat
+       and stress_mix, stress_bound and high_snr), which end with 452 and
+       6,880 errors, the first from its check of ``p_large`` against the
+       model in every cycle: "lane 3 p_large = 0, model 1" at cycle 290
+   * - 99, control
+     - ``uruk_lane_x4.sv:764``: ``add_y_im`` ignores the core reset
+     - equivalent, see `Core reset in the lane's scaler`_
+   * - 102, control
+     - ``uruk_lane_x4.sv:748``: ``add_xhu`` has no reset
+     - equivalent, see `Lane registers without reset`_
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - survivor
+     - change
+     - answer
+   * - 2, all
+     - ``uruk_lane_x4.sv:114``: ``row_base`` of lane 2 has no reset
+     - equivalent, see `Lane registers without reset`_
+   * - 6, all
+     - ``spi_registers.sv:341``: ``core_wait`` has no reset
+     - equivalent, release 1.3's survivor 5, see `Survivors of release 1.3`_
+   * - 15, all
+     - ``reciprocal.sv:246``: bit 5 of a constant inverted in the
+       compressor's first level
+     - equivalent, release 1.3's survivor 14, see `Survivors of release 1.3`_
+   * - 91, control
+     - ``uruk_lane_x4.sv:534``: ``u_done`` of lane 2 has no reset
+     - equivalent, see `Lane registers without reset`_
+   * - 97, control
+     - ``spi_registers.sv:356``: the completion of a core read stuck at 0
+       for ``core_wait``
+     - equivalent, release 1.3's survivor 95, see `Survivors of release 1.3`_
+   * - 108, control
+     - ``reciprocal.sv:197``: ``norm_valid`` ignores the core reset
+     - equivalent, release 1.3's survivor 104, see `Survivors of release
+       1.3`_
+
+Saturation bound of t
+---------------------
+
+The mutant saturates the real part of t' = rnd(u_i conj(u_j), 10) at
+1,048,575 from 1,048,448 up, where the RTL passes it. Such a t' needs two u
+near the saturation of u at +-8, for instance u_i = u_j = 32,767 + 0i. The
+model with the mutated bound, run over the 23 locked cases, the bench's
+``full_scale`` and the unit benches' three operating-range frames, finds one
+such t' in all of them. It lies in ``range_low`` (40 dB, ``LAMBDA`` = 16,
+L = 48, four passes) at symbol 132 and moves P(31, 31) by one LSB. No case of
+the top-level bench reaches the bound, which is why the bench passes, and in
+``range_low`` the change does not reach the pins either: the model's bytes,
+taps and LLRs of the frame are the same with the mutated bound. Two unit
+benches catch it on that frame. The lane bench (``x4/unit/lane_tb.sv``)
+fails its run of ``range_low`` and ``range_pass`` with 514 errors, first
+"lane 3 bank write of word 255 = 00000069f1, model 069f200000" at symbol 132,
+then u_31, x^H u and the gain and t products of symbol 134. The latency
+harness (``x4/unit/latency_tb.sv``) fails on ``range_low``, where the u
+broadcast of symbol 134 reads 0108f2dc against 0107f2dc. A top-level test
+would need a new frame from the model that carries such a change to the
+pins, which the locked case folders do not hold, and none was made.
+
+P_INIT in the lane's runs
+-------------------------
+
+Every case of the lane's nine runs has ``P_INIT`` = 2, where the mutant's
+bit 1 is 1 anyway. The chip's twelve runs hold ``s32a`` and ``t16_l31`` at
+``P_INIT`` = 1 and ``s32b`` at 0, and seven of them fail on the mutant, in the
+tests ``t16_reset``, ``reset_ingress``, ``reset_chip``, ``t16_l31``,
+``t16_latch``, ``reset_core``, ``readback``, ``fifo``, ``busy_access``,
+``reset_all`` and ``lane_taps``, first "s32a after rst_n: tap 0 reads
+03a9f578, model 04c5f755". The lane bench fails four of its seven runs (w24
+and s32a from both starts, pinit0 and s32b, stress_sat and stress_mix), with
+u of symbol 0 off the model in every lane, and the latency harness fails on
+``s32b`` and ``hot``. The survivor comes from the lane's choice of runs, not
+from a gap of the benches, and the lane's sign-off will list it until its
+design description runs a frame with ``P_INIT`` below 2. Its runs are not
+changed here.
+
+Lane registers without reset
+----------------------------
+
+Without its reset, each of ``u_store_row``, ``after_kind``, ``add_xhu``,
+``row_base`` and ``u_done`` takes its D input at every rising edge of ``clk``.
+Those inputs come from registers that ``rst_n`` clears (``round_word``,
+``stage2_kind`` with the core clear, ``stage1_kind`` and ``sum_kind``), so the
+first edge after ``rst_n`` falls, or after power-up, loads the reset value,
+and from there on the mutant and the RTL agree. The two differ only in the
+window from the fall of ``rst_n``, or power-up, to that edge. The lane's
+``rst_n`` comes from the core's reset synchronizer, which releases at an edge
+of ``clk``, and in ``test_mode`` the first edge after ``rst_n`` rises still
+sees those registers at their reset values. ``row_base`` is the one exception.
+It takes the constant ``seq_row_base`` of 8k, so in lanes 1 to 3 it differs
+from the RTL's 0 through every reset and agrees from the first edge after it.
+In the window each register can do the following.
+
+- ``u_store_row`` is read only through ``u_write_row``, with ``u_store``,
+  which ``rst_n`` clears, so the window changes nothing.
+- ``add_xhu`` opens the clock of the partial ``xhu``, which has no reset in
+  either design, so ``xhu`` may take one more sum. ``part_valid`` is cleared
+  by ``rst_n`` and rises again only at the end of a u pass, whose start
+  clears ``xhu`` first, and the reciprocal takes ``part_xhu`` only with
+  ``part_valid``.
+- ``after_kind`` can select the 1 / lambda product and open the gate of
+  ``bank_wdata``, so the scaler's operand registers and ``bank_wdata``, which
+  have no reset in either design, may take one more load. Their readers act
+  only through ``write_kind``, ``bank_write`` and the partial enables, which
+  ``rst_n`` clears, and each later use follows a new load.
+- ``u_done`` can load ``uo_re`` and ``uo_im``, which the regressor and the
+  sequencer take only with ``uo_valid`` or ``uo_tap``, both cleared by
+  ``rst_n``, and it can select the x^H u product of the scaler, as
+  ``after_kind`` does.
+- ``row_base`` sets the diagonal flags, which reach the CMAC and scaler
+  pipelines only as tags of idle slots while ``start``, ``update`` and the
+  busy flags are clear, and no stage reads the tag of an idle slot.
+
+In the probe the twelve runs gave no pin difference and no difference of a
+lane output while valid for any of the five. ``u_store_row``,
+``after_kind`` and ``add_xhu`` differed in one cycle of run 5, where
+``rst_n`` falls during processing, and after that ``xhu`` differed in 22,028
+cycles with ``part_valid`` low. ``row_base`` of lanes 1 to 3 differed in every
+reset of every run (48 to 5,001 cycles a run). ``u_done`` was never 1 when
+``rst_n`` fell in the twelve runs. In the scratch lane bench the cut with
+``rst_n`` at word 165 caught ``u_done`` at 1 in all four lanes, and all 32
+cuts passed against the model for each of survivors 15, 26, 102 and 91, with
+u, the partials, every bank write and ``p_large`` checked.
+
+Core reset in the lane's scaler
+-------------------------------
+
+The mutant sets ``add_y_im`` in the cycle after the first cycle of a core
+reset if the scaler's first stage then holds the y_im product of a row. The
+partial ``y_im`` then adds one more term. The core reset clears
+``part_valid``, and the next u pass, after the reset, clears ``y_im`` with
+its start before its first y_im product, so ``part_valid`` never rises on
+the extra term, and the phase loop takes ``part_y_im`` only with
+``part_valid``. Apart from the clock of ``y_im``, ``add_y_im`` only holds off
+the clock of ``xhu``, and ``add_xhu`` is low in that cycle, since it takes
+the clear. The twelve runs never start a core reset in that cycle
+(``add_y_im`` never differed in the probe, and the pins and lane outputs
+agreed). In the scratch lane bench the core
+reset at word 164 set ``add_y_im`` after a clear cycle eight times (four
+lanes, two cut u passes), and all 32 cuts passed against the model.
+
+Survivors of release 1.3
+------------------------
+
+Chip survivors 6, 97, 15 and 108 are release 1.3's chip survivors 5, 95, 14
+and 104, and their arguments still hold in the derivative.
+``spi_registers.sv`` is release 1.3's file unchanged, and the sequencer
+answers a core read as it did, with ``TAP_INDEX`` bits 4:3 now selecting one
+of four lanes, so `Core read flag`_ stands for 6 and 97. In the probe
+``core_wait`` differed in 173 to 1,783 cycles a run for 6 and in 79,396 to
+1,018,967 for 97, with no pin difference. The reciprocal's Newton tables and
+compressor are release 1.3's, and only its sum takes four partials.
+``tb/newton_margin.py`` run in ``build/x4`` on the derivative's RTL gives the
+same smallest low part, 89 at mantissa 40,824, and fails with the bound 128,
+so `Compressor bit`_ stands for 15. In the probe the carry-save rows differed
+in 174,510 to 1,316,547 cycles a run and the estimate in one cycle a run,
+during reset from the all-zero operands, where no result is loaded, and r
+never differed. For 108, ``norm_valid`` still differs only in a core reset of
+exactly one cycle, which the SPI register file cannot make (`Core reset in the
+reciprocal`_), and in the probe it never differed. Release 1.3's survivor 8,
+lane 1's ``start_init`` without reset, was not drawn on the derivative.

@@ -360,8 +360,15 @@ Open after the first pass
 - Flat utilization 54.0% against 53% (review X14).
 - One Metal2 density window (M2Fil.h) in the chip's GDS.
 - ``routing:top_layer``, the pending 'tool:' row, as on every chip.
-- Mutant survivors: seven on the lane, six on the chip (lists in the
-  sign-off excerpts).
+- Mutant survivors (``doc/verification.rst``, Derivative x4 mutants): of
+  the lane's seven, 14, 23 and 97 are caught by the unit benches (23 also
+  by the chip bench's runs), but not by the lane configuration's nine runs,
+  which all use ``P_INIT`` = 2 and no range case that reaches 14 at the
+  pins; a run with ``P_INIT`` below 2 in the lane's list is open. The other
+  four and the chip's six are equivalent at the pins by reasoning and a
+  scratch probe of two chips side by side over the twelve runs (0 pin
+  differences, each mutated register reached), not by a formal proof, and
+  the probe is not kept in the repository.
 
 CI
 --

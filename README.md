@@ -66,7 +66,7 @@ Closed:
 
 Open, derivative x4 (first pass, `runs/x4.rst`):
 - Chip setup -1.337 ns (decoder recursion, phase loop), slew and load on the decoder's nets, flat utilization 54.0% against 53%, SRAM clocks up to 0.146 ns from their flops, clock slew over 150 ps on the pads' side of the tree (own check), one Metal2 density window; the lane's sign-off predated two RTL changes of chip units (`levels`).
-- Mutant survivors: lane seven, chip six, answered in `doc/verification.rst` as far as done there.
+- Mutant survivors (lane 7, chip 6): 3 caught by unit benches only, 10 equivalent by reasoning and a probe, no proof (`doc/verification.rst`).
 
 Open:
 - `routing:top_layer`, a pending 'tool:' row on every chip configuration, x4 too: the command counts the 32 pad pins on TopMetal2 bond pads as nets above Metal5 (the same 32 items in every run of release 1.3's, under signoff 1.6d); `make own-layers` (and `eco3-own-layers`) stands in.
