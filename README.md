@@ -58,14 +58,14 @@ x4 from its first full pass (lane 9218fb8, chip 4dfdeed; `runs/x4.rst`).
 ## Status
 
 Figures: ECO 3 from its development build (lane b762ce8, chip 8ef08c7),
-repeated by the release 1.3 run at 9c06448; `runs/eco3.rst` says what ran.
+repeated by the release 1.3 run at 9c06448; x4 from lane 9218fb8, chip 4dfdeed.
 
 Closed:
 - Releases 1.0 to 1.3, as recorded, with hand-off views of each (`make handoff`); ECO 3 at 43.46 mW against 43.99.
-- Derivative x4 to RTL freeze and a first full pass: specification, model test, RTL and bench patches, unit benches, 798 cycles per symbol and pass, lane SIGNOFF PASS.
+- Derivative x4 to RTL freeze and a first full pass: specification, model test, RTL and bench patches, unit benches, 798 cycles a symbol and pass, lane PASS.
 
 Open, derivative x4 (first pass, `runs/x4.rst`):
-- Chip setup -1.337 ns (decoder recursion, phase loop), slew and load on the decoder's nets, flat utilization 54.0% against 53%, SRAM clocks up to 0.146 ns from their flops, clock slew over 150 ps on the pads' side of the tree (own check), one Metal2 density window; the lane's sign-off predated two RTL changes of chip units (`levels`).
+- Chip setup -1.337 ns (decoder recursion, phase loop), slew and load on the decoder's nets, flat utilization 54.0% against 53%, SRAM clocks up to 0.146 ns from their flops, clock slew over 150 ps on the pads' side of the tree (own check), one Metal2 density window; `levels` failed on a stale lane report and passes alone since.
 - Mutant survivors (lane 7, chip 6): 3 caught by unit benches only, 10 equivalent by reasoning and a probe, no proof (`doc/verification.rst`).
 
 Open:
