@@ -544,11 +544,13 @@ after ``rst_n`` rises it takes bit 0 of a transfer at the first rising edge of
 ``clk``, and the ingress counts its frame gap from the same edge. The shift
 logic takes one transfer per ``rst_n`` in ``test_mode``, since ``spi_cs_n``
 does not reset it. The register file takes that transfer only if
-``spi_cs_n`` is high at that first ``clk`` edge and falls before the eighth,
-so the host holds ``spi_cs_n`` high at that edge and drops it before the
-eighth; a transfer with ``spi_cs_n`` already low at that edge is lost (a read
-of ``ID`` returns 0, a write of ``FRAME_LEN`` is lost), and a read whose
-``spi_cs_n`` falls after the eighth edge returns 0. The reset cycle counts as
+``spi_cs_n`` is high at that first ``clk`` edge and falls before the eighth
+edge for a read or the sixteenth for a write, so the host holds ``spi_cs_n``
+high at that edge and drops it before the eighth. A transfer with
+``spi_cs_n`` already low at that edge is lost (a read of ``ID`` returns 0, a
+write of ``FRAME_LEN`` is lost), as is a read whose ``spi_cs_n`` falls after
+the eighth edge (it returns 0) or a write whose ``spi_cs_n`` falls after the
+sixteenth. The reset cycle counts as
 the first cycle of the frame gap, so a word at the 1,024th rising ``clk``
 edge after ``rst_n`` rises can start a frame, and one at the 1,023rd is
 discarded.
