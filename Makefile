@@ -205,6 +205,7 @@ include flow/chip/chip.mk
 include flow/eco1/eco1.mk
 include flow/eco2/eco2.mk
 include flow/eco3/eco3.mk
+include flow/eco3_ports/ports.mk
 include flow/x4/x4.mk
 include flow/x4/lane.mk
 include flow/x4/chip.mk

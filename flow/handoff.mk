@@ -147,9 +147,10 @@ HANDOFF_ECO2 := HANDOFF=build/handoff_eco2 HANDOFF_WORK=build/handoff_eco2_work 
 handoff-eco2 handoff-eco2-views handoff-eco2-check handoff-eco2-bad:
 	$(MAKE) $(subst -eco2,,$@) $(HANDOFF_ECO2)
 
-# ECO 3: both levels from the ECO's final databases, the lane's new views
-# too, into folders of their own, checked against the ECO's sign-off runs
-HANDOFF_ECO3 := HANDOFF=build/handoff_eco3 HANDOFF_WORK=build/handoff_eco3_work HANDOFF_CHIP=$(ECO3_CHIP) \
+# ECO 3: both levels from the ECO's final databases (the chip's with its
+# ports on Metal5), the lane's new views too, into folders of their own,
+# checked against the ECO's sign-off runs
+HANDOFF_ECO3 := HANDOFF=build/handoff_eco3 HANDOFF_WORK=build/handoff_eco3_work HANDOFF_CHIP=$(ECO3_SIGNED) \
   HANDOFF_CHIP_RELEASE="ECO 3" HANDOFF_CHIP_SIGNOFF=$(ECO3_CHIP_SIGNOFF_OUT) HANDOFF_CHIP_CONFIG=signoff/uruk_chip_eco3.toml \
   HANDOFF_LANE=$(ECO3_LANE) HANDOFF_LANE_RELEASE="ECO 3" HANDOFF_LANE_SIGNOFF=$(ECO3_LANE_SIGNOFF_OUT)
 

@@ -15,12 +15,11 @@ export OWN_LANE_SIGNOFF OWN_CHIP_SIGNOFF
 OWN_SCAN_DB ?= $(firstword $(wildcard $(OWN_CHIP_FINAL)) build/chip/placed.odb)
 
 .PHONY: own-estimate-chip own own-scan own-area own-area-lane own-area-chip own-clocks own-clocks-lane own-clocks-chip \
-  own-timing own-timing-lane own-timing-chip own-layers own-layers-lane own-layers-chip own-lane-pins
-own: own-scan own-area own-clocks own-timing own-layers own-lane-pins
+  own-timing own-timing-lane own-timing-chip own-lane-pins
+own: own-scan own-area own-clocks own-timing own-lane-pins
 own-area: own-area-lane own-area-chip
 own-clocks: own-clocks-lane own-clocks-chip own-clocks-chip-scan
 own-timing: own-timing-lane own-timing-chip
-own-layers: own-layers-lane own-layers-chip
 
 # The verdicts of a failed script, or a failure of its own where it could not run
 # $(1) log, $(2) check
@@ -66,15 +65,6 @@ own-clocks-chip-scan:
 # Flat timing in both modes at the slow and fast corners
 own-timing-lane own-timing-chip: own-timing-%:
 	scripts/own/flat_timing.sh uruk_$*
-
-# Signal and clock wires on Metal5 and below, on the routed databases
-own-layers-lane: OWN_LAYERS_DB = $(OWN_LANE_DB)
-own-layers-chip: OWN_LAYERS_DB = $(OWN_CHIP_FINAL)
-own-layers-lane own-layers-chip: own-layers-%:
-	@mkdir -p $(OWN)/layers
-	OWN_DB=$(OWN_LAYERS_DB) $(OWN_TIMEOUT) openroad -no_init -exit -threads 1 scripts/own/layers.tcl \
-	  > $(OWN)/layers/uruk_$*.log 2>&1 || { $(call own_failed,$(OWN)/layers/uruk_$*.log,layers uruk_$*); }
-	@grep -E "^(PASS|FAIL|NOTE)" $(OWN)/layers/uruk_$*.log
 
 # The placed lane's pins, on which CI places the chip, against the routed
 # lane's. make signoff builds the routed lane's views but not the placed

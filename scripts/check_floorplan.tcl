@@ -407,6 +407,12 @@ foreach net [$block getNets] {
         }
     }
 }
+# Release 1.0's floorplan puts each pad port's pin on the top layer of its
+# bond pad, TopMetal2, above the limits' routing top layer. That is a miss of
+# releases 1.0 to 1.2, listed as such in the pending list (routing
+# top_layer); this check names those pins on a MISS line and fails on any
+# other port pin above Metal5.
+set pad_misses {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ni {SIGNAL CLOCK}} continue
     set on_pad 0
@@ -417,13 +423,19 @@ foreach bterm [$block getBTerms] {
     }
     foreach pin [$bterm getBPins] {
         foreach box [$pin getBoxes] {
-            if {[[$box getTechLayer] getRoutingLevel] > $top && !$on_pad} {
+            if {[[$box getTechLayer] getRoutingLevel] <= $top} continue
+            if {$on_pad} {
+                lappend pad_misses "[$bterm getName] on [[$box getTechLayer] getName]"
+            } else {
                 lappend faults "port [$bterm getName] has a pin on [[$box getTechLayer] getName]"
             }
         }
     }
 }
-verdict routing_layers $faults "signals on Metal1 to Metal5, ports on their pads"
+verdict routing_layers $faults "signals on Metal1 to Metal5, pad ports apart"
+if {[llength $pad_misses]} {
+    puts "MISS routing_layers: [llength $pad_misses] pad ports with their pin above Metal5 (listed miss of releases 1.0 to 1.2): [join [lrange $pad_misses 0 4] {, }][expr {[llength $pad_misses] > 5 ? " and [expr {[llength $pad_misses] - 5}] more" : ""}]"
+}
 
 # TopMetal2 spacing
 # A TopMetal2 line wider than 5 um keeps 5 um to any other line that runs

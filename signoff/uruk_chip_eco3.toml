@@ -1,6 +1,7 @@
 # Sign-off of the chip after ECO 3 (clock gates for power), made on ECO 2's
-# final database; modes, corners, macros and port budgets as the 1.0 chip's
-# own configuration gives them
+# final database, with its ports on Metal5 (flow/eco3_ports); modes,
+# corners, macros and port budgets as the 1.0 chip's own configuration gives
+# them
 
 include = ["signoff/uruk_chip_eco3.limits.toml", "signoff/uruk_chip.crossings.toml",
            "signoff/uruk_chip_eco3.frozen.toml"]
@@ -12,8 +13,8 @@ patience = 4
 
 [files]
 synth = "build/eco3/chip/synth.v"
-odb = "build/eco3/chip/final.odb"
-gds = "build/eco3/chip/final.gds"
+odb = "build/eco3/ports/final.odb"
+gds = "build/eco3/ports/final.gds"
 
 [[mode]]
 name = "func"

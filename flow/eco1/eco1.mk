@@ -157,7 +157,7 @@ ECO1_OWN := build/own_eco1
 ECO1_WORKLOAD_TESTS := workload t16_l32
 
 .PHONY: eco1-signoff eco1-own eco1-own-scan eco1-own-area eco1-own-clocks eco1-own-clocks-scan \
-  eco1-own-timing eco1-own-layers eco1-own-workload eco1-own-fourstate eco1-own-fill-timing
+  eco1-own-timing eco1-own-workload eco1-own-fourstate eco1-own-fill-timing
 # make signoff has run the lane's sign-off already and calls the second
 # target; alone, the first runs the lane's too, which the levels check reads.
 .PHONY: eco1-signoff-after-lane
@@ -169,7 +169,7 @@ eco1-signoff-after-lane: eco1 eco1-tb
 	signoff run signoff/uruk_chip_eco1.toml -j 6 --record --out $(ECO1_SIGNOFF_OUT)
 	$(MAKE) -k eco1-own
 
-eco1-own: eco1-own-scan eco1-own-area eco1-own-clocks eco1-own-clocks-scan eco1-own-timing eco1-own-layers \
+eco1-own: eco1-own-scan eco1-own-area eco1-own-clocks eco1-own-clocks-scan eco1-own-timing \
   eco1-own-workload eco1-own-bench10 eco1-own-fourstate eco1-formal eco1-frozen
 
 eco1-own-scan:
@@ -200,12 +200,6 @@ eco1-own-clocks-scan:
 eco1-own-timing:
 	OWN_CHIP_DB=$(ECO1)/final.odb OWN_CHIP_SIGNOFF=$(ECO1_SIGNOFF_OUT) OWN_OUT=$(ECO1_OWN)/timing \
 	  scripts/own/flat_timing.sh uruk_chip
-
-eco1-own-layers:
-	@mkdir -p $(ECO1_OWN)/layers
-	OWN_DB=$(ECO1)/final.odb $(OWN_TIMEOUT) openroad -no_init -exit -threads 1 scripts/own/layers.tcl \
-	  > $(ECO1_OWN)/layers/uruk_chip.log 2>&1 || { $(call own_failed,$(ECO1_OWN)/layers/uruk_chip.log,layers eco1); }
-	@grep -E "^(PASS|FAIL|NOTE)" $(ECO1_OWN)/layers/uruk_chip.log
 
 eco1-own-workload: eco1-rtl eco1-tb
 	for test in $(ECO1_WORKLOAD_TESTS); do \

@@ -248,7 +248,7 @@ ECO2_OWN_ENV := OWN_LANE_DB=$(ECO2_LANE)/final.odb OWN_LANE_SIGNOFF=$(ECO2_LANE_
 ECO2_WORKLOAD_TESTS := workload t16_l32
 
 .PHONY: eco2-signoff eco2-own eco2-own-scan eco2-own-area eco2-own-area-lane eco2-own-clocks eco2-own-clocks-scan \
-  eco2-own-timing eco2-own-timing-lane eco2-own-layers eco2-own-workload eco2-own-bench10 eco2-own-bench-eco1 \
+  eco2-own-timing eco2-own-timing-lane eco2-own-workload eco2-own-bench10 eco2-own-bench-eco1 \
   eco2-own-fourstate eco2-own-fill-timing
 eco2-signoff: eco2 eco2-tb
 	signoff run signoff/uruk_lane_eco2.toml -j 6 --record --out $(ECO2_LANE_SIGNOFF_OUT)
@@ -256,7 +256,7 @@ eco2-signoff: eco2 eco2-tb
 	$(MAKE) -k eco2-own
 
 eco2-own: eco2-own-scan eco2-own-area eco2-own-area-lane eco2-own-clocks eco2-own-clocks-scan eco2-own-timing \
-  eco2-own-timing-lane eco2-own-layers eco2-own-workload eco2-own-bench10 eco2-own-bench-eco1 eco2-own-fourstate \
+  eco2-own-timing-lane eco2-own-workload eco2-own-bench10 eco2-own-bench-eco1 eco2-own-fourstate \
   eco2-lane-formal eco2-chip-formal eco2-frozen
 
 eco2-own-scan:
@@ -296,14 +296,6 @@ eco2-own-timing:
 
 eco2-own-timing-lane:
 	$(ECO2_OWN_ENV) OWN_OUT=$(ECO2_OWN)/timing scripts/own/flat_timing.sh uruk_lane
-
-eco2-own-layers:
-	@mkdir -p $(ECO2_OWN)/layers
-	for level in chip lane; do \
-	  OWN_DB=$(ECO2)/$$level/final.odb $(OWN_TIMEOUT) openroad -no_init -exit -threads 1 scripts/own/layers.tcl \
-	    > $(ECO2_OWN)/layers/uruk_$$level.log 2>&1 || { $(call own_failed,$(ECO2_OWN)/layers/uruk_$$level.log,layers eco2 $$level); }; \
-	  grep -E "^(PASS|FAIL|NOTE)" $(ECO2_OWN)/layers/uruk_$$level.log; \
-	done
 
 eco2-own-workload: eco2-rtl eco2-tb
 	for test in $(ECO2_WORKLOAD_TESTS); do \

@@ -134,6 +134,9 @@ $(ECO3_LANE)/final/uruk_lane_%.lib: $(ECO3_LANE)/views.hash
 # patch on ECO 2's final chip
 
 ECO3_CHIP := $(ECO3)/chip
+# The chip that is signed off: ECO 3's with its ports on Metal5
+# (flow/eco3_ports/ports.mk)
+ECO3_SIGNED := $(ECO3)/ports
 ECO3_CHIP_ORFS := $(ECO3)/chip_flow
 ECO3_CHIP_RTL = $(addprefix $(PROJECT_ROOT)/$(ECO3)/,$(filter-out rtl/uruk_lane.sv rtl/lane_%.sv,$(ECO3_RTL_FILES)))
 ECO3_CHIP_ENV := LANE_VIEWS=$(ECO3_LANE)/final
@@ -281,12 +284,13 @@ eco3: eco3-lane-final eco3-lane-formal eco3-chip-final eco3-chip-formal
 
 # The committed [frozen] tables must be these patches'
 .PHONY: eco3-frozen
-eco3-frozen: $(ECO3_LANE)/patch.odb $(ECO3_CHIP)/split.odb flow/eco3/frozen.py
+eco3-frozen: $(ECO3_LANE)/patch.odb $(ECO3_CHIP)/split.odb $(ECO3_SIGNED)/final.odb flow/eco3/frozen.py
 	@mkdir -p $(ECO3)/reports
 	python3 flow/eco3/frozen.py uruk_lane $(ECO2_LANE)/final.odb $(ECO3_LANE)/reports/cones.txt $(ECO3_LANE)/edits.tcl \
 	  $(ECO3_LANE)/reports/gates.txt > $(ECO3)/reports/uruk_lane_eco3.frozen.toml
 	python3 flow/eco3/frozen.py uruk_chip $(ECO3_START) $(ECO3_CHIP)/reports/cones.txt $(ECO3_CHIP)/edits.tcl \
-	  $(ECO3_CHIP)/reports/gates.txt $(ECO3_CHIP)/reports/split.txt > $(ECO3)/reports/uruk_chip_eco3.frozen.toml
+	  $(ECO3_CHIP)/reports/gates.txt $(ECO3_CHIP)/reports/split.txt $(ECO3_SIGNED)/reports/ports.txt \
+	  > $(ECO3)/reports/uruk_chip_eco3.frozen.toml
 	@for level in uruk_lane uruk_chip; do \
 	  cmp -s $(ECO3)/reports/$${level}_eco3.frozen.toml signoff/$${level}_eco3.frozen.toml \
 	  || { diff $(ECO3)/reports/$${level}_eco3.frozen.toml signoff/$${level}_eco3.frozen.toml | head -20; \
@@ -305,7 +309,7 @@ ECO3_OWN_ENV := OWN_LANE_DB=$(ECO3_LANE)/final.odb OWN_LANE_SIGNOFF=$(ECO3_LANE_
 ECO3_WORKLOAD_TESTS := workload t16_l32
 
 .PHONY: eco3-signoff eco3-own eco3-own-scan eco3-own-area eco3-own-area-lane eco3-own-clocks eco3-own-clocks-scan \
-  eco3-own-timing eco3-own-timing-lane eco3-own-layers eco3-own-workload eco3-own-bench10 eco3-own-bench-eco1 \
+  eco3-own-timing eco3-own-timing-lane eco3-own-workload eco3-own-bench10 eco3-own-bench-eco1 \
   eco3-own-fourstate eco3-own-fill-timing eco3-own-bench-eco2
 eco3-signoff: eco3 eco3-tb
 	signoff run signoff/uruk_lane_eco3.toml -j 6 --record --out $(ECO3_LANE_SIGNOFF_OUT)
@@ -313,16 +317,16 @@ eco3-signoff: eco3 eco3-tb
 	$(MAKE) -k eco3-own
 
 eco3-own: eco3-own-scan eco3-own-area eco3-own-area-lane eco3-own-clocks eco3-own-clocks-scan eco3-own-timing \
-  eco3-own-timing-lane eco3-own-layers eco3-own-workload eco3-own-bench10 eco3-own-bench-eco1 eco3-own-bench-eco2 \
+  eco3-own-timing-lane eco3-own-workload eco3-own-bench10 eco3-own-bench-eco1 eco3-own-bench-eco2 \
   eco3-own-fourstate eco3-rtl-equiv eco3-lane-formal eco3-chip-formal eco3-frozen
 
 eco3-own-scan:
-	OWN_CHIP_DB=$(ECO3_CHIP)/final.odb OWN_LANE_DB=$(ECO3_LANE)/final.odb OWN_BUILD=$(ECO3_OWN)/scan \
+	OWN_CHIP_DB=$(ECO3_SIGNED)/final.odb OWN_LANE_DB=$(ECO3_LANE)/final.odb OWN_BUILD=$(ECO3_OWN)/scan \
 	  scripts/own/scan_shift.sh
 
 eco3-own-area:
 	@mkdir -p $(ECO3_OWN)/area
-	OWN_DB=$(ECO3_CHIP)/final.odb OWN_LANE_DB=$(ECO3_LANE)/final.odb $(OWN_OPENROAD) scripts/own/area.tcl \
+	OWN_DB=$(ECO3_SIGNED)/final.odb OWN_LANE_DB=$(ECO3_LANE)/final.odb $(OWN_OPENROAD) scripts/own/area.tcl \
 	  > $(ECO3_OWN)/area/uruk_chip.log 2>&1 || { $(call own_failed,$(ECO3_OWN)/area/uruk_chip.log,area eco3); }
 	@grep -E "^(PASS|FAIL|NOTE)" $(ECO3_OWN)/area/uruk_chip.log
 
@@ -334,7 +338,7 @@ eco3-own-area-lane:
 
 eco3-own-clocks:
 	@mkdir -p $(ECO3_OWN)/clocks
-	OWN_LEVEL=uruk_chip OWN_CHIP_DB=$(ECO3_CHIP)/final.odb $(ECO3_OWN_ENV) OWN_OUT=$(ECO3_OWN)/clocks \
+	OWN_LEVEL=uruk_chip OWN_CHIP_DB=$(ECO3_SIGNED)/final.odb $(ECO3_OWN_ENV) OWN_OUT=$(ECO3_OWN)/clocks \
 	  $(OWN_STA) scripts/own/clocks.tcl > $(ECO3_OWN)/clocks/uruk_chip.log 2>&1 \
 	  || { $(call own_failed,$(ECO3_OWN)/clocks/uruk_chip.log,clocks eco3); }
 	@grep -E "^(PASS|FAIL)" $(ECO3_OWN)/clocks/uruk_chip.log
@@ -342,29 +346,21 @@ eco3-own-clocks:
 
 eco3-own-clocks-scan:
 	@mkdir -p $(ECO3_OWN)/clocks_scan
-	OWN_LEVEL=uruk_chip OWN_MODE=scan OWN_CHIP_DB=$(ECO3_CHIP)/final.odb $(ECO3_OWN_ENV) \
+	OWN_LEVEL=uruk_chip OWN_MODE=scan OWN_CHIP_DB=$(ECO3_SIGNED)/final.odb $(ECO3_OWN_ENV) \
 	  OWN_OUT=$(ECO3_OWN)/clocks_scan $(OWN_STA) scripts/own/clocks.tcl > $(ECO3_OWN)/clocks_scan/uruk_chip.log 2>&1 \
 	  || { $(call own_failed,$(ECO3_OWN)/clocks_scan/uruk_chip.log,clocks eco3 scan); }
 	@grep -E "^(PASS|FAIL)" $(ECO3_OWN)/clocks_scan/uruk_chip.log
 	@cat $(ECO3_OWN)/clocks_scan/uruk_chip_handoff.txt
 
 eco3-own-timing:
-	OWN_CHIP_DB=$(ECO3_CHIP)/final.odb $(ECO3_OWN_ENV) OWN_OUT=$(ECO3_OWN)/timing scripts/own/flat_timing.sh uruk_chip
+	OWN_CHIP_DB=$(ECO3_SIGNED)/final.odb $(ECO3_OWN_ENV) OWN_OUT=$(ECO3_OWN)/timing scripts/own/flat_timing.sh uruk_chip
 
 eco3-own-timing-lane:
 	$(ECO3_OWN_ENV) OWN_OUT=$(ECO3_OWN)/timing scripts/own/flat_timing.sh uruk_lane
 
-eco3-own-layers:
-	@mkdir -p $(ECO3_OWN)/layers
-	for level in chip lane; do \
-	  OWN_DB=$(ECO3)/$$level/final.odb $(OWN_TIMEOUT) openroad -no_init -exit -threads 1 scripts/own/layers.tcl \
-	    > $(ECO3_OWN)/layers/uruk_$$level.log 2>&1 || { $(call own_failed,$(ECO3_OWN)/layers/uruk_$$level.log,layers eco3 $$level); }; \
-	  grep -E "^(PASS|FAIL|NOTE)" $(ECO3_OWN)/layers/uruk_$$level.log; \
-	done
-
 eco3-own-workload: eco3-rtl eco3-tb
 	for test in $(ECO3_WORKLOAD_TESTS); do \
-	  OWN_CHIP_NETLIST=$(ECO3_CHIP)/final/uruk_chip.v OWN_LANE_NETLIST=$(ECO3_LANE)/final/uruk_lane.v \
+	  OWN_CHIP_NETLIST=$(ECO3_SIGNED)/final/uruk_chip.v OWN_LANE_NETLIST=$(ECO3_LANE)/final/uruk_lane.v \
 	    OWN_BENCH_DIR=$(ECO3)/tb OWN_DESIGN=designs/uruk_chip_eco3.json \
 	    OWN_TEST=$$test OWN_BUILD=$(ECO3_OWN)/workload_$$test scripts/own/workload_netlist.sh || exit 1; \
 	done
@@ -375,7 +371,7 @@ eco3-own-bench10: eco3-rtl
 	@mkdir -p $(ECO3_OWN)/bench10
 	python3 -c "import json; print(*json.load(open('designs/uruk_chip.json'))['bench']['plusargs'], sep='\n')" \
 	  > $(ECO3_OWN)/bench10/runs.txt
-	OWN_CHIP_NETLIST=$(ECO3_CHIP)/final/uruk_chip.v OWN_LANE_NETLIST=$(ECO3_LANE)/final/uruk_lane.v \
+	OWN_CHIP_NETLIST=$(ECO3_SIGNED)/final/uruk_chip.v OWN_LANE_NETLIST=$(ECO3_LANE)/final/uruk_lane.v \
 	  OWN_BENCH_DIR=tb OWN_DESIGN=designs/uruk_chip_eco3.json \
 	  OWN_RUNS=$(ECO3_OWN)/bench10/runs.txt OWN_BUILD=$(ECO3_OWN)/bench10 scripts/own/workload_netlist.sh
 
@@ -383,7 +379,7 @@ eco3-own-bench-eco1: eco3-rtl eco1-tb
 	@mkdir -p $(ECO3_OWN)/bench_eco1
 	python3 -c "import json; print(*json.load(open('designs/uruk_chip_eco1.json'))['bench']['plusargs'], sep='\n')" \
 	  > $(ECO3_OWN)/bench_eco1/runs.txt
-	OWN_CHIP_NETLIST=$(ECO3_CHIP)/final/uruk_chip.v OWN_LANE_NETLIST=$(ECO3_LANE)/final/uruk_lane.v \
+	OWN_CHIP_NETLIST=$(ECO3_SIGNED)/final/uruk_chip.v OWN_LANE_NETLIST=$(ECO3_LANE)/final/uruk_lane.v \
 	  OWN_BENCH_DIR=$(ECO1)/tb OWN_DESIGN=designs/uruk_chip_eco3.json \
 	  OWN_RUNS=$(ECO3_OWN)/bench_eco1/runs.txt OWN_BUILD=$(ECO3_OWN)/bench_eco1 scripts/own/workload_netlist.sh
 
@@ -391,7 +387,7 @@ eco3-own-bench-eco2: eco3-rtl eco2-tb
 	@mkdir -p $(ECO3_OWN)/bench_eco2
 	python3 -c "import json; print(*json.load(open('designs/uruk_chip_eco2.json'))['bench']['plusargs'], sep='\n')" \
 	  > $(ECO3_OWN)/bench_eco2/runs.txt
-	OWN_CHIP_NETLIST=$(ECO3_CHIP)/final/uruk_chip.v OWN_LANE_NETLIST=$(ECO3_LANE)/final/uruk_lane.v \
+	OWN_CHIP_NETLIST=$(ECO3_SIGNED)/final/uruk_chip.v OWN_LANE_NETLIST=$(ECO3_LANE)/final/uruk_lane.v \
 	  OWN_BENCH_DIR=$(ECO2)/tb OWN_DESIGN=designs/uruk_chip_eco3.json \
 	  OWN_RUNS=$(ECO3_OWN)/bench_eco2/runs.txt OWN_BUILD=$(ECO3_OWN)/bench_eco2 scripts/own/workload_netlist.sh
 
@@ -410,7 +406,7 @@ eco3-own-fourstate: eco3-rtl
 
 # Flat timing with the ECO GDS's metal fill, apart from eco3-own as for 1.0
 eco3-own-fill-timing:
-	OWN_CHIP_DB=$(ECO3_CHIP)/final.odb OWN_FILL_GDS=$(ECO3_CHIP)/final.gds OWN_LANE_DB=$(ECO3_LANE)/final.odb \
+	OWN_CHIP_DB=$(ECO3_SIGNED)/final.odb OWN_FILL_GDS=$(ECO3_SIGNED)/final.gds OWN_LANE_DB=$(ECO3_LANE)/final.odb \
 	  OWN_CHIP_SIGNOFF=$(ECO3_CHIP_SIGNOFF_OUT) OWN_LANE_SIGNOFF=$(ECO3_LANE_SIGNOFF_OUT) OWN_FILL_OUT=$(ECO3_OWN)/fill \
 	  scripts/own/fill_timing.sh
 
@@ -418,8 +414,8 @@ eco3-own-fill-timing:
 # reports what it marks and judges nothing (ratios up to 220 may stand)
 .PHONY: eco3-antenna-strict
 eco3-antenna-strict:
-	scripts/own/antenna_strict.sh $(ECO3_CHIP)/final.gds uruk_chip $(ECO3_OWN)/antenna
+	scripts/own/antenna_strict.sh $(ECO3_SIGNED)/final.gds uruk_chip $(ECO3_OWN)/antenna
 
 # Picture of the ECO 3 chip for the run record
-runs/eco3_routed.png: $(ECO3_CHIP)/final.gds flow/lane/picture.py
-	$(PYTHON_EXE) flow/lane/picture.py $(ECO3_CHIP)/final.gds $@
+runs/eco3_routed.png: $(ECO3_SIGNED)/final.gds flow/lane/picture.py
+	$(PYTHON_EXE) flow/lane/picture.py $(ECO3_SIGNED)/final.gds $@

@@ -1,15 +1,17 @@
 #!/usr/bin/env python3
 """Writes an ECO 3 level's [frozen] table from its patch reports.
 
-Usage: frozen.py LEVEL START CONES_REPORT EDITS GATES_REPORT [SPLIT_REPORT] > signoff/LEVEL_eco3.frozen.toml
+Usage: frozen.py LEVEL START CONES_REPORT EDITS GATES_REPORT [SPLIT_REPORT [PORTS_REPORT]] > signoff/LEVEL_eco3.frozen.toml
 
 CONES_REPORT names the start cells that drive nothing after the patch
 (the registers' hold multiplexers among them), EDITS the registers that move
 behind a new clock gate, and GATES_REPORT each gate clone, the leaf
 buffers whose place a clone took, and the leaf buffers and dummy loads that
 the clones left without sinks. SPLIT_REPORT names the twins that the
-chip's split stage gave some clones. The downsized start cells keep their
-places and are counted by the goal cells_resized instead.
+chip's split stage gave some clones, and PORTS_REPORT the ports whose pins
+the chip's last stage moves from TopMetal2 to Metal5 of the same bond-pad box
+(flow/eco3_ports/final.tcl). The downsized start cells keep their places and
+are counted by the goal cells_resized instead.
 """
 
 import sys
@@ -18,13 +20,20 @@ REASON = ("the ECO puts registers that hold their value for most cycles behind n
           "is cloned along the clock tree's leaves, a clone takes a leaf buffer's place where every flop of "
           "the leaf is behind it, the registers' hold multiplexers and the start cells that drive nothing "
           "once the registers take their new data inputs are removed")
+PORTS_REASON = ("; on the chip, each signal port's one pin moves from its bond pad's TopMetal2 to Metal5 of the "
+                "same box, so that signals and ports stay on Metal1 to Metal5")
 
 
 def main():
-    if len(sys.argv) not in (6, 7) or sys.argv[1] not in ("uruk_lane", "uruk_chip"):
+    if len(sys.argv) not in (6, 7, 8) or sys.argv[1] not in ("uruk_lane", "uruk_chip"):
         sys.exit(__doc__.strip())
     level, start, cones, edits, gates = sys.argv[1:6]
-    split = sys.argv[6] if len(sys.argv) == 7 else None
+    split = sys.argv[6] if len(sys.argv) >= 7 else None
+    ports = []
+    if len(sys.argv) == 8:
+        ports = [line.split("\t")[0] for line in open(sys.argv[7]) if line.strip()]
+        if not ports:
+            sys.exit(f"frozen.py: no moved port in {sys.argv[7]}")
     removed = [line.split()[1] for line in open(cones) if line.startswith("remove ")]
     moved = []
     for line in open(edits):
@@ -53,7 +62,7 @@ def main():
     print("[frozen]")
     print(f'start = "{start}"')
     print('keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]')
-    print(f'reason = "{REASON}"')
+    print(f'reason = "{REASON}{PORTS_REASON if ports else ""}"')
     print("except = [")
     for name in clones:
         print(f'  "{name}",  # added clock gate')
@@ -65,6 +74,8 @@ def main():
         print(f'  "{name}",  # moved behind a new clock gate')
     for name in removed:
         print(f'  "{name}",  # removed: drives nothing after the patch')
+    for name in ports:
+        print(f'  "{name}",  # port pin moved from TopMetal2 to Metal5 of its bond pad')
     print("]")
 
 

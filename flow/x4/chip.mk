@@ -21,7 +21,7 @@ X4_CHIP_COMMON := flow/common/views.tcl flow/common/stage_report.tcl flow/x4/chi
   flow/x4/chip/uruk_chip_x4.sdc $(X4_CHIP_LANE_VIEWS)
 X4_CHIP_ENV := LANE_VIEWS=$(X4_LANE_VIEWS) LANE_DB=$(X4_LANE_DB)
 
-.PHONY: x4-chip-synth x4-chip-floorplan x4-chip-place x4-chip-timing x4-chip-early x4-chip-check \
+.PHONY: x4-chip-synth x4-chip-floorplan x4-chip-place x4-chip-timing x4-chip-early x4-chip-check x4-chip-check-bad \
   x4-chip-picture
 x4-chip-synth: $(X4_CHIP)/synth.v
 x4-chip-floorplan: $(X4_CHIP)/floorplan.odb
@@ -32,6 +32,13 @@ x4-chip-early: $(X4_CHIP)/placed.odb
 x4-chip-check: $(X4_CHIP)/placed.odb
 	CHECK_DB=$(X4_CHIP)/placed.odb LANE_DB=$(X4_LANE_DB) $(OPENROAD_BATCH) flow/x4/chip/check_floorplan.tcl
 x4-chip-picture: $(X4_CHIP)/placed.png
+# The floorplan check on a bad input: clk's pin back on TopMetal2
+x4-chip-check-bad: $(X4_CHIP)/placed.odb
+	@mkdir -p $(X4_CHIP)/bad
+	IN_DB=$(X4_CHIP)/placed.odb OUT_DB=$(X4_CHIP)/bad/port_tm2.odb $(OPENROAD_BATCH) flow/x4/chip/bad_port.tcl \
+	  > $(X4_CHIP)/bad/port_tm2.log 2>&1 || { tail -n 20 $(X4_CHIP)/bad/port_tm2.log; exit 1; }
+	CHECK_DB=$(X4_CHIP)/bad/port_tm2.odb LANE_DB=$(X4_LANE_DB) $(OPENROAD_BATCH) flow/x4/chip/check_floorplan.tcl \
+	  > $(X4_CHIP)/bad/check.log 2>&1; test $$? -ne 0 && grep "^FAIL routing_layers" $(X4_CHIP)/bad/check.log
 
 # Synthesis in ORFS
 $(X4_CHIP)/synth.hash: $(X4)/rtl.stamp $(X4_CHIP_LANE_VIEWS) FORCE

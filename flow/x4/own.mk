@@ -32,16 +32,15 @@ X4_OWN_WORKLOAD_TESTS := workload t16_l32
 
 .PHONY: x4-own x4-own-lane x4-own-timing x4-own-timing-lane x4-own-timing-chip x4-own-clocks x4-own-clock-slew \
   x4-own-clock-slew-lane x4-own-clock-slew-chip x4-own-area x4-own-area-lane x4-own-area-chip x4-own-scan \
-  x4-own-fourstate x4-own-layers x4-own-layers-lane x4-own-layers-chip x4-own-tm2 x4-own-fill x4-own-fill-bad \
+  x4-own-fourstate x4-own-tm2 x4-own-fill x4-own-fill-bad \
   x4-own-workload
-x4-own: x4-own-timing x4-own-clocks x4-own-clock-slew x4-own-area x4-own-scan x4-own-fourstate x4-own-layers \
+x4-own: x4-own-timing x4-own-clocks x4-own-clock-slew x4-own-area x4-own-scan x4-own-fourstate \
   x4-own-tm2 x4-own-fill x4-own-workload
 x4-own-lane: x4-own-timing-lane x4-own-clocks-lane-func x4-own-clocks-lane-scan x4-own-clock-slew-lane \
-  x4-own-area-lane x4-own-layers-lane
+  x4-own-area-lane
 x4-own-timing: x4-own-timing-lane x4-own-timing-chip
 x4-own-clock-slew: x4-own-clock-slew-lane x4-own-clock-slew-chip
 x4-own-area: x4-own-area-lane x4-own-area-chip
-x4-own-layers: x4-own-layers-lane x4-own-layers-chip
 
 # Flat timing in both modes at the slow and fast corners, the chip with its
 # four lanes linked
@@ -102,15 +101,6 @@ x4-own-scan:
 # which works under build/x4
 x4-own-fourstate: x4-rtl x4-tb
 	build/x4/tb/fourstate_run.sh $(abspath build/x4/rtl)
-
-# Signal and clock wires on Metal5 and below, on the routed databases
-x4-own-layers-lane: X4_OWN_LAYERS_DB = $(X4_OWN_LANE_DB)
-x4-own-layers-chip: X4_OWN_LAYERS_DB = $(X4_OWN_CHIP_DB)
-x4-own-layers-lane x4-own-layers-chip: x4-own-layers-%:
-	@mkdir -p $(X4_OWN)/layers
-	OWN_DB=$(X4_OWN_LAYERS_DB) $(X4_OWN_TIMEOUT) openroad -no_init -exit -threads 1 scripts/own/layers.tcl \
-	  > $(X4_OWN)/layers/uruk_$*_x4.log 2>&1 || { $(call own_failed,$(X4_OWN)/layers/uruk_$*_x4.log,layers x4 $*); }
-	@grep -E "^(PASS|FAIL|NOTE)" $(X4_OWN)/layers/uruk_$*_x4.log
 
 # TopMetal2 spacing (TM2.bR) of the routed chip's grid, ring and pad straps,
 # from the floorplan check, whose other verdicts are CI's and judged there.

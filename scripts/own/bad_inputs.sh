@@ -33,26 +33,6 @@ else
   echo "bad input missed: scan shift"; failed=1
 fi
 
-# Routing layers: one signal net of the routed chip climbs to TopMetal1
-rm -f $bad/chip_top_metal.odb
-timeout 600 openroad -no_init -exit -threads 1 scripts/own/bad_layers.tcl > $bad/top_metal.log 2>&1
-OWN_DB=$bad/chip_top_metal.odb timeout 600 openroad -no_init -exit -threads 1 scripts/own/layers.tcl \
-  > $bad/layers.log 2>&1
-if grep -q "^FAIL layers: .*TopMetal1" $bad/layers.log; then
-  echo "bad input caught: $(grep '^FAIL layers' $bad/layers.log)"
-else
-  echo "bad input missed: routing layers"; failed=1
-fi
-
-# Routing layers: a database that is not there
-OWN_DB=$bad/missing.odb timeout 600 openroad -no_init -exit -threads 1 scripts/own/layers.tcl \
-  > $bad/layers_missing.log 2>&1
-if grep -q "^FAIL layers: .*does not exist" $bad/layers_missing.log; then
-  echo "bad input caught: $(grep '^FAIL layers' $bad/layers_missing.log)"
-else
-  echo "bad input missed: routing layers without a database"; failed=1
-fi
-
 # Four-state reset: the committed RTL with the sequencer's busy flag out of
 # its reset, beside the same RTL unchanged, which must pass. The check
 # writes its files to build/verify next to its own tb/, so each copy runs

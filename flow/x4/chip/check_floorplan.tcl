@@ -446,8 +446,7 @@ verdict scan_chains $faults [format "%d and %d chip flops on chains 0 and 1, eac
 
 # Routing layers
 # Signals route on Metal1 to Metal5: the routing layers that the flow set,
-# every signal wire, and every port pin except the bond-pad openings of the
-# pad cells, which stand on TopMetal2 above the pad's pin.
+# every signal wire, and every port pin, the ports on the bond pads too.
 set faults {}
 set tech [ord::get_db_tech]
 set top [[$tech findLayer Metal5] getRoutingLevel]
@@ -470,21 +469,15 @@ foreach net [$block getNets] {
 }
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ni {SIGNAL CLOCK}} continue
-    set on_pad 0
-    foreach iterm [[$bterm getNet] getITerms] {
-        if {[[[$iterm getInst] getMaster] isPad] && [[$iterm getMTerm] getName] eq "pad"} {
-            set on_pad 1
-        }
-    }
     foreach pin [$bterm getBPins] {
         foreach box [$pin getBoxes] {
-            if {[[$box getTechLayer] getRoutingLevel] > $top && !$on_pad} {
+            if {[[$box getTechLayer] getRoutingLevel] > $top} {
                 lappend faults "port [$bterm getName] has a pin on [[$box getTechLayer] getName]"
             }
         }
     }
 }
-verdict routing_layers $faults "signals on Metal1 to Metal5, ports on their pads"
+verdict routing_layers $faults "signals and ports on Metal1 to Metal5"
 
 # TopMetal2 spacing
 # A TopMetal2 line wider than 5 um keeps 5 um to any other line that runs

@@ -163,10 +163,26 @@ set signal_pins [lmap pad $pad_cells {
     format IO_BOND_%s/pad $pad
 }]
 place_io_terminals $signal_pins
+# place_io_terminals puts a port on the top layer of the bond pad's pin,
+# TopMetal2; signals stay on Metal1 to Metal5, ports included, so each
+# port's one pin takes the same 70 x 70 um box on Metal5, where the bond
+# pad's pin has it too.
+set port_layer [[ord::get_db_tech] findLayer Metal5]
 foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] eq "SIGNAL" && [llength [$bterm getBPins]] != 1} {
+    if {[$bterm getSigType] ne "SIGNAL"} continue
+    if {[llength [$bterm getBPins]] != 1} {
         error "floorplan: port [$bterm getName] has [llength [$bterm getBPins]] pins"
     }
+    set bpin [lindex [$bterm getBPins] 0]
+    set status [$bpin getPlacementStatus]
+    set boxes [lmap box [$bpin getBoxes] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+    if {[llength $boxes] != 1} {
+        error "floorplan: port [$bterm getName] has [llength $boxes] shapes"
+    }
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $port_layer {*}[lindex $boxes 0]
+    $bpin setPlacementStatus $status
 }
 remove_io_rows
 
