@@ -138,6 +138,11 @@ Open, each in ``signoff/pending``:
   check itself (``rules``) now runs and passes, since each port has one
   pin.
 
+  Correction, from ``ports.rst``: ``routing:top_layer`` was a miss of the
+  layout, not a fault of the command: the pad ports' pins stood on their bond
+  pads' TopMetal2, where the same pin box reaches Metal5 too. Its rows are
+  plain misses now, and ECO 3's chip has its ports on Metal5.
+
 Project's own checks on the routed chip
 ---------------------------------------
 

@@ -260,6 +260,12 @@ Not run or open
 * Three own clock checks, above; in ``signoff/pending``.
 * ``routing:top_layer``, the 'tool:' row, with ``make own-layers`` standing
   in.
+
+  Correction, from ``ports.rst``: ``routing:top_layer`` was a miss of the
+  layout, not a fault of the command: the pad ports' pins stood on their bond
+  pads' TopMetal2, where the same pin box reaches Metal5 too. Its rows are
+  plain misses now, and ECO 3's chip has its ports on Metal5.
+
 * The chip was not run under ``--release``; it would fail on the pending
   rows.
 * ``make own-bad`` on the closing build catches all its bad inputs (hold

@@ -141,6 +141,11 @@ The sign-off's verdict::
 their TopMetal2 bond pads), listed for the ECO configuration too. ``record``
 had no earlier row and wrote the run's figures into ``signoff.csv``.
 
+Correction, from ``ports.rst``: ``routing:top_layer`` was a miss of the
+layout, not a fault of the command: the pad ports' pins stood on their bond
+pads' TopMetal2, where the same pin box reaches Metal5 too. Its rows are plain
+misses now, and ECO 3's chip has its ports on Metal5.
+
 Two sign-off runs of the groups without the function and the decks came
 before it. The first, on the patch before the changes below, failed
 ``parasitics`` and ``routing`` on six clock trunk nets (``clknet_trunk_1``,

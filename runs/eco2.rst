@@ -267,6 +267,11 @@ above, ``drc`` and ``lvs`` passed (3 and 25 items), ``gatesim`` 24 of 24,
 and 98.98% of branches, the bench 17 of 17 items (110 s of RTL simulation),
 and the goals 6 of 6.
 
+Correction, from ``ports.rst``: ``routing:top_layer`` was a miss of the
+layout, not a fault of the command: the pad ports' pins stood on their bond
+pads' TopMetal2, where the same pin box reaches Metal5 too. Its rows are plain
+misses now, and ECO 3's chip has its ports on Metal5.
+
 ========================= ================ ================
 chip figure               ECO 1            ECO 2
 ========================= ================ ================

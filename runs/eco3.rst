@@ -361,6 +361,11 @@ configurations, and ``make eco3-own-layers`` stands in (it passes: highest
 layer Metal5 on both levels). Every other check passed, the goals among
 them.
 
+Correction, from ``ports.rst``: ``routing:top_layer`` was a miss of the
+layout, not a fault of the command: the pad ports' pins stood on their bond
+pads' TopMetal2, where the same pin box reaches Metal5 too. Its rows are plain
+misses now, and ECO 3's chip has its ports on Metal5.
+
 ============================== ============== ==============
 figure                         ECO 2          ECO 3
 ============================== ============== ==============

@@ -171,6 +171,11 @@ both levels. Every other check passed, ``record`` among them against the
 figures that ``make signoff`` had written to ``signoff.csv``. The design is
 therefore not signed off as a whole; the lane is.
 
+Correction, from ``ports.rst``: ``routing:top_layer`` was a miss of the
+layout, not a fault of the command: the pad ports' pins stood on their bond
+pads' TopMetal2, where the same pin box reaches Metal5 too. Its rows are plain
+misses now, and ECO 3's chip has its ports on Metal5.
+
 The workload (``scripts/own/workload_netlist.sh``) on both final netlists of
 the release layout together and on the RTL: 1,580 cycles per symbol and
 pass, BENCH PASS. CI (``.ci/run``) on a clean clone of commit 63d559f with

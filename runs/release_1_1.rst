@@ -45,6 +45,11 @@ and ``make eco1-own-layers`` stand in and pass (chip 39,290 nets at 1.0 and
 its check, so the chip is **not signed off** as a whole, at 1.0 or at 1.1.
 The lane is.
 
+Correction, from ``ports.rst``: ``routing:top_layer`` was a miss of the
+layout, not a fault of the command: the pad ports' pins stood on their bond
+pads' TopMetal2, where the same pin box reaches Metal5 too. Its rows are plain
+misses now, and ECO 3's chip has its ports on Metal5.
+
 Byte for byte
 -------------
 

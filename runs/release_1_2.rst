@@ -51,6 +51,11 @@ own-layers``, ``eco1-own-layers`` and ``eco2-own-layers`` stand in. Under
 ``--release`` a pending row fails its check, so the chip is **not signed
 off** as a whole at 1.0, 1.1 or 1.2.
 
+Correction, from ``ports.rst``: ``routing:top_layer`` was a miss of the
+layout, not a fault of the command: the pad ports' pins stood on their bond
+pads' TopMetal2, where the same pin box reaches Metal5 too. Its rows are plain
+misses now, and ECO 3's chip has its ports on Metal5.
+
 Figures
 -------
 

@@ -276,6 +276,12 @@ and ``runs/x4_chip_signoff.txt``):
     configuration shows; its pending 'tool:' row for ``uruk_chip_x4`` was
     added after this run started (``make x4-own-layers`` stands in and
     passes).
+
+    Correction, from ``ports.rst``: ``routing:top_layer`` was a miss of the
+    layout, not a fault of the command: the pad ports' pins stood on their
+    bond pads' TopMetal2, where the same pin box reaches Metal5 too. Its rows
+    are plain misses now, and ECO 3's chip has its ports on Metal5.
+
   - slack: setup -1.337 ns, 53 of 11,000 endpoints, 30.51 ns in all (see
     the chip layout section above).
   - electrical: slew on 4 pins (worst 3.053 ns against 2.507) and load on 23

@@ -1,0 +1,141 @@
+Pad ports on Metal5
+===================
+
+Every chip configuration's limits set ``[routing] top_layer = "Metal5"``,
+from the specification's rule that signals route on Metal1 to Metal5, and
+the sign-off command's ``routing`` check counts port pins as it counts
+wires ("ports count too", in its help on the layout checks). This record
+follows the pad ports from TopMetal2 to Metal5: the finding, its cause, the
+stage that moves them on ECO 3's chip, the derivative's floorplan, and the
+runs that judged both.
+
+Finding
+-------
+
+``routing:top_layer`` failed on every chip configuration from the chip's
+first pass on, with the same 32 items: each signal port's single pin on its
+bond pad's TopMetal2 (``busy`` at 1707.000 2649.000 um and ``clk`` at
+387.000 105.000 um on the two-lane chips, ``busy`` at 1861.000 2883.000 um
+and ``clk`` at 391.000 105.000 um on the derivative). The pending list
+booked the item as a fault of the command ("tool:" rows) and the own layer
+check (``scripts/own/layers.tcl``) stood in for it. The command counts the
+pins as its help says, so the item was a miss of the layout, and the own
+check, which printed those pins as not judged and failed only on wires and
+vias, judged nothing of what the sign-off check measures. The records from
+the chip's second pass to release 1.3 and the derivative's first full pass
+(``chip_second_pass.rst``, ``closure.rst``, ``release.rst``,
+``release_1_1.rst`` to ``release_1_3.rst``, ``eco1.rst`` to ``eco3.rst``,
+``x4.rst``) repeat the "tool:" reason; each now points here.
+
+Cause
+-----
+
+Both chip floorplan scripts place the bond pads with ``place_bondpad`` and
+then the ports with ``place_io_terminals`` on the bond pads' ``pad`` pins.
+Without ``-allow_non_top_layer`` that command puts each terminal on the top
+layer of the instance pin. The bond pad's LEF (``bondpad_70x70`` of the
+flow's ihp-sg13g2 platform) gives its ``pad`` pin the same 0 0 70 70 um box
+on Metal2, Metal3, Metal4, Metal5, TopMetal1 and TopMetal2, so the top layer
+is TopMetal2, and a pin on Metal5 in the same box lies on the pad's own
+shape.
+
+ECO 3's chip: a stage on its final database
+-------------------------------------------
+
+ECO 3's scripts are frozen with their release, so the change is a stage of
+its own after ECO 3's final stage (``flow/eco3_ports``, ``make
+eco3-ports``, part of ``make eco3``):
+
+- ``final.tcl`` reads ECO 3's final database, and for each signal port
+  whose one pin lies above Metal5 checks that the box lies on a
+  ``bondpad_70x70`` on the port's net whose ``pad`` pin has a Metal5 shape,
+  destroys the pin and makes a new one with the same box on Metal5, with
+  its placement status. It fails if a port has more than one pin or shape,
+  if a box is not on such a pad, if any signal port keeps a pin above
+  Metal5 afterwards, or if no pin moved. The supply ports keep their pins on
+  the grid. No cell, wire or via changes. It then writes the database, DEF,
+  netlist and extraction as ECO 3's final stage does, and the list of moved
+  pins (``reports/ports.txt``).
+- ``stream.sh`` runs ECO 3's own stream script unchanged (KLayout from the
+  DEF, seal ring, critical nets, fill) in a work folder whose chip files are
+  this stage's.
+- The chip's sign-off configuration, the hand-off (``make handoff-eco3``)
+  and ECO 3's own checks on the chip's layout read ``build/eco3/ports``.
+  The ECO's ``[frozen]`` table lists the 32 ports under ``except`` with the
+  reason that their pins move (``flow/eco3/frozen.py`` writes it from the
+  stage's list; ``make eco3-frozen`` checks it). A trial of ``--only
+  frozen`` with ``keep = ["pins"]`` on ECO 2's final chip with its pins
+  moved by the same script failed with "32 changes: busy (was TopMetal2
+  1672.0 2614.0 1742.0 2684.0, is Metal5 ...)", and passed with the ports
+  under ``except``.
+
+Runs on ECO 3's chip
+--------------------
+
+- ``make -j2 eco3 eco3-tb`` from an empty build folder (every stage from
+  release 1.0's synthesis on, 4 threads a stage) rebuilt ECO 3's final
+  chip byte for byte as release 1.3 recorded it (``final.odb`` SHA-256
+  ``0fc03856bf342dc9...``); chip stages: patch 1,897 s, repair 888 and
+  90 s, two timing rounds 453 and 465 s, unchain 399 s, slew 422 s, split
+  439 s, payback 881 s, final 48 s.
+- ``make eco3-ports``: "ports: 32 port pins moved from TopMetal2 to
+  Metal5", setup WNS +0.024 ns (slow) and hold WNS +0.022 ns (fast) on
+  its own extraction, as before the stage; final 53 s, stream 982 s.
+- The first stream linked the DEF into its work folder. The technology
+  file gives the LEF paths relative to the DEF's real folder, so KLayout
+  printed "Macro not found in LEF file: uruk_lane" and placed the mirrored
+  lane 850 um off; sign-off's ``lvs`` failed on it ("g_lane[0].u_lane
+  (uruk_lane) is not at (801.80, 1890.00) in the GDS, only the GDS has a
+  uruk_lane at (-48.20, 1890.00)") and that run was stopped. The stream
+  now copies the DEF and fails on that warning; the GDS of the second
+  stream has both lanes where the database has them.
+- ECO 3's lane, whole sign-off with ``--record``
+  (``build/signoff/uruk_lane_eco3_full``, ``-j 3``, 2,417 s to ``ir``):
+  SIGNOFF PASS uruk_lane_eco3, 30 passed; setup +0.333 ns, hold +0.027 ns,
+  13.782 mW, the figures of release 1.3.
+- Own checks on the moved chip (``build/eco3/ports``): ``eco3-own-scan``
+  (both chains shift in 5,119 cycles), ``eco3-own-area`` (hold buffers
+  1.14%, utilization 53.0% flat) and ``eco3-frozen`` (the committed tables
+  equal the generator's output) pass. The other own checks of ECO 3 were
+  not run again on it; its cells, wires and netlist are those of ECO 3's
+  final stage.
+
+ECO 3's chip, whole sign-off with ``--record`` on the second stream
+(``build/signoff/uruk_chip_eco3_full``, ``-j 6``): not finished at this record's commit; the checks that had ended passed (lock, design, size, antenna, structure, placement, parasitics, electrical, slack, corners, crossings, grid, equiv).
+
+The derivative: its floorplan script
+------------------------------------
+
+``flow/x4/chip/floorplan.tcl`` now moves each signal port's one pin to
+Metal5 of the same box right after ``place_io_terminals``, and the
+derivative's floorplan check (``flow/x4/chip/check_floorplan.tcl``) judges
+every port pin, the bond pads' too. The derivative's chip is being laid out again
+with it (``make x4 THREADS=4``, lane unchanged): the placed chip passes
+the check, 32 signal port pins on Metal5, and ``make x4-chip-check-bad``
+(``flow/x4/chip/bad_port.tcl`` puts ``clk``'s pin back on TopMetal2) fails
+it with "FAIL routing_layers: 1 faults / port clk has a pin on
+TopMetal2". The run reached, by the closure flow of 2877389: global route
+10,848 s (setup WNS -1.179 ns, hold -0.042 ns fast, 53.7% flat), detailed
+route 9,337 s, the function ECO round 413 s (setup WNS -0.613 ns, hold
+-0.191 ns fast); its scan ECO round was running at this record's commit.
+The run took longer than the closure run's stages (global route 4,700 s)
+beside the ECO 3 runs. The derivative has no GDS from it yet, so its
+pending row stays, as a miss of its recorded layout.
+
+Own layer check removed
+-----------------------
+
+The own layer check and its bad inputs (``scripts/own/layers.tcl``,
+``scripts/own/bad_layers.tcl``, the ``own-layers`` targets of every
+configuration) are removed, since the sign-off's ``routing`` check judges
+what they stood in for. They run at commit 1b53162. The 1.0 chip's
+floorplan check (``scripts/check_floorplan.tcl``, CI's ``chip-check``)
+prints the 32 pad ports of the 1.0 floorplan on a ``MISS routing_layers``
+line and still fails on any other port pin above Metal5.
+
+Released layouts not laid out again
+-----------------------------------
+
+Releases 1.0 to 1.2 (``uruk_chip``, ``uruk_chip_eco1``,
+``uruk_chip_eco2``) keep their layouts, so their ``routing:top_layer``
+rows stay in the pending list as plain misses with the 32 pins.
