@@ -101,7 +101,7 @@ Runs on ECO 3's chip
   final stage.
 
 ECO 3's chip, whole sign-off with ``--record`` on the second stream
-(``build/signoff/uruk_chip_eco3_full``, ``-j 6``): not finished at this record's commit; the checks that had ended passed (lock, design, size, antenna, structure, placement, parasitics, electrical, slack, corners, crossings, grid, equiv).
+(``build/signoff/uruk_chip_eco3_full``, ``-j 6``, commit b296425): the run had not ended at this commit: 26 checks passed (routing 6 of 6, lvs 25 of 25, slack 39 of 39, frozen 7 of 7, power, ir, bench 17 of 17, equiv and rtl among them) and none failed; drc, gatesim, mutants, levels, goals and record had not reported, so the chip is not signed off here.
 
 The derivative: its floorplan script
 ------------------------------------

@@ -22,7 +22,7 @@ in the same package (`runs/x4.rst`).
 | 1.3 | 9c06448 | ECO 3 on ECO 2's lane and chip: clock gates for power, 43.46 mW on the workload against 48.88 | ECO 3 lane SIGNOFF PASS; ECO 3 chip SIGNOFF FAIL on the same miss |
 
 After release 1.3, ECO 3's chip has its pad ports' pins on Metal5
-(`flow/eco3_ports`, `runs/ports.rst`): its whole sign-off had not finished at this commit.
+(`flow/eco3_ports`, `runs/ports.rst`): its whole sign-off had not ended at this commit: 26 checks passed (routing 6 of 6, lvs 25 of 25, slack 39 of 39, frozen 7 of 7, power, ir, bench 17 of 17, equiv and rtl among them) and none failed; drc, gatesim, mutants, levels, goals and record had not reported, so the chip is not signed off here.
 
 No release is signed off as a whole: only SIGNOFF PASS at every level, with
 every own script passing, is. Records: `runs/release*.rst`, `runs/eco1.rst`
@@ -44,7 +44,7 @@ x4 chip from its first full pass (4dfdeed), lane from its closure build (64d02c1
 | bench, RTL and netlists, bit-exact | every run | 12 of 12; gatesim 24 of 24 | as 1.0 | chip 17 of 17, lane 12 of 12; gatesim 18/18, 24/24 | chip 17 of 17, gatesim 24 of 24; lane 12 of 12, 18 of 18 | chip 17 of 17, gatesim 24 of 24; lane 12 of 12, 18 of 18 |
 | coverage, lines and branches | 90% | 99.59%, 98.95% | 99.59%, 98.97% | 99.59%, 98.98% | chip 99.61%, 99.02%; lane 100%, 100% | chip 99.61%, 99.01%; lane 100%, 100% |
 | mutants, all and control | 26 of 30, 14 of 20 | 28, 16 | 28, 16 | 27, 17 | chip 27, 18 (five survivors, equivalent at the pins); lane 86.7%, 85% | chip 27, 17 (six survivors); lane 27, 17 (six) |
-| sign-off | SIGNOFF PASS | lane PASS; chip OPEN (`routing`, a miss) | chip OPEN | lane PASS (30); chip OPEN (30) | lane PASS (30); chip at 1.3 OPEN (29), `--release` FAIL on `routing` alone; ports on Metal5: see Releases | lane PASS (28); chip FAIL (25 passed; failed: routing, drc, slack, electrical, levels) |
+| sign-off | SIGNOFF PASS | lane PASS; chip OPEN (`routing`, a miss) | chip OPEN | lane PASS (30); chip OPEN (30) | lane PASS (30); chip at 1.3 OPEN (29), `--release` FAIL on `routing` alone; ports on Metal5: routing, lvs and 24 more pass; drc, gatesim, mutants not yet reported | lane PASS (28); chip FAIL (25 passed; failed: routing, drc, slack, electrical, levels) |
 | workload power, check, typical, function | ECO 3: chip at most 43.99 mW | chip 48.93 mW, lane 14.157 | chip 48.96 | chip 48.88, lane 14.175 | chip 43.46 (-11.1%), lane 13.782; idle 23.64 (30.55), cfo run 47.65 (52.78) | chip 56.80, lane 10.09 |
 | power with SRAM accesses counted | reported | chip 53.64 mW | - | chip 53.59, lane 16.48 | chip 48.17, lane 16.09 | not measured |
 | setup (slow), hold (fast), chip | 0 or more | +0.116, +0.043 ns | +0.117, +0.047 | +0.117, +0.047 | +0.024, +0.022 | -1.337, +0.045 |
@@ -73,6 +73,7 @@ Open, derivative x4 (closure in progress, `runs/x4.rst`, Closure):
 - Closed in the flow, not yet signed off: SRAM trims in the clock stage, pad-side clock roots, Metal2 fill window, `spi_cs_n` query (no path).
 
 Open:
+- ECO 3's chip with its ports on Metal5 (b296425): whole sign-off not finished at this commit; `routing` and `lvs` pass, `drc`, `gatesim` and `mutants` had not reported.
 - `routing:top_layer` on the layouts of 1.0 to 1.2 and x4's first pass: 32 pad ports' pins on their bond pads' TopMetal2, a miss of each layout (pending rows). The derivative's floorplan now puts them on Metal5; its re-layout reached the scan ECO round (`runs/ports.rst`). The own layer check that stood in is removed; it runs at 1b53162.
 - `LAMBDA` 16 with `P_INIT` 2 loses 1 of 20 frames at some points from 21 dB up; the operating range tells the host not to use it above 20 dB.
 
