@@ -71,7 +71,8 @@ x4 chip, phase loop fixed    detailed placement      97fcc64      -0.811   -15.9
 x4 chip, regressor fixed     detailed placement      445d1f0      +0.059   0       -0.190 fast   0        \-     \-      x4.rst
 x4 chip, first full pass     GDS, whole sign-off     4dfdeed      -1.337   -30.51  +0.045 fast   0        M2Fil  669,911 x4.rst
 lane, ECO 3 rebuilt          GDS, SIGNOFF PASS       c58ed02      +0.333   0       +0.027 fast   0        0      339,509 ports.rst
-chip, ECO 3 ports on Metal5  GDS, sign-off partial   b296425      +0.024   0       +0.022 fast   0        \-     \-      ports.rst
+chip, ECO 3 ports on Metal5  GDS, SIGNOFF PASS       72fa404      +0.024   0       +0.022 fast   0        0      631,555 ports.rst
+x4 lane, signed off again    GDS, SIGNOFF PASS       72fa404      +0.322   0       +0.088 fast   0        0      286,826 ports.rst
 ============================ ======================= ============ ======== ======= ============= ======== ====== ======= ============================
 
 ``dens.``: only the kit's density rules failed, before the GDS had fill.

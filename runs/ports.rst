@@ -101,7 +101,37 @@ Runs on ECO 3's chip
   final stage.
 
 ECO 3's chip, whole sign-off with ``--record`` on the second stream
-(``build/signoff/uruk_chip_eco3_full``, ``-j 6``, commit b296425): the run had not ended at this commit: 26 checks passed (routing 6 of 6, lvs 25 of 25, slack 39 of 39, frozen 7 of 7, power, ir, bench 17 of 17, equiv and rtl among them) and none failed; drc, gatesim, mutants, levels, goals and record had not reported, so the chip is not signed off here.
+(``build/signoff/uruk_chip_eco3_full``, ``-j 6``, run at commit 72fa404
+on the layout of b296425, 7,818 s): SIGNOFF PASS uruk_chip_eco3, 31
+passed, none failed; not applicable: rebuilt, faults, record. Among them
+``routing`` 6 of 6 (``top_layer`` with it), ``lvs`` 25 of 25, ``drc`` 3
+of 3, ``frozen`` 7 of 7 (32 pin changes under ``except``), ``slack`` 39
+of 39, ``bench`` 17 of 17, ``gatesim`` 24 of 24, ``mutants`` 2 of 2 (the
+five survivors of release 1.3), ``levels`` (the lane's run above) and
+``goals``. Figures, written to ``signoff.csv`` and equal to release
+1.3's: setup +0.024 ns, hold +0.022 ns, 43.464 mW, cell area 631,555
+um2, wire length 2,411,900 um. An earlier run of the same configuration
+had stopped with the session after 26 checks.
+
+ECO 3's own checks on the same layout (``make -k eco3-own``, at commit
+72fa404): see `Own checks after the sign-off`_.
+
+Own checks after the sign-off
+-----------------------------
+
+``make -k -j3 eco3-own`` at commit 72fa404, on the chip with its ports on
+Metal5 and the rebuilt lane, read beside the sign-off run's folders: every
+target passed. Scan shift: both chains in 5,119 cycles. Area: hold buffers
+1.14% of the chip's standard-cell area and 0.93% of the lane's, 53.0%
+utilization flat. Clocks, function and scan shift: insertion 3.067 ns,
+skew 0.553 ns, no SRAM over 0.1 ns from its flops (0.081 ns at most).
+Flat timing of both levels linked, both modes, slow and fast: chip setup
++0.024 ns, hold +0.022 ns (fast); lane +0.333 ns and +0.027 ns. The
+workload on both final netlists (1,580 and 1,579 cycles a symbol and
+pass), the benches of 1.0, ECO 1 and ECO 2 on ECO 3's netlists (36
+netlist runs, each with its RTL run, all pass), the four-state run, the
+RTL equivalence of the 14 changed modules, the lane's and chip's cut
+proofs and ``eco3-frozen`` pass. Each figure equals release 1.3's.
 
 The derivative: its floorplan script
 ------------------------------------
@@ -117,10 +147,18 @@ it with "FAIL routing_layers: 1 faults / port clk has a pin on
 TopMetal2". The run reached, by the closure flow of 2877389: global route
 10,848 s (setup WNS -1.179 ns, hold -0.042 ns fast, 53.7% flat), detailed
 route 9,337 s, the function ECO round 413 s (setup WNS -0.613 ns, hold
--0.191 ns fast); its scan ECO round was running at this record's commit.
-The run took longer than the closure run's stages (global route 4,700 s)
-beside the ECO 3 runs. The derivative has no GDS from it yet, so its
-pending row stays, as a miss of its recorded layout.
+-0.191 ns fast), the scan ECO round 9,260 s (96 delay cells for scan
+shift's hold, three antenna rounds of the router; scan hold -0.108 ns
+fast), the last ECO round 5,968 s (function's setup from -1.758 ns on the
+extraction of both rounds' routes to -0.955 ns by resizing, then routed)
+and the final stage 64 s: setup WNS -1.356 ns (TNS -79.244 ns) at slow,
+hold +0.050 ns at fast in function, 70.0% in the stage report's count.
+The ECO rounds took longer than the closure run's, beside the ECO 3
+sign-off runs and own checks. The lane, unchanged, was signed off
+again at commit 72fa404 (``build/signoff/uruk_lane_x4_full``, ``-j 4``):
+SIGNOFF PASS uruk_lane_x4, 28 passed. The chip's stream and sign-off
+were running at this record's commit; until its sign-off reports,
+the derivative's pending row stays, as a miss of its recorded layout.
 
 Own layer check removed
 -----------------------

@@ -22,12 +22,11 @@ in the same package (`runs/x4.rst`).
 | 1.3 | 9c06448 | ECO 3 on ECO 2's lane and chip: clock gates for power, 43.46 mW on the workload against 48.88 | ECO 3 lane SIGNOFF PASS; ECO 3 chip SIGNOFF FAIL on the same miss |
 
 After release 1.3, ECO 3's chip has its pad ports' pins on Metal5
-(`flow/eco3_ports`, `runs/ports.rst`): its whole sign-off had not ended at this commit: 26 checks passed (routing 6 of 6, lvs 25 of 25, slack 39 of 39, frozen 7 of 7, power, ir, bench 17 of 17, equiv and rtl among them) and none failed; drc, gatesim, mutants, levels, goals and record had not reported, so the chip is not signed off here.
-
-No release is signed off as a whole: only SIGNOFF PASS at every level, with
-every own script passing, is. Records: `runs/release*.rst`, `runs/eco1.rst`
-to `runs/eco3.rst`, `runs/x4.rst`; the README of release 1.1 is kept whole
-in `runs/readme_release_1_1.md`.
+(`flow/eco3_ports`, `runs/ports.rst`). On that layout (b296425) ECO 3 is
+**signed off at both levels**: chip SIGNOFF PASS, 31 passed, run at
+72fa404 (`runs/eco3_ports_signoff.txt`); lane SIGNOFF PASS, 30 passed.
+Releases 1.0 to 1.3 keep their layouts and are not signed off; records:
+`runs/release*.rst`, `runs/eco1.rst` to `runs/eco3.rst`, `runs/x4.rst`.
 
 ## Targets
 
@@ -44,7 +43,7 @@ x4 chip from its first full pass (4dfdeed), lane from its closure build (64d02c1
 | bench, RTL and netlists, bit-exact | every run | 12 of 12; gatesim 24 of 24 | as 1.0 | chip 17 of 17, lane 12 of 12; gatesim 18/18, 24/24 | chip 17 of 17, gatesim 24 of 24; lane 12 of 12, 18 of 18 | chip 17 of 17, gatesim 24 of 24; lane 12 of 12, 18 of 18 |
 | coverage, lines and branches | 90% | 99.59%, 98.95% | 99.59%, 98.97% | 99.59%, 98.98% | chip 99.61%, 99.02%; lane 100%, 100% | chip 99.61%, 99.01%; lane 100%, 100% |
 | mutants, all and control | 26 of 30, 14 of 20 | 28, 16 | 28, 16 | 27, 17 | chip 27, 18 (five survivors, equivalent at the pins); lane 86.7%, 85% | chip 27, 17 (six survivors); lane 27, 17 (six) |
-| sign-off | SIGNOFF PASS | lane PASS; chip OPEN (`routing`, a miss) | chip OPEN | lane PASS (30); chip OPEN (30) | lane PASS (30); chip at 1.3 OPEN (29), `--release` FAIL on `routing` alone; ports on Metal5: routing, lvs and 24 more pass; drc, gatesim, mutants not yet reported | lane PASS (28); chip FAIL (25 passed; failed: routing, drc, slack, electrical, levels) |
+| sign-off | SIGNOFF PASS | lane PASS; chip OPEN (`routing`, a miss) | chip OPEN | lane PASS (30); chip OPEN (30) | lane PASS (30); chip PASS (31), ports on Metal5 (at 1.3: OPEN on `routing`) | lane PASS (28); chip FAIL (25 passed; failed: routing, drc, slack, electrical, levels) |
 | workload power, check, typical, function | ECO 3: chip at most 43.99 mW | chip 48.93 mW, lane 14.157 | chip 48.96 | chip 48.88, lane 14.175 | chip 43.46 (-11.1%), lane 13.782; idle 23.64 (30.55), cfo run 47.65 (52.78) | chip 56.80, lane 10.09 |
 | power with SRAM accesses counted | reported | chip 53.64 mW | - | chip 53.59, lane 16.48 | chip 48.17, lane 16.09 | not measured |
 | setup (slow), hold (fast), chip | 0 or more | +0.116, +0.043 ns | +0.117, +0.047 | +0.117, +0.047 | +0.024, +0.022 | -1.337, +0.045 |
@@ -61,24 +60,21 @@ x4 chip from its first full pass (4dfdeed), lane from its closure build (64d02c1
 ## Status
 
 Figures: ECO 3 from its development build (lane b762ce8, chip 8ef08c7),
-repeated by the release 1.3 run at 9c06448; x4 chip 4dfdeed, lane 64d02c1.
+repeated by the release 1.3 run at 9c06448 and, for the chip with its ports
+on Metal5, by its sign-off at 72fa404; x4 chip 4dfdeed, lane 64d02c1.
 
 Closed:
 - Releases 1.0 to 1.3, as recorded, with hand-off views of each (`make handoff`); ECO 3 at 43.46 mW against 43.99.
-- Derivative x4 to RTL freeze and a first full pass: specification, model test, RTL and bench patches, unit benches, 798 cycles a symbol and pass, lane PASS.
-
-Open, derivative x4 (closure in progress, `runs/x4.rst`, Closure):
-- Lane re-signed-off: PASS (28), t16_l31 added (survivor 23 caught), mutant probe kept (`make x4-probe`).
-- Chip closure run (flow of 2877389) reached the routed ECO: setup -0.613 ns (decoder recursion; placed -1.023, about 0.5 ns apart between runs), scan hold -0.108 ns, 53.7% flat at global route; not signed off. Open: recursion setup, hold, utilization, lane-pin clock budget (1.95 ns against 1.5), run time of global route and ECO.
-- Closed in the flow, not yet signed off: SRAM trims in the clock stage, pad-side clock roots, Metal2 fill window, `spi_cs_n` query (no path).
+- ECO 3 signed off at both levels, with its pad ports on Metal5; ECO 3's own checks pass on that layout (`runs/ports.rst`).
+- Derivative x4 to RTL freeze and a first full pass: specification, model test, RTL and bench patches, unit benches, 798 cycles a symbol and pass, lane PASS (28).
 
 Open:
-- ECO 3's chip with its ports on Metal5 (b296425): whole sign-off not finished at this commit; `routing` and `lvs` pass, `drc`, `gatesim` and `mutants` had not reported.
-- `routing:top_layer` on the layouts of 1.0 to 1.2 and x4's first pass: 32 pad ports' pins on their bond pads' TopMetal2, a miss of each layout (pending rows). The derivative's floorplan now puts them on Metal5; its re-layout reached the scan ECO round (`runs/ports.rst`). The own layer check that stood in is removed; it runs at 1b53162.
+- Derivative x4 chip (`runs/x4.rst`, `runs/ports.rst`): laid out again with its ports on Metal5 (flow of 2877389, lane unchanged, lane SIGNOFF PASS 28 again): final database setup -1.356 ns (TNS -79.2 ns, decoder recursion), hold +0.050 ns fast; its GDS and sign-off were running at this commit. Open: recursion setup, utilization, lane-pin clock budget, run time of global route and ECO rounds.
+- `routing:top_layer` on the layouts of 1.0 to 1.2: 32 pad ports' pins on their bond pads' TopMetal2, a miss of each layout, which is not laid out again (pending rows). The own layer check that stood in is removed; it runs at 1b53162.
 - `LAMBDA` 16 with `P_INIT` 2 loses 1 of 20 frames at some points from 21 dB up; the operating range tells the host not to use it above 20 dB.
 
 Known weaknesses:
-- The chip bench's runs take 110 s of RTL simulation in ECO 2's sign-off (138 s in ECO 3's, 145 s in its release run), over the 40 s that sign-off's help gives; the bench is locked.
+- The chip bench's runs take 110 s of RTL simulation in ECO 2's sign-off (268 s for the runs in ECO 3's chip sign-off at 72fa404), over the 40 s that sign-off's help gives; the bench is locked.
 - The fill's effect on timing is a bound with the fill grounded (`make own-fill-timing`); the stricter antenna deck is an own script outside sign-off.
 - `rtl` compares functional mode only; test mode rests on the bench's `test_mode` runs, the scan shift and scan-mode timing.
 

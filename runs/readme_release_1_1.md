@@ -1,4 +1,4 @@
-<!-- The README of commit 2d1b8cb (release 1.1 and the work after it), kept whole when the README was cut down for release 1.2 -->
+<!-- The README of commit 2d1b8cb (release 1.1 and the work after it), kept whole when the README was cut down for release 1.2. Its 'tool:' reason for routing:top_layer was wrong: the 32 pad ports' pins on TopMetal2 are a miss of the layout, not a fault of the command (runs/ports.rst) -->
 # Uruk-TEQ
 
 Uruk-TEQ is a turbo-equalizing receiver chip for long-range underwater
