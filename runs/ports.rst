@@ -132,6 +132,11 @@ pass), the benches of 1.0, ECO 1 and ECO 2 on ECO 3's netlists (36
 netlist runs, each with its RTL run, all pass), the four-state run, the
 RTL equivalence of the 14 changed modules, the lane's and chip's cut
 proofs and ``eco3-frozen`` pass. Each figure equals release 1.3's.
+``make handoff-eco3`` at commit 1e12828 (clean tree) wrote the 25 views
+from this layout and the sign-off runs above; its checks pass (the
+chip's LEF gives ``busy`` on Metal5 at 1672 2614 1742 2684 um; flat
+timing and the views agree: setup +0.024 ns at slow, hold +0.022 ns at
+fast).
 
 The derivative: its floorplan script
 ------------------------------------
