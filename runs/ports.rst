@@ -161,9 +161,37 @@ hold +0.050 ns at fast in function, 70.0% in the stage report's count.
 The ECO rounds took longer than the closure run's, beside the ECO 3
 sign-off runs and own checks. The lane, unchanged, was signed off
 again at commit 72fa404 (``build/signoff/uruk_lane_x4_full``, ``-j 4``):
-SIGNOFF PASS uruk_lane_x4, 28 passed. The chip's stream and sign-off
-were running at this record's commit; until its sign-off reports,
-the derivative's pending row stays, as a miss of its recorded layout.
+SIGNOFF PASS uruk_lane_x4, 28 passed. The chip's stream took 1,370 s
+(``runs/x4_routed.png`` from its GDS: four lanes where the database has
+them).
+
+The derivative chip's whole sign-off with ``--record`` on that GDS
+(``build/signoff/uruk_chip_x4_full``, ``-j 6``, started at commit
+ef250f1) reported, by 1,551 s: ``routing`` 6 of 7 items passed, and the
+seventh failed with "nothing fails under the pending row
+uruk_chip_x4:routing:top_layer: remove the row", so every port pin is at
+or below Metal5 and the row is removed. In the same run ``lock``,
+``design``, ``size``, ``placement``, ``structure``, ``crossings``,
+``equiv``, ``parasitics``, ``corners``, ``clocks``, ``constrained``,
+``exceptions``, ``sdc``, ``bench`` (17 of 17), ``antenna`` and ``power``
+passed; these failed, misses of the derivative's closure, not of the
+ports:
+
+- ``grid``: 32 supply pins on no net, those of the 16 ``clk_trim_*``
+  cells that the clock stage's SRAM trims add after the last
+  ``global_connect``; ``ir`` then ends in an error, since their current
+  cannot be counted.
+- ``slack``: setup -1.356 ns in function at slow (decoder recursion,
+  ``half_least`` to ``half_least``; 141 endpoints, TNS -79.24 ns) and hold
+  -0.098 ns in scan shift at fast (4 endpoints, scan inputs of the
+  regressor's file).
+- ``electrical``: 3 of 19; ``scan_en_core`` reaches 5,120 scan-enable
+  pins with a slew of 196 ns (at most 2.507), 9 pins over their
+  capacitance limit, one clock branch with a fanout of 12.
+
+The other checks (``drc``, ``lvs``, ``macros``, ``rtl``, ``coverage``,
+``gatesim``, ``mutants``, ``levels``, ``goals``) had not reported at this
+record's commit, so the derivative's chip is not signed off.
 
 Own layer check removed
 -----------------------

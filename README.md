@@ -43,7 +43,7 @@ x4 chip from its first full pass (4dfdeed), lane from its closure build (64d02c1
 | bench, RTL and netlists, bit-exact | every run | 12 of 12; gatesim 24 of 24 | as 1.0 | chip 17 of 17, lane 12 of 12; gatesim 18/18, 24/24 | chip 17 of 17, gatesim 24 of 24; lane 12 of 12, 18 of 18 | chip 17 of 17, gatesim 24 of 24; lane 12 of 12, 18 of 18 |
 | coverage, lines and branches | 90% | 99.59%, 98.95% | 99.59%, 98.97% | 99.59%, 98.98% | chip 99.61%, 99.02%; lane 100%, 100% | chip 99.61%, 99.01%; lane 100%, 100% |
 | mutants, all and control | 26 of 30, 14 of 20 | 28, 16 | 28, 16 | 27, 17 | chip 27, 18 (five survivors, equivalent at the pins); lane 86.7%, 85% | chip 27, 17 (six survivors); lane 27, 17 (six) |
-| sign-off | SIGNOFF PASS | lane PASS; chip OPEN (`routing`, a miss) | chip OPEN | lane PASS (30); chip OPEN (30) | lane PASS (30); chip PASS (31), ports on Metal5 (at 1.3: OPEN on `routing`) | lane PASS (28); chip FAIL (25 passed; failed: routing, drc, slack, electrical, levels) |
+| sign-off | SIGNOFF PASS | lane PASS; chip OPEN (`routing`, a miss) | chip OPEN | lane PASS (30); chip OPEN (30) | lane PASS (30); chip PASS (31), ports on Metal5 (at 1.3: OPEN on `routing`) | lane PASS (28); chip first pass FAIL (routing, drc, slack, electrical, levels); ports on Metal5: routing passes, FAIL grid, ir, slack, electrical |
 | workload power, check, typical, function | ECO 3: chip at most 43.99 mW | chip 48.93 mW, lane 14.157 | chip 48.96 | chip 48.88, lane 14.175 | chip 43.46 (-11.1%), lane 13.782; idle 23.64 (30.55), cfo run 47.65 (52.78) | chip 56.80, lane 10.09 |
 | power with SRAM accesses counted | reported | chip 53.64 mW | - | chip 53.59, lane 16.48 | chip 48.17, lane 16.09 | not measured |
 | setup (slow), hold (fast), chip | 0 or more | +0.116, +0.043 ns | +0.117, +0.047 | +0.117, +0.047 | +0.024, +0.022 | -1.337, +0.045 |
@@ -69,8 +69,8 @@ Closed:
 - Derivative x4 to RTL freeze and a first full pass: specification, model test, RTL and bench patches, unit benches, 798 cycles a symbol and pass, lane PASS (28).
 
 Open:
-- Derivative x4 chip (`runs/x4.rst`, `runs/ports.rst`): laid out again with its ports on Metal5 (flow of 2877389, lane unchanged, lane SIGNOFF PASS 28 again): final database setup -1.356 ns (TNS -79.2 ns, decoder recursion), hold +0.050 ns fast; its GDS and sign-off were running at this commit. Open: recursion setup, utilization, lane-pin clock budget, run time of global route and ECO rounds.
-- `routing:top_layer` on the layouts of 1.0 to 1.2: 32 pad ports' pins on their bond pads' TopMetal2, a miss of each layout, which is not laid out again (pending rows). The own layer check that stood in is removed; it runs at 1b53162.
+- Derivative x4 chip (`runs/x4.rst`, `runs/ports.rst`): laid out again with its ports on Metal5 (flow of 2877389; lane unchanged, SIGNOFF PASS 28 again). Its sign-off, partial at ef250f1: `routing:top_layer` passes (row removed); failed `grid` and `ir` (16 late clock trim cells without supply), `slack` (setup -1.356 ns, decoder recursion; scan hold -0.098 ns), `electrical` (`scan_en_core` unbuffered, 5,120 pins); `drc`, `lvs` and later checks not reported. Not signed off.
+- `routing:top_layer` on the layouts of 1.0 to 1.2 (pending rows): 32 pad ports' pins on their bond pads' TopMetal2, a miss of each layout, not laid out again. The own layer check that stood in is removed; it runs at 1b53162.
 - `LAMBDA` 16 with `P_INIT` 2 loses 1 of 20 frames at some points from 21 dB up; the operating range tells the host not to use it above 20 dB.
 
 Known weaknesses:
