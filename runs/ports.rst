@@ -167,14 +167,14 @@ them).
 
 The derivative chip's whole sign-off with ``--record`` on that GDS
 (``build/signoff/uruk_chip_x4_full``, ``-j 6``, started at commit
-ef250f1) reported, by 1,551 s: ``routing`` 6 of 7 items passed, and the
+ef250f1) reported: ``routing`` (at 1,548 s) 6 of 7 items passed, and the
 seventh failed with "nothing fails under the pending row
 uruk_chip_x4:routing:top_layer: remove the row", so every port pin is at
 or below Metal5 and the row is removed. In the same run ``lock``,
 ``design``, ``size``, ``placement``, ``structure``, ``crossings``,
 ``equiv``, ``parasitics``, ``corners``, ``clocks``, ``constrained``,
-``exceptions``, ``sdc``, ``bench`` (17 of 17), ``antenna`` and ``power``
-passed; these failed, misses of the derivative's closure, not of the
+``exceptions``, ``sdc``, ``bench`` (17 of 17), ``antenna``, ``power``,
+``rtl``, ``coverage`` and ``lvs`` (27 of 27, at 3,152 s) passed; these failed, misses of the derivative's closure, not of the
 ports:
 
 - ``grid``: 32 supply pins on no net, those of the 16 ``clk_trim_*``
@@ -189,7 +189,7 @@ ports:
   pins with a slew of 196 ns (at most 2.507), 9 pins over their
   capacitance limit, one clock branch with a fanout of 12.
 
-The other checks (``drc``, ``lvs``, ``macros``, ``rtl``, ``coverage``,
+The other checks (``drc``, ``macros``,
 ``gatesim``, ``mutants``, ``levels``, ``goals``) had not reported at this
 record's commit, so the derivative's chip is not signed off.
 

@@ -69,7 +69,7 @@ Closed:
 - Derivative x4 to RTL freeze and a first full pass: specification, model test, RTL and bench patches, unit benches, 798 cycles a symbol and pass, lane PASS (28).
 
 Open:
-- Derivative x4 chip (`runs/x4.rst`, `runs/ports.rst`): laid out again with its ports on Metal5 (flow of 2877389; lane unchanged, SIGNOFF PASS 28 again). Its sign-off, partial at ef250f1: `routing:top_layer` passes (row removed); failed `grid` and `ir` (16 late clock trim cells without supply), `slack` (setup -1.356 ns, decoder recursion; scan hold -0.098 ns), `electrical` (`scan_en_core` unbuffered, 5,120 pins); `drc`, `lvs` and later checks not reported. Not signed off.
+- Derivative x4 chip (`runs/x4.rst`, `runs/ports.rst`): laid out again with its ports on Metal5 (flow of 2877389; lane unchanged, SIGNOFF PASS 28 again). Its sign-off, partial at ef250f1: `routing:top_layer` passes (row removed); failed `grid` and `ir` (16 late clock trim cells without supply), `slack` (setup -1.356 ns, decoder recursion; scan hold -0.098 ns), `electrical` (`scan_en_core` unbuffered, 5,120 pins); `lvs` passes (27 of 27); `drc` and later checks not reported. Not signed off.
 - `routing:top_layer` on the layouts of 1.0 to 1.2 (pending rows): 32 pad ports' pins on their bond pads' TopMetal2, a miss of each layout, not laid out again. The own layer check that stood in is removed; it runs at 1b53162.
 - `LAMBDA` 16 with `P_INIT` 2 loses 1 of 20 frames at some points from 21 dB up; the operating range tells the host not to use it above 20 dB.
 
