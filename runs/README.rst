@@ -73,7 +73,7 @@ x4 chip, first full pass     GDS, whole sign-off     4dfdeed      -1.337   -30.5
 lane, ECO 3 rebuilt          GDS, SIGNOFF PASS       c58ed02      +0.333   0       +0.027 fast   0        0      339,509 ports.rst
 chip, ECO 3 ports on Metal5  GDS, SIGNOFF PASS       72fa404      +0.024   0       +0.022 fast   0        0      631,555 ports.rst
 x4 lane, signed off again    GDS, SIGNOFF PASS       72fa404      +0.322   0       +0.088 fast   0        0      286,826 ports.rst
-x4 chip, ports on Metal5     GDS, sign-off partial   ef250f1      -1.356   -79.24  -0.098 fast   0        \-     \-      ports.rst
+x4 chip, ports on Metal5     GDS, SIGNOFF FAIL       145e81c      -1.356   -79.24  -0.098 fast   0        0      701,841 ports.rst
 ============================ ======================= ============ ======== ======= ============= ======== ====== ======= ============================
 
 ``dens.``: only the kit's density rules failed, before the GDS had fill.

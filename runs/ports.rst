@@ -144,7 +144,7 @@ The derivative: its floorplan script
 ``flow/x4/chip/floorplan.tcl`` now moves each signal port's one pin to
 Metal5 of the same box right after ``place_io_terminals``, and the
 derivative's floorplan check (``flow/x4/chip/check_floorplan.tcl``) judges
-every port pin, the bond pads' too. The derivative's chip is being laid out again
+every port pin, the bond pads' too. The derivative's chip was laid out again
 with it (``make x4 THREADS=4``, lane unchanged): the placed chip passes
 the check, 32 signal port pins on Metal5, and ``make x4-chip-check-bad``
 (``flow/x4/chip/bad_port.tcl`` puts ``clk``'s pin back on TopMetal2) fails
@@ -166,32 +166,41 @@ SIGNOFF PASS uruk_lane_x4, 28 passed. The chip's stream took 1,370 s
 them).
 
 The derivative chip's whole sign-off with ``--record`` on that GDS
-(``build/signoff/uruk_chip_x4_full``, ``-j 6``, started at commit
-ef250f1) reported: ``routing`` (at 1,548 s) 6 of 7 items passed, and the
+(``build/signoff/uruk_chip_x4_full``, ``-j 6``, started at commit ef250f1
+and stopped after ``lvs``) reported ``routing`` 6 of 7 items passed; the
 seventh failed with "nothing fails under the pending row
-uruk_chip_x4:routing:top_layer: remove the row", so every port pin is at
-or below Metal5 and the row is removed. In the same run ``lock``,
-``design``, ``size``, ``placement``, ``structure``, ``crossings``,
-``equiv``, ``parasitics``, ``corners``, ``clocks``, ``constrained``,
-``exceptions``, ``sdc``, ``bench`` (17 of 17), ``antenna``, ``power``,
-``rtl``, ``coverage`` and ``lvs`` (27 of 27, at 3,152 s) passed; these failed, misses of the derivative's closure, not of the
-ports:
+uruk_chip_x4:routing:top_layer: remove the row", so every port pin is at or
+below Metal5 and the row is removed. The same run failed ``grid`` on 32
+supply pins on no net, those of the 16 SRAM clock trims (``clk_trim_*``):
+``clock_srams.tcl`` marks them dont_touch before its ``global_connect``,
+which then skips them (ODB-0383), and so does every later one. The final
+stage now frees each held cell with a supply pin on no net, connects it by
+the same rules and holds it again (commit 145e81c: 16 cells, no supply pin
+left on no net; setup and hold as before, GDS streamed again in 1,666 s).
 
-- ``grid``: 32 supply pins on no net, those of the 16 ``clk_trim_*``
-  cells that the clock stage's SRAM trims add after the last
-  ``global_connect``; ``ir`` then ends in an error, since their current
-  cannot be counted.
+The whole sign-off with ``--record`` was then run on that database
+(``build/signoff/uruk_chip_x4_full``, ``-j 8``, at commit 145e81c, 5,992 s
+to its last check; verdict lines in ``x4_ports_signoff.txt``): SIGNOFF FAIL
+uruk_chip_x4 (not signed off), 28 passed; failed: ``slack``,
+``electrical``. ``routing`` passes 6 of 6, ``drc`` 3 of 3 (the first
+pass's Metal2 density window among them), ``lvs`` 27 of 27, ``grid`` 11 of
+11, ``ir`` 2 of 2 (0.35% on VDD), ``gatesim`` 24 of 24, ``bench`` 17 of 17,
+``mutants`` 27 of 30 and 17 of 20, ``power`` 56.21 mW, and ``levels``,
+``goals``, ``macros``, ``clocks``, ``crossings``, ``equiv``, ``rtl``,
+``coverage`` and the rest pass. The two failures are misses of the
+derivative's closure, not of the ports:
+
 - ``slack``: setup -1.356 ns in function at slow (decoder recursion,
-  ``half_least`` to ``half_least``; 141 endpoints, TNS -79.24 ns) and hold
-  -0.098 ns in scan shift at fast (4 endpoints, scan inputs of the
-  regressor's file).
-- ``electrical``: 3 of 19; ``scan_en_core`` reaches 5,120 scan-enable
-  pins with a slew of 196 ns (at most 2.507), 9 pins over their
-  capacitance limit, one clock branch with a fanout of 12.
-
-The other checks (``drc``, ``macros``,
-``gatesim``, ``mutants``, ``levels``, ``goals``) had not reported at this
-record's commit, so the derivative's chip is not signed off.
+  ``half_least`` to ``half_least``; 141 of 10,988 endpoints, TNS
+  -79.24 ns) and hold -0.098 ns in scan at fast (4 endpoints, scan inputs of
+  the regressor's file from the ingress FIFO).
+- ``electrical``: 3 of 19 items passed. ``scan_en_core`` runs from the
+  ``scan_en`` input pad to 5,123 loads with no buffer (slew 196.3 ns at
+  slow, at most 2.507 ns, on 5,120 scan-enable pins): the closure flow's
+  placement stages read the constraints as function does, which holds
+  ``scan_en`` low, so no repair buffers that net. Also 9 pins over their
+  capacitance limit (worst ``place26431/X``, 658 fF against 600) and one
+  clock branch with a fanout of 12 (at most 8).
 
 Own layer check removed
 -----------------------

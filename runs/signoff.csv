@@ -56,19 +56,19 @@ uruk_chip_eco3,synth_cells,37765
 uruk_chip_eco3,timed_endpoints,23192
 uruk_chip_eco3,wire_length_um,2.4119e+06
 uruk_chip_x4,bench_cycles_per_symbol,798
-uruk_chip_x4,cell_area_um2,674855
+uruk_chip_x4,cell_area_um2,701841
 uruk_chip_x4,core_area_um2,5.14382e+06
 uruk_chip_x4,die_area_um2,8.92814e+06
-uruk_chip_x4,excepted_endpoints,2538
+uruk_chip_x4,excepted_endpoints,2550
 uruk_chip_x4,exceptions,21
-uruk_chip_x4,hold_slack_ns,0.037454
+uruk_chip_x4,hold_slack_ns,-0.098069
 uruk_chip_x4,max_delays_ns,100.39
 uruk_chip_x4,period_ns,8.695
-uruk_chip_x4,power_mw,56.8022
-uruk_chip_x4,setup_slack_ns,-1.33699
+uruk_chip_x4,power_mw,56.2117
+uruk_chip_x4,setup_slack_ns,-1.35559
 uruk_chip_x4,synth_cells,39099
-uruk_chip_x4,timed_endpoints,24009
-uruk_chip_x4,wire_length_um,3.50197e+06
+uruk_chip_x4,timed_endpoints,23987
+uruk_chip_x4,wire_length_um,3.73383e+06
 uruk_lane,bench_cycles_per_symbol,1580
 uruk_lane,cell_area_um2,339280
 uruk_lane,core_area_um2,790091

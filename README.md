@@ -25,6 +25,9 @@ After release 1.3, ECO 3's chip has its pad ports' pins on Metal5
 (`flow/eco3_ports`, `runs/ports.rst`). On that layout (b296425) ECO 3 is
 **signed off at both levels**: chip SIGNOFF PASS, 31 passed, run at
 72fa404 (`runs/eco3_ports_signoff.txt`); lane SIGNOFF PASS, 30 passed.
+The derivative's chip, laid out again with its ports on Metal5 too, is
+**not signed off**: SIGNOFF FAIL at 145e81c, 28 passed, failed `slack` and
+`electrical` (`runs/x4_ports_signoff.txt`); its lane SIGNOFF PASS, 28 passed.
 Releases 1.0 to 1.3 keep their layouts and are not signed off; records:
 `runs/release*.rst`, `runs/eco1.rst` to `runs/eco3.rst`, `runs/x4.rst`.
 
@@ -34,7 +37,10 @@ Releases 1.0 to 1.3 keep their layouts and are not signed off; records:
 development build (commit a321a5e), whose sign-off figures the release 1.2
 run repeated, ECO 3 from its development build: lane at b762ce8, chip at
 8ef08c7, whose layouts and sign-off figures the release 1.3 run repeated.
-x4 chip from its first full pass (4dfdeed), lane from its closure build (64d02c1); `runs/x4.rst`.
+x4 chip from its sign-off on the layout with its ports on Metal5 (145e81c,
+`runs/ports.rst`) where that run gives the figure; its clock insertion,
+SRAM clock offsets, utilization and scan shift from its first full pass
+(4dfdeed, `runs/x4.rst`), not measured again; lane from its closure build (64d02c1).
 
 | target | limit | 1.0 | ECO 1 | ECO 2 | ECO 3 | x4 |
 |---|---|---|---|---|---|---|
@@ -43,15 +49,15 @@ x4 chip from its first full pass (4dfdeed), lane from its closure build (64d02c1
 | bench, RTL and netlists, bit-exact | every run | 12 of 12; gatesim 24 of 24 | as 1.0 | chip 17 of 17, lane 12 of 12; gatesim 18/18, 24/24 | chip 17 of 17, gatesim 24 of 24; lane 12 of 12, 18 of 18 | chip 17 of 17, gatesim 24 of 24; lane 12 of 12, 18 of 18 |
 | coverage, lines and branches | 90% | 99.59%, 98.95% | 99.59%, 98.97% | 99.59%, 98.98% | chip 99.61%, 99.02%; lane 100%, 100% | chip 99.61%, 99.01%; lane 100%, 100% |
 | mutants, all and control | 26 of 30, 14 of 20 | 28, 16 | 28, 16 | 27, 17 | chip 27, 18 (five survivors, equivalent at the pins); lane 86.7%, 85% | chip 27, 17 (six survivors); lane 27, 17 (six) |
-| sign-off | SIGNOFF PASS | lane PASS; chip OPEN (`routing`, a miss) | chip OPEN | lane PASS (30); chip OPEN (30) | lane PASS (30); chip PASS (31), ports on Metal5 (at 1.3: OPEN on `routing`) | lane PASS (28); chip first pass FAIL (routing, drc, slack, electrical, levels); ports on Metal5: routing passes, FAIL grid, ir, slack, electrical |
-| workload power, check, typical, function | ECO 3: chip at most 43.99 mW | chip 48.93 mW, lane 14.157 | chip 48.96 | chip 48.88, lane 14.175 | chip 43.46 (-11.1%), lane 13.782; idle 23.64 (30.55), cfo run 47.65 (52.78) | chip 56.80, lane 10.09 |
+| sign-off | SIGNOFF PASS | lane PASS; chip OPEN (`routing`, a miss) | chip OPEN | lane PASS (30); chip OPEN (30) | lane PASS (30); chip PASS (31), ports on Metal5 (at 1.3: OPEN on `routing`) | lane PASS (28); chip FAIL (28 passed; failed `slack`, `electrical`), ports on Metal5 |
+| workload power, check, typical, function | ECO 3: chip at most 43.99 mW | chip 48.93 mW, lane 14.157 | chip 48.96 | chip 48.88, lane 14.175 | chip 43.46 (-11.1%), lane 13.782; idle 23.64 (30.55), cfo run 47.65 (52.78) | chip 56.21, lane 10.09 |
 | power with SRAM accesses counted | reported | chip 53.64 mW | - | chip 53.59, lane 16.48 | chip 48.17, lane 16.09 | not measured |
-| setup (slow), hold (fast), chip | 0 or more | +0.116, +0.043 ns | +0.117, +0.047 | +0.117, +0.047 | +0.024, +0.022 | -1.337, +0.045 |
+| setup (slow), hold (fast), chip | 0 or more | +0.116, +0.043 ns | +0.117, +0.047 | +0.117, +0.047 | +0.024, +0.022 | -1.356, -0.098 (scan shift) |
 | setup, hold, lane | 0 or more | +0.258, +0.045 ns | as 1.0 | +0.267, +0.050 | +0.333, +0.027 | +0.322, +0.088 |
 | clock insertion and skew, flat | 3.5 ns, 0.6 ns | 3.043, 0.535 | 3.053, 0.542 | 3.053, 0.542 both modes | 3.067, 0.553 both modes; slew 134.7 ps | 3.474, 0.539 and 0.565 |
 | SRAM clock against its flops | 0.1 ns | 0.074 | 0.072 | 0.072 | 0.081 | 0.146 (6 over) |
 | core utilization, flat | 53% | 52.97% | 52.997% | 52.999% | 52.989% | 54.0% (missed) |
-| static IR drop, chip and lane | 2% and 1% | 0.22%, 0.022% | 0.22% | 0.22%, 0.022% | 0.20%, 0.022% | 0.347%, 0.018% |
+| static IR drop, chip and lane | 2% and 1% | 0.22%, 0.022% | 0.22% | 0.22%, 0.022% | 0.20%, 0.022% | 0.348%, 0.018% |
 | scan shift, both chains | pattern out | 5,113 cycles | 5,115 | 5,119 | 5,119 | 6,390 cycles |
 | ECO cells added, removed, resized | tens to hundreds | - | 249, 132, 0 | lane 27, 2, 182; chip 26, 0, 32 | chip 1,821, 2,567, 124; lane 287, 377, 69 | - |
 | `LAMBDA` 2 to 16, `P_INIT` 0 and 2, 30 and 40 dB | 20 of 20 frames | missed at 111 of 128 | as 1.0 | missed at 1 of 128 | as ECO 2 (function unchanged) | as ECO 2 (same function) |
@@ -61,7 +67,8 @@ x4 chip from its first full pass (4dfdeed), lane from its closure build (64d02c1
 
 Figures: ECO 3 from its development build (lane b762ce8, chip 8ef08c7),
 repeated by the release 1.3 run at 9c06448 and, for the chip with its ports
-on Metal5, by its sign-off at 72fa404; x4 chip 4dfdeed, lane 64d02c1.
+on Metal5, by its sign-off at 72fa404; x4 chip from its sign-off at 145e81c
+and its first full pass (4dfdeed), lane 64d02c1.
 
 Closed:
 - Releases 1.0 to 1.3, as recorded, with hand-off views of each (`make handoff`); ECO 3 at 43.46 mW against 43.99.
@@ -69,7 +76,7 @@ Closed:
 - Derivative x4 to RTL freeze and a first full pass: specification, model test, RTL and bench patches, unit benches, 798 cycles a symbol and pass, lane PASS (28).
 
 Open:
-- Derivative x4 chip (`runs/x4.rst`, `runs/ports.rst`): laid out again with its ports on Metal5 (flow of 2877389; lane unchanged, SIGNOFF PASS 28 again). Its sign-off, partial at ef250f1: `routing:top_layer` passes (row removed); failed `grid` and `ir` (16 late clock trim cells without supply), `slack` (setup -1.356 ns, decoder recursion; scan hold -0.098 ns), `electrical` (`scan_en_core` unbuffered, 5,120 pins); `lvs` passes (27 of 27); `drc` and later checks not reported. Not signed off.
+- Derivative x4 chip (`runs/x4.rst`, `runs/ports.rst`): laid out again with its ports on Metal5 (flow of 2877389, final stage of 145e81c; lane unchanged, SIGNOFF PASS 28 again). Whole sign-off at 145e81c: SIGNOFF FAIL, 28 passed, `routing`, `drc`, `lvs`, `grid`, `ir` and `gatesim` among them; failed `slack` (setup -1.356 ns, decoder recursion, TNS -79.24 ns; scan-shift hold -0.098 ns, 4 endpoints) and `electrical` (`scan_en_core` drives 5,123 loads from its pad with no buffer, slew 196 ns; 9 pins over their capacitance limit; one clock branch with a fanout of 12). Not signed off.
 - `routing:top_layer` on the layouts of 1.0 to 1.2 (pending rows): 32 pad ports' pins on their bond pads' TopMetal2, a miss of each layout, not laid out again. The own layer check that stood in is removed; it runs at 1b53162.
 - `LAMBDA` 16 with `P_INIT` 2 loses 1 of 20 frames at some points from 21 dB up; the operating range tells the host not to use it above 20 dB.
 
