@@ -202,6 +202,50 @@ derivative's closure, not of the ports:
   capacitance limit (worst ``place26431/X``, 658 fF against 600) and one
   clock branch with a fanout of 12 (at most 8).
 
+Own checks on the derivative's layout
+-------------------------------------
+
+``make -k -j4 x4-own`` at commit f9aae0b on the same databases and the
+sign-off folders above (logs in ``build/x4/own``, the first pass's
+overwritten; those figures stay in ``x4.rst``):
+
+==================================== ==================================================
+check                                result
+==================================== ==================================================
+flat timing, chip                    function setup -1.356 ns (FAIL), hold +0.050 ns
+                                     fast; scan hold -0.098 ns fast (FAIL), setup
+                                     +4.073 ns
+flat timing, lane                    pass: setup +0.322 ns, hold +0.088 ns
+clock insertion and skew, chip       FAIL: 4.084 ns (at most 3.5) at
+                                     ``u_regressor.u_file[9]``; skew 1.024 ns in
+                                     function, 1.139 ns in scan (at most 0.6)
+SRAM clock against its flops, chip   FAIL: 2 SRAMs over 0.1 ns, largest 0.188 ns
+clock slew, chip, typical            FAIL: 1,012.4 ps at ``clk_trim_2329042/A``, 50
+                                     pins over 150 ps in function, 46 in scan
+clock insertion, skew, slew, lane    pass: 1.627 ns, 0.264 ns, 101.9 ps
+utilization, flat                    FAIL: 54.4% (target 53%)
+hold buffers                         pass: chip 2.24%, lane 1.38% (under 8%)
+scan shift                           pass: chains of 5,876 and 5,862 flops, 6,390 cycles
+four-state release                   pass: 4,001 cycles, no unknown control output
+workload, RTL and netlist            pass: 798 cycles a symbol and pass (T = 8),
+                                     797 (T = 16)
+TopMetal2 spacing                    pass: 184 lines
+fill timing                          FAIL, could not run: the fill insert counts
+                                     36,388 Metal3 squares in the database against
+                                     36,389 read from the GDS, and stops
+==================================== ==================================================
+
+Against the first pass, clock insertion went from 3.474 to 4.084 ns and
+skew from 0.539 to 1.024 ns. Read in the database: the trim with the worst
+slew, ``clk_trim_2329042`` (sg13g2_buf_2, a trim of the clock tree stage by its number), sits
+at (1567.2, 585.9) um, about 920 um from its driver
+``clk_branch_datapath_0`` (sg13g2_buf_16 at (1504.8, 1508.2) um), the
+branch that sign-off's ``electrical`` finds with a fanout of 12. The latest
+leaf, ``u_regressor.u_file[9]``, is clocked through the regressor's bank 0
+clock gate, four tree levels and a reach buffer; its path was not traced
+further. These are misses of the derivative's closure, with the two
+sign-off failures above.
+
 Own layer check removed
 -----------------------
 

@@ -37,10 +37,8 @@ Releases 1.0 to 1.3 keep their layouts and are not signed off; records:
 development build (commit a321a5e), whose sign-off figures the release 1.2
 run repeated, ECO 3 from its development build: lane at b762ce8, chip at
 8ef08c7, whose layouts and sign-off figures the release 1.3 run repeated.
-x4 chip from its sign-off on the layout with its ports on Metal5 (145e81c,
-`runs/ports.rst`) where that run gives the figure; its clock insertion,
-SRAM clock offsets, utilization and scan shift from its first full pass
-(4dfdeed, `runs/x4.rst`), not measured again; lane from its closure build (64d02c1).
+x4 chip from its sign-off and own checks on the layout with its ports on
+Metal5 (145e81c, `runs/ports.rst`); lane from its closure build (64d02c1).
 
 | target | limit | 1.0 | ECO 1 | ECO 2 | ECO 3 | x4 |
 |---|---|---|---|---|---|---|
@@ -54,9 +52,9 @@ SRAM clock offsets, utilization and scan shift from its first full pass
 | power with SRAM accesses counted | reported | chip 53.64 mW | - | chip 53.59, lane 16.48 | chip 48.17, lane 16.09 | not measured |
 | setup (slow), hold (fast), chip | 0 or more | +0.116, +0.043 ns | +0.117, +0.047 | +0.117, +0.047 | +0.024, +0.022 | -1.356, -0.098 (scan shift) |
 | setup, hold, lane | 0 or more | +0.258, +0.045 ns | as 1.0 | +0.267, +0.050 | +0.333, +0.027 | +0.322, +0.088 |
-| clock insertion and skew, flat | 3.5 ns, 0.6 ns | 3.043, 0.535 | 3.053, 0.542 | 3.053, 0.542 both modes | 3.067, 0.553 both modes; slew 134.7 ps | 3.474, 0.539 and 0.565 |
-| SRAM clock against its flops | 0.1 ns | 0.074 | 0.072 | 0.072 | 0.081 | 0.146 (6 over) |
-| core utilization, flat | 53% | 52.97% | 52.997% | 52.999% | 52.989% | 54.0% (missed) |
+| clock insertion and skew, flat | 3.5 ns, 0.6 ns | 3.043, 0.535 | 3.053, 0.542 | 3.053, 0.542 both modes | 3.067, 0.553 both modes; slew 134.7 ps | 4.084, 1.024 and 1.139 (missed); slew 1,012 ps at one trim's input, 50 pins over 150 ps |
+| SRAM clock against its flops | 0.1 ns | 0.074 | 0.072 | 0.072 | 0.081 | 0.188 (2 over) |
+| core utilization, flat | 53% | 52.97% | 52.997% | 52.999% | 52.989% | 54.4% (missed) |
 | static IR drop, chip and lane | 2% and 1% | 0.22%, 0.022% | 0.22% | 0.22%, 0.022% | 0.20%, 0.022% | 0.348%, 0.018% |
 | scan shift, both chains | pattern out | 5,113 cycles | 5,115 | 5,119 | 5,119 | 6,390 cycles |
 | ECO cells added, removed, resized | tens to hundreds | - | 249, 132, 0 | lane 27, 2, 182; chip 26, 0, 32 | chip 1,821, 2,567, 124; lane 287, 377, 69 | - |
@@ -67,8 +65,8 @@ SRAM clock offsets, utilization and scan shift from its first full pass
 
 Figures: ECO 3 from its development build (lane b762ce8, chip 8ef08c7),
 repeated by the release 1.3 run at 9c06448 and, for the chip with its ports
-on Metal5, by its sign-off at 72fa404; x4 chip from its sign-off at 145e81c
-and its first full pass (4dfdeed), lane 64d02c1.
+on Metal5, by its sign-off at 72fa404; x4 chip from its sign-off and own
+checks at 145e81c, lane 64d02c1.
 
 Closed:
 - Releases 1.0 to 1.3, as recorded, with hand-off views of each (`make handoff`); ECO 3 at 43.46 mW against 43.99.
@@ -76,13 +74,14 @@ Closed:
 - Derivative x4 to RTL freeze and a first full pass: specification, model test, RTL and bench patches, unit benches, 798 cycles a symbol and pass, lane PASS (28).
 
 Open:
-- Derivative x4 chip (`runs/x4.rst`, `runs/ports.rst`): laid out again with its ports on Metal5 (flow of 2877389, final stage of 145e81c; lane unchanged, SIGNOFF PASS 28 again). Whole sign-off at 145e81c: SIGNOFF FAIL, 28 passed, `routing`, `drc`, `lvs`, `grid`, `ir` and `gatesim` among them; failed `slack` (setup -1.356 ns, decoder recursion, TNS -79.24 ns; scan-shift hold -0.098 ns, 4 endpoints) and `electrical` (`scan_en_core` drives 5,123 loads from its pad with no buffer, slew 196 ns; 9 pins over their capacitance limit; one clock branch with a fanout of 12). Not signed off.
+- Derivative x4 chip (`runs/x4.rst`, `runs/ports.rst`): laid out again with its ports on Metal5 (flow of 2877389, final stage of 145e81c; lane unchanged, SIGNOFF PASS 28 again). Whole sign-off at 145e81c: SIGNOFF FAIL, 28 passed, `routing`, `drc`, `lvs`, `grid`, `ir` and `gatesim` among them; failed `slack` (setup -1.356 ns, decoder recursion, TNS -79.24 ns; scan-shift hold -0.098 ns, 4 endpoints) and `electrical` (`scan_en_core` drives 5,123 loads from its pad with no buffer, slew 196 ns; 9 pins over their capacitance limit; one clock branch with a fanout of 12). Its own checks on that layout miss flat setup and scan hold as sign-off does, clock insertion (4.084 ns) and skew (1.024 ns), clock slew (1,012 ps at one SRAM trim's input), two SRAM clock offsets (0.188 ns) and utilization (54.4% flat); the fill-timing check stops on a fill count (one Metal3 square). Not signed off.
 - `routing:top_layer` on the layouts of 1.0 to 1.2 (pending rows): 32 pad ports' pins on their bond pads' TopMetal2, a miss of each layout, not laid out again. The own layer check that stood in is removed; it runs at 1b53162.
 - `LAMBDA` 16 with `P_INIT` 2 loses 1 of 20 frames at some points from 21 dB up; the operating range tells the host not to use it above 20 dB.
 
 Known weaknesses:
 - The chip bench's runs take 110 s of RTL simulation in ECO 2's sign-off (268 s for the runs in ECO 3's chip sign-off at 72fa404), over the 40 s that sign-off's help gives; the bench is locked.
 - The fill's effect on timing is a bound with the fill grounded (`make own-fill-timing`); the stricter antenna deck is an own script outside sign-off.
+- The derivative's SRAM clock trims are marked dont_touch ahead of their stage's `global_connect` (`flow/x4/chip/clock_srams.tcl`), which skips them; the final stage connects them to the supplies. The stage itself is unchanged, so that the layout rebuilds as it was run.
 - `rtl` compares functional mode only; test mode rests on the bench's `test_mode` runs, the scan shift and scan-mode timing.
 
 ## Tools
